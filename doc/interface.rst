@@ -1,0 +1,243 @@
+Lindau-IRC interface specification
+==================================
+
+This note gives what is seen at the ports and registers of ``irc_top`` and
+``irc_band``, fully enough to verify the block from. Arithmetic and pipeline
+timing are in the design specification (*Lindau-IRC image canceller: design
+specification*), whose stage names (S0 to S12) are used here.
+
+Top-level ports
+---------------
+
+============== ====== ===== ========= ===================================================
+port           dir    width clock     function
+============== ====== ===== ========= ===================================================
+clk            in     1               sample clock, 100 MHz
+rst_n          in     1     async     reset of the ``clk`` domain, active low
+reg_clk        in     1               register-port clock, 25 MHz
+reg_rst_n      in     1     async     reset of the ``reg_clk`` domain, active low
+reg_req        in     1     reg_clk   request level
+reg_we         in     1     reg_clk   1 for a write
+reg_addr       in     12    reg_clk   word address
+reg_wdata      in     32    reg_clk   write data
+reg_ack        out    1     reg_clk   acknowledge level
+reg_rdata      out    32    reg_clk   read data
+scan_en        in     1     clk       scan shift enable, also the clock gates' test enable
+scan_mode      in     1     static    test mode, routes resets past their synchronizers
+scan_in        in     9     clk/reg   scan chain inputs (chain 8 on ``reg_clk``)
+scan_out       out    9     clk/reg   scan chain outputs
+chn_valid      in     4     clk       channelizer sample valid, one bit per band
+chn_data       in     128   clk       channelizer samples, bit-interleaved
+det_valid      out    4     clk       corrected sample valid, one bit per band
+det_data       out    128   clk       corrected samples, bit-interleaved
+============== ====== ===== ========= ===================================================
+
+``chn_data[4*i+b]`` and ``det_data[4*i+b]`` are bit i of band b's sample
+word (I in bits 15:0, Q in bits 31:16).
+
+Stream behaviour
+~~~~~~~~~~~~~~~~
+
+- The block takes one sample per band per cycle, with no backpressure. A
+  ``chn_*`` value captured at an edge leaves on ``det_*`` after the sixth edge
+  that follows, so ``det_valid`` is ``chn_valid`` delayed by six cycles.
+- While ``det_valid[k]`` is low, band k's ``det_data`` bits keep the last valid
+  sample. All are zero after ``rst_n``.
+- While ``rst_n`` is asserted, and for six cycles after its release,
+  ``det_valid`` is low.
+- Until the init engine has finished, y equals x for every band.
+
+Register port
+-------------
+
+The port is a four-phase level handshake, all signals synchronous to
+``reg_clk``:
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+   stable.
+2. The block raises ``reg_ack``. For a read ``reg_rdata`` is valid from then
+   until ``reg_ack`` falls.
+3. The host drops ``reg_req``. It must keep the request fields stable until
+   then.
+4. The block drops ``reg_ack``. The host may raise ``reg_req`` again from the
+   cycle after it sees ``reg_ack`` low.
+
+``reg_ack`` rises only while ``reg_req`` is high and stays high until
+``reg_req`` is low. ``reg_rdata`` changes only when ``reg_ack`` rises, and
+becomes zero for a write. A transfer takes about ten ``reg_clk`` cycles when no
+access holds its resource. Each transfer is performed exactly once, except as
+the reset rules below state.
+
+Top registers
+~~~~~~~~~~~~~
+
+Addresses are word addresses. Unlisted addresses read as zero and ignore
+writes. A write to a read-only field has no effect.
+
+========== ========== ====== ======= ==========================================================
+address    name       bits   reset   function
+========== ========== ====== ======= ==========================================================
+0x000      CTRL       0      0       RUN: write 1 to start the sequencer, 0 to stop it
+                      1      0       ACC_CLEAR: write 1 to clear the accumulators; reads 0
+0x001      STATUS     0      0       INIT_DONE, read-only
+                      1      0       RUNNING: sequencer armed or running, read-only
+                      2      0       MISMATCH: unequal ``chn_valid`` seen, sticky, write 1 to clear
+                      3      0       CMD_ERROR: a command was refused, sticky, write 1 to clear
+                      4      0       CLEAR_BUSY: clear in progress, read-only
+0x002      SEG_LEN    15:0   256     cycles per segment; a write below 64 stores 64
+0x003      SEG_COUNT  9:0    1       segments per sweep; 0 stores 1, above 512 stores 512
+0x004      SEG_INDEX  8:0    0       entry of the current segment, read-only
+0x005      NEGATE     3:0    0       bit k: error former k adds the reference instead of subtracting it
+0x400+     BAND       ..     ..      band k register r at 0x400 + 0x100*k + r (table below)
+0x800+     ACCUM      31:0   0       error power of segment s, band k at 0x800 + 4*s + k, read-only
+========== ========== ====== ======= ==========================================================
+
+Band registers
+~~~~~~~~~~~~~~
+
+Each partition holds these, reached through the top at 0x400 + 0x100*k + r.
+
+====== ============ ====== ======= ==========================================================
+r      name         bits   reset   function
+====== ============ ====== ======= ==========================================================
+0x00   LMS          0      0       ADAPT: the band adapts on valid errors
+                    12:8   16      MU_SHIFT: step size mu_k = 2^-MU_SHIFT (as the LMS update defines)
+0x01   DELAY        10:0   1       DELAY_k in valid samples; 0 stores 1, above 1024 stores 1024
+0x02   TAP_INDEX    8:0    0       tap-bank entry for TAP_CMD
+0x03   TAP_CMD      1:0    0       write 1: read entry TAP_INDEX into TAP_WORD; write 2: write TAP_WORD into entry TAP_INDEX; reads 0
+0x04+i TAP_WORD     31:0   0       bits 32*i+31 to 32*i of the 128-bit tap word, i = 0 to 3
+0x10+2t TAP_I       17:0   0       live W_I of tap t, sign-extended to 32 bits, read-only
+0x11+2t TAP_Q       17:0   0       live W_Q of tap t, sign-extended to 32 bits, read-only
+====== ============ ====== ======= ==========================================================
+
+Commands and their outcomes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commands that are refused set CMD_ERROR and change nothing else. The transfer
+is still acknowledged.
+
+================================== ===========================================================
+request                            outcome
+================================== ===========================================================
+RUN = 1, sequencer idle, init done, no clear   sequencer arms
+RUN = 1 before init done or during a clear     refused
+RUN = 1 while armed or running                 no effect
+RUN = 0 while armed                            sequencer idle at once, nothing stored
+RUN = 0 while running                          sweep ends at the next boundary, which stores the last segment
+ACC_CLEAR, sequencer idle, init done, no clear  accumulators cleared, 512 cycles
+ACC_CLEAR otherwise                            refused
+TAP_CMD = 2, sequencer idle and init done      entry written
+TAP_CMD = 2 otherwise (armed, running, init)   refused
+TAP_CMD = 1                                    always performed, waits for the memory
+SEG_LEN, SEG_COUNT write while running         stored, used from the next start
+================================== ===========================================================
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+Each memory serves the init and clear engines first, then the sequencer's
+boundary accesses, then the register port. A register access to a memory that
+another access holds waits, and the handshake waits with it.
+
+- Tap read at a boundary: the boundary's store and read-ahead come first. A
+  read of the entry being stored returns the stored word if the store is
+  issued in the same cycle or earlier, and the old word otherwise. The order
+  between a register read and a boundary in different cycles is free.
+- Accumulator read against a segment-end update of the same entry: the
+  update is atomic, so the read returns the entry either before or after the
+  whole update, never between its read and its write. Which one is free.
+- Accumulator read during a clear or the init pass: waits until the pass has
+  finished and returns zero.
+- Tap read during the init pass: waits until the pass has finished and
+  returns zero.
+- Live tap read (TAP_I, TAP_Q): returns the register in the cycle of the read.
+  The order against LMS updates is free.
+- DELAY write in mid-traffic: takes effect in the partition in one cycle. The
+  band's ``ref_valid`` drops and stays low until DELAY_k new samples have been
+  written, so error former k-1 stops forming errors until its window holds
+  seven new pairs. The hold-off of error former k-1 uses the new value from
+  the next boundary on.
+- LMS, NEGATE or DELAY write while errors are in flight: takes effect from the
+  cycle in which the register changes. The order against errors is free.
+
+Reset rules
+~~~~~~~~~~~
+
+``rst_n`` resets the ``clk`` domain: all configuration, the sequencer, the
+init engine (which then runs again), the status bits, every pipeline and both
+ends' ``clk``-side handshake state. ``reg_rst_n`` resets the ``reg_clk``
+domain: ``reg_ack``, ``reg_rdata`` and the request side of the handshake. The
+address and data of the crossing are held in registers without reset and are
+qualified by the handshake levels only.
+
+- While ``rst_n`` is asserted no transfer completes: a request waits, and
+  ``reg_ack`` does not rise for it.
+- A transfer whose request was raised before or during a ``rst_n`` reset and
+  not yet acknowledged is performed after the reset ends, on the reset
+  registers. It may also have been performed before the reset, which the
+  reset then undid.
+- A transfer that was already acknowledged is never performed again: the
+  ``reg_clk`` side drops its internal request when the acknowledge arrives,
+  and ``reg_ack`` stays high until ``reg_req`` falls, whatever ``rst_n`` does.
+- While ``reg_rst_n`` is asserted ``reg_ack`` is low and no request is taken.
+  A transfer in flight is abandoned, and whether it was performed is unknown
+  to the host. ``reg_req`` must be low when ``reg_rst_n`` is released. A
+  request held high across the release is taken as a new transfer once the
+  ``clk`` side has finished the old one.
+- A ``rst_n`` reset clears every ADAPT bit, so adaptation stays off until the
+  host has set NEGATE and ADAPT again.
+- Minimum lengths: 4 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles for
+  ``reg_rst_n``. The resets may be asserted and released in any order.
+- A request may be raised in the first ``reg_clk`` cycle after ``reg_rst_n``
+  is released. Samples may arrive in the first ``clk`` cycle after ``rst_n``
+  is released.
+
+Partition ports
+---------------
+
+All ports of ``irc_band`` are on its south edge, in the ``clk`` domain, and
+registered on both sides of the boundary.
+
+============= ====== ===== ===========================================================
+port          dir    width function
+============= ====== ===== ===========================================================
+clk           in     1     sample clock
+rst_n         in     1     reset, active low, synchronous release from the top
+scan_en       in     1     scan shift enable, clock gates' test enable
+scan_in       in     2     scan chain inputs
+scan_out      out    2     scan chain outputs
+in_valid      in     1     input sample valid (S1 of the top)
+in_data       in     32    input sample
+out_valid     out    1     corrected sample valid (S4)
+out_data      out    32    corrected sample y
+ref_valid     out    1     delayed sample valid (S4)
+ref_data      out    32    y delayed by DELAY_k samples
+err_valid     in     1     error valid for adaptation (S7 of the top)
+err_data      in     24    error, Q in bits 23:12, I in bits 11:0
+err_phase     in     2     centre sample index mod 4
+seg_index     in     9     entry of the segment that starts at the next boundary
+seg_start     in     1     boundary strobe, one cycle
+seg_run       in     1     sequencer armed or running; low with seg_start marks the final boundary
+cfg_req       in     1     configuration request strobe, one cycle
+cfg_we        in     1     1 for a write, valid with cfg_req
+cfg_addr      in     8     band register address r, valid with cfg_req
+cfg_wdata     in     32    write data, valid with cfg_req
+cfg_rdata     out    32    read data, valid with cfg_ack; zero for a write
+cfg_ack       out    1     acknowledge strobe, one cycle
+============= ====== ===== ===========================================================
+
+Configuration bus. The top sends at most one request to a partition at a
+time: a one-cycle ``cfg_req`` with its fields, then it waits for the one-cycle
+``cfg_ack``. The partition answers no earlier than the cycle after it
+registers the request, and later when a tap command waits for its memory. The
+top refuses TAP_CMD = 2 itself, as the table of commands says, and never
+forwards it then. The top keeps its own copy of each DELAY_k for the error
+formers' hold-off, written by the same transfer.
+
+Segment signals. ``seg_start``, ``seg_run`` and ``seg_index`` reach all four
+partitions in the same cycle (P+3 for a boundary decided at P). ``seg_run``
+rises when the sequencer arms, with ``seg_index`` at 0, and falls in the cycle
+of the final boundary's ``seg_start``, or with no ``seg_start`` when the
+sequencer is disarmed before its first boundary. The partition reads entry
+``seg_index`` into its holding register when ``seg_run`` rises and after
+each boundary's store.

@@ -1,0 +1,95 @@
+Lindau-IRC verification plan
+============================
+
+The block is verified at the top level by one self-checking testbench,
+``tb/irc_tb.sv``, written from the design and interface specifications. Its
+expected streams come from the bit-accurate reference model in ``model/``,
+which also generates the stimulus. The partition is tested where it stands,
+as ``dut.u_band0`` to ``dut.u_band3`` inside the top.
+
+Reference model
+---------------
+
+``model/irc_model.py`` simulates the whole block cycle by cycle from reset:
+four bands with their FIR, LMS update, delay line and tap bank, the four
+error formers, the error-power units and accumulators, the sequencer, the
+init engine and the clear command. It follows the stage numbering of the
+design specification, so that every register in the adaptation loop is in
+the same cycle as in the RTL. ``model/gen_cases.py`` writes the test cases
+into ``tests/cases/``. The generated files are committed with it and say so in
+their first line where the format allows, and ``make cases`` rebuilds them.
+
+Case files
+----------
+
+Each case is a folder ``tests/cases/NAME/`` with these files.
+
+``stim.hex``
+    One line per stream cycle, 33 hex digits: ``chn_valid[3:0]`` and then
+    ``chn_data[127:0]``, already bit-interleaved. Cycle 0 is the first line.
+
+``ops.txt``
+    Register transfers in the order the testbench performs them, one per
+    line with six fields: ``phase op address data mask deadline``. Lines
+    starting with ``#`` are comments. Numbers are hex except the phase and the
+    deadline.
+
+    - phase ``pre``: before the stream. The testbench performs every ``pre``
+      line in order, waits 16 ``clk`` cycles and then plays ``stim.hex``.
+    - phase ``@N`` (decimal): started when the stream reaches cycle N. The
+      transfer must have completed (``reg_ack`` seen low again) before stream
+      cycle ``deadline`` (decimal), or the run fails. The generator places such
+      transfers in gaps where no sample is in flight and no boundary falls.
+    - phase ``post``: after the last stream cycle and 64 more idle cycles.
+    - op ``W``: write ``data``.
+    - op ``R``: read and require ``(rdata & mask) == (data & mask)``.
+    - op ``P``: read until ``(rdata & mask) == (data & mask)``, at most 4,096
+      reads, else fail.
+    - ``deadline`` is ``-`` for ``pre`` and ``post`` lines.
+
+``expect_band0.hex`` to ``expect_band3.hex``
+    The expected ``det_data`` samples of each band in order, one 8-digit
+    word per line. The run fails on a mismatch, on a missing sample and on an
+    extra one.
+
+``meta.txt``
+    ``key value`` lines: ``cycles`` (lines of ``stim.hex``), ``samples_k`` for
+    each band, and a one-line ``purpose``.
+
+The testbench also checks that ``det_valid`` is ``chn_valid`` delayed by six
+cycles throughout a stream.
+
+Runs
+----
+
+The testbench takes ``+test=NAME`` and ``+case=NAME``. Each run has a
+watchdog, and all runs together take well under 40 seconds.
+
+============== ================= ============================================================
+test           case              what it shows
+============== ================= ============================================================
+workload       workload          sustained traffic on all bands through several segments with adaptation on; prints FIGURE throughput_mbps; gives the activity for power
+stream         converge          convergence of the image rejection from both decimation phases and every err_phase start value (DR-1)
+stream         delay_short       DELAY of 1, 2, 3 and 1,024 against the model (DR-4)
+stream         delay_long        DELAY of 1,023, 1,024, 4 and 5 (DR-4)
+stream         segments          SEG_COUNT of 1 and 2, SEG_LEN below and above the hold-off (DR-2, DR-7)
+stream         mismatch          one cycle of unequal ``chn_valid`` in mid-traffic (DR-6)
+stream         gaps              blanking gaps, DELAY and NEGATE writes in mid-traffic (DR-3)
+stream         registers         commands that meet the sequencer, a boundary, the clear and the init engine (DR-5, refused tap writes)
+reset_clk      short             ``rst_n`` alone at its minimum length, in mid-traffic and in each cycle of a register transfer; access in the first cycle after it
+reset_reg      short             ``reg_rst_n`` alone, likewise (DR-8)
+reset_both     short             both resets together, likewise
+============== ================= ============================================================
+
+Reset runs
+~~~~~~~~~~
+
+A reset run first drives random traffic and random register transfers to
+leave the block in an arbitrary state. It then asserts the reset at its
+minimum length, once in each ``reg_clk`` cycle of a register transfer from
+``reg_req`` rising to ``reg_ack`` falling, checking the reset rules of the
+interface specification at each one: no acknowledge while the ``clk`` side is
+in reset, ``reg_ack`` held until ``reg_req`` falls, no repeated write, and
+``det_valid`` low while ``rst_n`` is asserted. After the last reset the run
+performs a transfer in the first cycle after release and then plays the case
+``short``, whose streams must match the model exactly.
