@@ -77,7 +77,7 @@ writes. A write to a read-only field has no effect.
 ========== ========== ====== ======= ==========================================================
 address    name       bits   reset   function
 ========== ========== ====== ======= ==========================================================
-0x000      CTRL       0      0       RUN: write 1 to start the sequencer, 0 to stop it
+0x000      CTRL       0      0       RUN: write 1 to start, 0 to stop; reads the last accepted value
                       1      0       ACC_CLEAR: write 1 to clear the accumulators; reads 0
 0x001      STATUS     0      0       INIT_DONE, read-only
                       1      0       RUNNING: sequencer armed or running, read-only
@@ -97,18 +97,18 @@ Band registers
 
 Each partition holds these, reached through the top at 0x400 + 0x100*k + r.
 
-====== ============ ====== ======= ==========================================================
-r      name         bits   reset   function
-====== ============ ====== ======= ==========================================================
-0x00   LMS          0      0       ADAPT: the band adapts on valid errors
-                    12:8   16      MU_SHIFT: step size mu_k = 2^-MU_SHIFT (as the LMS update defines)
-0x01   DELAY        10:0   1       DELAY_k in valid samples; 0 stores 1, above 1024 stores 1024
-0x02   TAP_INDEX    8:0    0       tap-bank entry for TAP_CMD
-0x03   TAP_CMD      1:0    0       write 1: read entry TAP_INDEX into TAP_WORD; write 2: write TAP_WORD into entry TAP_INDEX; reads 0
-0x04+i TAP_WORD     31:0   0       bits 32*i+31 to 32*i of the 128-bit tap word, i = 0 to 3
-0x10+2t TAP_I       17:0   0       live W_I of tap t, sign-extended to 32 bits, read-only
-0x11+2t TAP_Q       17:0   0       live W_Q of tap t, sign-extended to 32 bits, read-only
-====== ============ ====== ======= ==========================================================
+======= ========= ==== ===== ============================================================================================================================
+r       name      bits reset function
+======= ========= ==== ===== ============================================================================================================================
+0x00    LMS       0    0     ADAPT: the band adapts on valid errors
+                  12:8 16    MU_SHIFT: step size mu_k = 2^-MU_SHIFT (as the LMS update defines)
+0x01    DELAY     10:0 1     DELAY_k in valid samples; 0 stores 1, above 1024 stores 1024
+0x02    TAP_INDEX 8:0  0     tap-bank entry for TAP_CMD
+0x03    TAP_CMD   1:0  0     write 1: read entry TAP_INDEX into TAP_WORD; write 2: write TAP_WORD into entry TAP_INDEX; other values are ignored; reads 0
+0x04+i  TAP_WORD  31:0 0     bits 32*i+31 to 32*i of the 128-bit tap word, i = 0 to 3
+0x10+2t TAP_I     17:0 0     live W_I of tap t, sign-extended to 32 bits, read-only
+0x11+2t TAP_Q     17:0 0     live W_Q of tap t, sign-extended to 32 bits, read-only
+======= ========= ==== ===== ============================================================================================================================
 
 Commands and their outcomes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,21 +116,21 @@ Commands and their outcomes
 Commands that are refused set CMD_ERROR and change nothing else. The transfer
 is still acknowledged.
 
-================================== ===========================================================
-request                            outcome
-================================== ===========================================================
+============================================== ==============================================================
+request                                        outcome
+============================================== ==============================================================
 RUN = 1, sequencer idle, init done, no clear   sequencer arms
 RUN = 1 before init done or during a clear     refused
 RUN = 1 while armed or running                 no effect
 RUN = 0 while armed                            sequencer idle at once, nothing stored
 RUN = 0 while running                          sweep ends at the next boundary, which stores the last segment
-ACC_CLEAR, sequencer idle, init done, no clear  accumulators cleared, 512 cycles
+ACC_CLEAR, sequencer idle, init done, no clear accumulators cleared, 512 cycles
 ACC_CLEAR otherwise                            refused
 TAP_CMD = 2, sequencer idle and init done      entry written
 TAP_CMD = 2 otherwise (armed, running, init)   refused
 TAP_CMD = 1                                    always performed, waits for the memory
 SEG_LEN, SEG_COUNT write while running         stored, used from the next start
-================================== ===========================================================
+============================================== ==============================================================
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -190,7 +190,11 @@ qualified by the handshake levels only.
   ``reg_rst_n``. The resets may be asserted and released in any order.
 - A request may be raised in the first ``reg_clk`` cycle after ``reg_rst_n``
   is released. Samples may arrive in the first ``clk`` cycle after ``rst_n``
-  is released.
+  is released. Samples that arrive before the synchronized reset is released,
+  two ``clk`` edges after ``rst_n`` rises, are dropped in every band alike.
+- Clearing MISMATCH restarts adaptation and error-power summing but does not
+  realign the bands. Only ``rst_n`` does, so the host resets the block after a
+  mismatch.
 
 Partition ports
 ---------------

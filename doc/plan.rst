@@ -53,23 +53,23 @@ Every stream is valid-qualified and has no backpressure. Stage numbers count
 clock edges from the edge that captures a sample into the top's pin register.
 A register "at S5" is loaded at edge 5 and holds its value during cycle 5.
 
-===== ============================================ ===========
-stage register                                     level
-===== ============================================ ===========
-S0    pin register of ``chn_valid`` and ``chn_data`` top, south edge
-S1    strip register, drives ``in_*`` of each partition top
-S2    partition input register (x)                  partition
-S3    FIR product register                         partition
-S4    output register (``out_*``, y) and reference register (``ref_*``)  partition
-S5    error former input register; detector strip register  top
-S6    error former window; ``det_*`` pin register   top
-S7    error former output register, drives ``err_*``  top
-S8    partition error register                     partition
-S9    LMS product, first stage                     partition
-S10   LMS product, second stage (update step)      partition
-S11   first tap that the error updates             partition
-S12   second tap that the error updates            partition
-===== ============================================ ===========
+===== ================================================================= ===============
+stage register                                                          level
+===== ================================================================= ===============
+S0    pin register of ``chn_valid`` and ``chn_data``                    top, south edge
+S1    strip register, drives ``in_*`` of each partition                 top
+S2    partition input register (x)                                      partition
+S3    FIR product register                                              partition
+S4    output register (``out_*``, y) and reference register (``ref_*``) partition
+S5    error former input register, detector strip register              top
+S6    error former window, ``det_*`` pin register                       top
+S7    error former output register, drives ``err_*``                    top
+S8    partition error register                                          partition
+S9    LMS product, first stage                                          partition
+S10   LMS product, second stage (update step)                           partition
+S11   first tap that the error updates                                  partition
+S12   second tap that the error updates                                 partition
+===== ================================================================= ===============
 
 A sample presented on ``chn_*`` for edge 0 therefore leaves on ``det_*`` after
 edge 6. Every data register of a valid-qualified stage loads only when its
@@ -224,18 +224,18 @@ An overlap sample that leaves a partition at S4, on ``out_*`` or on
 ``ref_*``, reaches the last tap that its first error updates within 12 cycles
 (the specification's limit). With valid samples in every cycle:
 
-===== ================================================ ==========
-cycle step                                             where
-===== ================================================ ==========
-0     y in the output register, or delayed y in the reference register  partition
-1     error former input register; the reference arrives from any partition in one cycle  top
-2     rotation, difference and window shift            top
-3     half-band sum, rounding and saturation           top
-4     partition error register                         partition
-5, 6  complex product e * r_t and step                 partition
-7     first tap updated                                partition
-8     second tap updated                               partition
-===== ================================================ ==========
+===== =================================================================================== =========
+cycle step                                                                                where
+===== =================================================================================== =========
+0     y in the output register, or delayed y in the reference register                    partition
+1     error former input register (the reference arrives from any partition in one cycle) top
+2     rotation, difference and window shift                                               top
+3     half-band sum, rounding and saturation                                              top
+4     partition error register                                                            partition
+5, 6  complex product e * r_t and step                                                    partition
+7     first tap updated                                                                   partition
+8     second tap updated                                                                  partition
+===== =================================================================================== =========
 
 A sample that enters the window on an output cycle counts at w0 and reaches
 its second tap at cycle 8. A sample that misses the output phase sits at w1
@@ -379,3 +379,320 @@ E+1 and used from there. On IHP the read takes up to 7.6 ns (two-port) and
 memory's pin edge. On sky130 the data comes after the falling edge and is
 captured at the same edge E+1. ``*_DLY`` pins are tied high and BIST pins
 inactive.
+
+Floorplan
+---------
+
+The memories set most of the floorplan at both levels. They block Metal1 to
+Metal4 and have their pins on one long edge, so each memory is placed at the
+edge of its logic with the pins facing the registers that use them. Only R0
+and MX are used, which keeps the memories' Metal4 supply pins upright under
+horizontal Metal5 straps. A halo of 20 um is kept on every memory side that
+faces standard cells.
+
+Partition
+~~~~~~~~~
+
+From north to south the partition holds:
+
+- bank memory A at the north edge (R0, pins facing south),
+- the bank band, at least 100 um high, with the bank's address, enable and
+  read capture registers,
+- bank memory B (MX, pins facing up into the band),
+- the delay-line memory back to back under B, 10.08 um below it (R0, pins
+  facing south),
+- the main logic, over the full width south of the memories.
+
+The three memories sit against the west edge. The column east of them is
+260 um wide including the halo. It holds the bank's write register and
+carries the bank's read data down to the taps, and it widens by 99 um next to
+the narrower delay-line memory.
+
+The width is the bank memory and the column, 784.48 + 260 = 1,044.48 um of
+core (2,176 sites). The memory stack takes 898.13 um of the height:
+
+=================================================== ==========
+item, north to south                                height (um)
+=================================================== ==========
+bank memory A                                       191.34
+bank band (two halos and 60 um of rows)             100.00
+bank memory B                                       191.34
+gap between B and the delay line, no cells          10.08
+delay-line memory                                   385.37
+halo above the main logic                           20.00
+=================================================== ==========
+
+The rest of the height comes from area. Memories and their halos block
+635,100 um2 of the core. We estimate 17,000 cells at 21 um2 on average
+(about 1,600 scan flip-flops at 63.5 um2 and 15,400 other cells at about
+16.6 um2), which is 357,000 um2 of cells. At 52% they need 686,500 um2 of free
+core, so the core is (635,100 + 686,500) / 1,044.48 = 1,265 um high, rounded
+to 335 rows (1,266.3 um). That leaves 368 um of main logic under the stack.
+With die margins of 10.08 um (east and west) and 11.34 um (north and south)
+the partition is about 1,065 x 1,289 um. These are estimates until the first
+synthesis. The floorplan script applies the same formula to the synthesized
+area.
+
+The bank band has 60 um of rows under memory A, 47,100 um2. It holds about
+150 registers (128 capture bits, the address and enables of both memories),
+about 9,500 um2 of flip-flops, so with their clock and hold buffers it is
+filled to about a quarter. The write register (128 bits) is placed in the
+east column, because a 70 um band with all 271 bank registers would have had
+30 um of rows for 17,200 um2 of flip-flops, 73% before any buffer. About 280
+nets run east and west between the column and the bank pins. The band offers
+238 tracks on each of Metal3 and Metal5, and Metal5 over the two bank
+memories is free apart from the grid's straps, so these nets use well under
+two thirds of the tracks.
+
+All 219 partition ports are on the south edge, on Metal4, about 4.8 um apart.
+West to east they are ordered as follows: the reference stream, which heads
+west to the neighbour's error former, the input and output streams, the
+clock, reset and scan pins at the middle for the tree, the error, and the
+segment and configuration signals, which go on to the east column.
+
+Top
+~~~
+
+The top places the four partitions in one row, ``u_band0`` to ``u_band3`` west
+to east, all R0 with their pins facing south and 30 um apart. Around the row:
+
+- a south strip about 180 um high under the partitions, with the pin
+  registers along the edge, error former k and error power unit k under
+  ``u_bandk``, and the registers that carry the streams along the strip. The
+  register port, sequencer, reset synchronizers and clock roots are at its
+  west end.
+- a north strip about 300 um high with the two accumulator memories at its
+  west end (R0, pins facing south, 10.08 um apart) and the accumulator update,
+  clear and init logic in a band below them. The band is 108.7 um high, 88.7 um
+  of rows after the halo.
+- a west column 100 um wide between the strips. It carries the links from
+  the south strip to the north strip and holds only their repeaters.
+
+The width is 100 + 4 x 1,064.6 + 3 x 30 = 4,449 um, about 4,470 um with the
+top's own margins. The height is 180 + 1,289 + 300 um with margins, about
+1,790 um. The ratio is 2.5:1 with the long side south.
+
+The top is estimated at 16,000 cells of 24.5 um2 on average (about 2,700
+scan flip-flops, most of them stream and window registers). The south strip
+holds all but the accumulator logic, about 14,500 cells, and at 52% it would
+need 153 um over the top's width. The busiest cut of the strip needs more
+(see below), so the strip is 48 rows (181.44 um) and its cells fill about 45%
+of it. The north strip's height is set by the accumulator memories.
+
+Pins
+~~~~
+
+The 264 stream pins are on the south edge of the top, spread evenly under the
+partition row (about 16.5 um apart). West to east the eight valids come first,
+then ``chn_data[j]`` and ``det_data[j]`` alternate for j = 0 to 127. This is the
+channelizer's bit-interleaved order, so each band's 32 bits are spread over
+the whole width, and each bit has its pin register at the pin.
+
+The 103 pins of the register port, clocks, resets and scan are on the west
+edge within the south strip's height, 1.68 um apart (four Metal3 tracks), from
+south to north: ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_en``,
+``scan_mode``, ``scan_in``, ``scan_out``. They take 173 um.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+No top-level signal crosses a partition. The streams are sorted in the
+south strip on the horizontal layers Metal3 and Metal5, and the links to the
+north strip go up the west column. We count tracks at the tech LEF pitches
+(0.42 um for the horizontal Metal1, Metal3 and Metal5, 0.48 um for the
+vertical Metal2 and Metal4, 2.28 um for TopMetal1) and take only part of each
+layer as usable. Every cut must stay under two thirds of its usable tracks.
+
+Across the south strip, 180 um gives 428 tracks on each of Metal3 and Metal5.
+We count half of Metal3 as usable, because the strip's own cells need the
+rest, and three quarters of Metal5, where the grid's via stacks land. That is
+535 usable tracks, and two thirds of them are 357.
+
+The busiest cut is between ``u_band1`` and ``u_band2``, because half of every
+band's stream pins lie on the far side of it. These counts are estimates from
+the pin order and the block diagram:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 10
+
+   * - nets across the cut between ``u_band1`` and ``u_band2``
+     - count
+   * - ``chn`` and ``det`` bits whose pin is on the far side of the cut
+     - 128
+   * - reference links (band 2 to former 1, band 0 to former 3)
+     - 66
+   * - configuration bus (write fields, read return, two requests and two
+       acknowledges, one strobe for the formers' own registers)
+     - 78
+   * - error-power link to the west column
+     - 33
+   * - segment signals and the formers' boundary strobe
+     - 12
+   * - mismatch and init-done gates to the formers
+     - 2
+   * - reset, scan enable and the scan chains of ``u_band2`` and ``u_band3``
+     - 10
+   * - total
+     - 329
+
+That is 61% of the usable tracks. The other two cuts carry about 303
+(``u_band0`` to ``u_band1``) and 291 (``u_band2`` to ``u_band3``). The cut alone
+would need a strip of 166 um, so 180 um leaves about 8% on the count.
+
+The west column gives 208 tracks on each of Metal2 and Metal4. With 80% of
+Metal2 and 90% of Metal4 usable after repeaters and via stacks it has 353,
+and TopMetal1 is left to the grid. It carries about 94 nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 10
+
+   * - nets in the west column
+     - count
+   * - error-power link, data and valid
+     - 33
+   * - segment index and end strobe for the accumulator update
+     - 10
+   * - accumulator register read (address, request, data, acknowledge)
+     - 45
+   * - clear and init control and status
+     - 2
+   * - reset, scan enable, one scan chain in and out
+     - 4
+   * - total
+     - 94
+
+That is 27% of the usable tracks. Global routing of the top measures the real
+figures.
+
+Power
+-----
+
+Partitions carry their grid on Metal5 and TopMetal1 and route signals up to
+Metal5. Metal1 rails follow the rows. TopMetal1 straps run north and south
+over the whole partition, memories included, and are the partition's supply
+pins. Over each memory, Metal5 straps cross its Metal4 supply pins and are
+tied down to them and up to the TopMetal1 straps. The memories' VDD! pins only
+reach 38.8 um (single-port) and 47.0 um (two-port) in from the pin edge, and
+VDDARRAY! covers the rest, so the Metal5 pitch must put at least one VDD strap
+inside that first stretch, which a pair every 20.16 um does. Both pins are
+on VDD.
+
+The top routes signals up to TopMetal1. Its TopMetal2 straps run east and west
+over the whole top, reach the partitions' TopMetal1 straps at every crossing,
+and are the top's supply pins. The top's strips have their own Metal1 rails
+and TopMetal1 straps, and Metal5 straps over the accumulator memories, as in
+the partitions.
+
+The static drop is shared out as 1.5% of the supply in the partitions and
+1.5% in the top, 16.2 mV each at 1.08 V. TopMetal2 lines wider than 5 um keep
+5 um apart where they run side by side for more than 50 um, in straps and
+rings alike.
+
+We size the grid from the estimate below. It uses the typical Liberty and an
+assumed activity, so all of its figures are estimates until the workload run
+gives the activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - part
+     - power
+     - basis
+   * - delay-line memory, per partition
+     - 10.7 mW
+     - a read (48.3 pJ) and a write (58.9 pJ) every cycle
+   * - flip-flops and clock, per partition
+     - 9 mW
+     - 1,600 flip-flops at 0.043 pJ of clock energy per cycle, and the tree
+   * - logic, per partition
+     - 6 mW
+     - 15,400 cells, 0.2 toggles per cycle, 10 fJ per toggle, doubled for
+       glitches
+   * - partition, planned
+     - 30 mW
+     - 26 mW rounded up
+   * - top
+     - 20 mW
+     - 2,700 flip-flops, a 4.4 mm clock spine and the strips' logic
+   * - block
+     - 140 mW
+     - 130 mA at 1.08 V
+
+With this current, static drop does not set the partition's grid. We use
+TopMetal1 straps 2.2 um wide with VDD and VSS 2.6 um apart and a pair every
+50.4 um (a whole number of sites), which feeds every rail every 50 um, and
+Metal5 straps 2.0 um wide with a pair every 20.16 um over the memories. The
+worst cases, each taken alone, are:
+
+=========================================================================== ========
+path in the partition                                                       drop (mV)
+=========================================================================== ========
+Metal1 rail midway between straps, at three times the mean current density  0.06
+via stack from Metal1 to TopMetal1, about 3 ohm                             0.09
+TopMetal1 strap fed only at its two ends (1.4 mA over 1,266 um)             2.0
+delay-line memory current through the two Metal5 straps on its VDD! pins    0.12
+=========================================================================== ========
+
+In the top the TopMetal2 straps carry the whole block's current along
+4,470 um. We assume the chip feeds each strap at both its west and east end.
+A strap of width w carrying I then drops I x (0.0145 x 4,470 / w) / 8. With a
+VDD strap every 100 um there are 18 of them at 7.2 mA each, and keeping the
+drop under 8 mV (half the top's share) needs w of at least 7.3 um. We use
+straps 10 um wide, VDD and VSS alternating 50 um apart, which gives 5.8 mV.
+They are wider than 5 um, so the spacing rule above applies, and with 40 um
+between neighbours it holds with a wide margin. The straps cover 20% of the
+top, so the fill step must bring TopMetal2 up to the kit's minimum density of
+25%. The drop over both levels is then about 8 mV of the 32 mV allowed, again
+an estimate.
+
+Timing budgets
+--------------
+
+The budgets below are at the slow corner (1.08 V, 125 C) with 5% OCV on cells
+and nets, 0.3 ns of setup uncertainty and 50 ps of hold uncertainty. Hold is
+also closed at the fast corner.
+
+============================================ ============ ================================================
+path                                         budget       derivation
+============================================ ============ ================================================
+``chn_*`` pin to its pin register            5.7 ns       10 - 4.0 input delay - 0.3 uncertainty
+pin register to ``det_*`` pin                5.2 ns       10 - 4.5 output delay - 0.3
+``reg_*`` pin to register, register to pin   19.7 ns      40 ns ``reg_clk`` - 20 ns external - 0.3
+two-port memory read to capture register     2.1 ns slack 7.6 ns x 1.05 = 8.0 ns, launched 0.7 ns early
+single-port memory read to capture register  3.1 ns slack 6.7 ns x 1.05 = 7.0 ns, launched 0.7 ns early
+register to memory input                     8.0 ns       10 - 0.7 early clock - 1.0 setup - 0.3
+strip crossing (S0 to S1, S4 to S5)          one cycle    up to 3.5 mm of repeated wire
+partition port, inside the partition         4.0 ns       40% of the period, the top keeps 6.0 ns
+============================================ ============ ================================================
+
+The memory read paths end in the wrapper's capture register at the memory's
+pin edge, with 0.3 ns of setup and 0.3 ns of uncertainty taken off the 10 ns.
+The clock tree puts each memory's clock pin about 0.7 ns ahead of the
+registers around it. This is a deliberate skew. It adds 0.7 ns to the read
+paths. Together with the launching register's clock-to-output time it also
+covers most of the memories' input hold, about 1.0 ns at the slow corner at
+normal slews and 0.4 ns at the fast corner, so little hold repair is left on
+the memory inputs. The memory inputs pay for it with 0.7 ns less setup time,
+which they can spare because no logic sits between their registers and the
+pins.
+
+Both sides of every partition port are registered. The partition's
+constraints put 6.0 ns of external delay on each port, so the path between a
+port and its register inside takes at most 40% of the period. The top's side
+of the same path gets the rest, including the wire across the strip. The
+longest such wire carries the reference of ``u_band0`` to error former 3 under
+``u_band3``, about 3.5 mm on Metal5 with repeaters.
+
+Sizes
+-----
+
+NUM_TAPS is planned at 4. The first synthesis counts the cells of the
+partition and of the top with that value, and the final value is then chosen
+within 3 to 5. Those counts and the choice will be entered here from the
+synthesis runs. Until then the floorplan above rests on the estimates of
+17,000 cells per partition and 16,000 for the top. The sign-off ceilings are
+34,000 cells per partition and 32,000 for the top.

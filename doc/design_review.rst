@@ -1,0 +1,212 @@
+Lindau-IRC design review
+========================
+
+The design was read against the customer's requirements in two rounds, first
+as the original architecture (findings DR-1 to DR-12) and again once the
+design specification had fixed the pipeline to the cycle (findings R2-1 to
+R2-4). Each round worked concrete cases through the pipeline, the registers
+and the floorplan step by step, and recomputed the latency, timing, area,
+track and power budgets from the kit's data. Only faults that could be shown
+with a failing case were kept. Findings S-1 to S-5 are faults that turned up
+while the specification was being written.
+
+Every fix below is in the current design and interface specifications.
+Severity is high where the block would give wrong results or miss a target
+in normal operation, medium where it would do so only after a rare event, a
+reset or a host mistake, or where it costs area or timing, and low otherwise.
+None of the runs in the last column has been made yet. The column names the
+run that must show each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-1
+     - The regressor was rotated the same way as the error, by (-j)^n. The
+       gradient of the error power needs j^n, so on odd centre indices every
+       step had the wrong sign and the tap ran into saturation, depending on
+       the decimation phase at start.
+     - high
+     - The regressor is j^phi times x[c - t], with phi = c mod 4 sent to the
+       partition on ``err_phase``.
+     - stream/converge
+   * - DR-2
+     - A fixed hold-off of 12 cycles after a tap swap ignored the half-band's
+       tail and the neighbour's delay. With DELAY of 100 and SEG_LEN of 64,
+       every error of the new segment still held old samples of band k+1 and
+       adapted the new taps with them.
+     - high
+     - A per-band hold-off of DELAY_(k+1) + 11 valid samples, counted at the
+       error former's input, for both adaptation and error-power summing. A
+       segment shorter than its hold-off does not adapt and leaves its
+       error-power entry unchanged.
+     - stream/segments
+   * - DR-3
+     - After reset the delay line returned words that had never been written.
+       With DELAY of 1,024 and init done at cycle 512, error former 0 used
+       unknown values for about 500 cycles and band 0's taps became unknown,
+       which then spread to every output.
+     - high
+     - ``ref_valid`` stays low until DELAY_k samples have been written since
+       reset or since the last DELAY_k write.
+     - stream/delay_long, stream/gaps
+   * - DR-4
+     - A DELAY of 1,024 read the address written in the same cycle, which the
+       two-port memory does not resolve, and a DELAY of 1 could not be served
+       through a registered read at all.
+     - high
+     - DELAY is defined at the partition's output register and is the same at
+       the error former's input. Writes pass a one-word register and short
+       delays are served from registers, so read and write addresses never
+       meet. The memory wrapper asserts on equal addresses.
+     - stream/delay_short, stream/delay_long
+   * - DR-5
+     - The accumulator clear re-ran the init engine, which also zeroed all 512
+       tap sets and held the taps at zero in mid-sweep. A clear of entry s
+       between the segment-end read and write of s was lost.
+     - high
+     - A separate accumulator clear, accepted only while the sequencer is
+       idle and init has finished, and otherwise refused with CMD_ERROR. The
+       segment-end update of one entry is atomic.
+     - stream/registers
+   * - DR-6
+     - The four ``chn_valid`` bits are separate ports. One cycle of 4'b1101
+       shifts band 1 by one sample against the others, and the LMS then
+       adapts to misaligned overlaps.
+     - medium
+     - Unequal valids set the sticky MISMATCH bit, and while it is set no
+       error is valid, so adaptation and error-power summing stop in every
+       band (see also S-4).
+     - stream/mismatch
+   * - DR-7
+     - With SEG_COUNT of 1 the read-ahead returned the word stored one
+       boundary earlier, so each segment's adaptation was thrown away. With
+       SEG_COUNT of 2 the result depended on the order of the accesses.
+     - medium
+     - The next entry is read after the same boundary's store, and the word
+       just stored is forwarded when the two entries are equal.
+     - stream/segments
+   * - DR-8
+     - With an asynchronous clear on the crossing's address and data
+       registers, a reset of one domain could change them while the other
+       side's handshake level still marked them stable.
+     - medium
+     - The holding registers have no reset. Only the handshake levels are
+       reset.
+     - reset_clk/short, reset_reg/short, reset_both/short
+   * - DR-9
+     - A west column of 60 um offered 276 vertical tracks against about 226
+       link nets and about 100 west-pin routes, and the busiest cut of the
+       south strip carried about 360 nets.
+     - high
+     - The four error-power sums share one 32-bit link, the sequencer sits in
+       the south strip, the column is 100 um wide and the west pins stay
+       within the south strip's height. Every cut is kept under two thirds of
+       its usable tracks (329 of 535 at the busiest cut, 94 of 353 in the
+       column, both estimates).
+     - floorplan check, global route of the top
+   * - DR-10
+     - A 70 um band between the bank memories could not hold 271 registers,
+       their buffers and two halos at 52%.
+     - high
+     - The band is at least 100 um high and holds the address and capture
+       registers. The write register is placed in the east column. The north
+       strip's band under the accumulator memories follows the same rule.
+     - floorplan check, global route of the partition
+   * - DR-11
+     - The memories' inputs need about 1.0 ns of hold at the slow corner and
+       0.4 ns at the fast corner. Without care, about 150 delay cells would be
+       placed around each memory.
+     - medium
+     - The clock tree places each memory's clock pin about 0.7 ns ahead of
+       the registers around it.
+     - timing at both corners
+   * - DR-12
+     - The latency table followed only the direct path. The reference path
+       had two stages, and an error updates its second tap one cycle after
+       the first, so the worst case was 12 cycles with no margin.
+     - medium
+     - The reference reaches any error former in one cycle, rounding is part
+       of the half-band stage, and the count runs to the second tap from
+       either port. With the seven-tap half-band the worst case is 11 cycles.
+     - loop-latency script
+   * - R2-1
+     - With an 11-tap half-band, a sample that misses the output phase first
+       counts five samples later, at the centre tap, so the loop took 14
+       cycles against the limit of 12.
+     - high
+     - A seven-tap half-band, where such a sample counts three samples later,
+       and an error former of three stages. The worst case is 11 cycles.
+     - loop-latency script
+   * - R2-2
+     - The sign of the overlap difference depends on the parity of the sample
+       count. A ``rst_n`` on an odd count, or a rotation index that counts
+       only paired samples, turned the subtraction into an addition, and the
+       LMS adapted to the sum.
+     - high
+     - The rotation index counts every valid sample of band k. A NEGATE bit
+       per error former is set by the host from the measured error power, and
+       every ``rst_n`` clears all ADAPT bits, so no band adapts before the
+       host has chosen NEGATE again.
+     - stream/gaps, reset_clk/short
+   * - R2-3
+     - A reset of ``clk`` alone repeated a register write that had already
+       been acknowledged, because the ``reg_clk`` side kept its request raised
+       and the fresh ``clk`` side took it as new.
+     - medium
+     - The ``reg_clk`` side drops its internal request when the acknowledge
+       arrives, and ``reg_ack`` stays high until ``reg_req`` falls. Minimum
+       lengths are given for both resets.
+     - reset_clk/short, reset_reg/short, reset_both/short
+   * - R2-4
+     - An acknowledged host write to the tap bank could be overwritten without
+       notice by the read-ahead word, by the next boundary's store or by the
+       init engine.
+     - medium
+     - Tap-bank writes are refused unless the sequencer is idle and init has
+       finished, and every start of the sequencer reads the first segment's
+       entry again.
+     - stream/registers
+   * - S-1
+     - Errors still in the LMS pipeline at a tap swap would update the new
+       segment's taps with the old segment's errors.
+     - medium
+     - Every update that has not yet been written is dropped at the swap
+       edge.
+     - stream/segments
+   * - S-2
+     - The hold-off counted only the window and the neighbour's delay. The
+       five samples in flight between the pin register and the error former's
+       input at the boundary were missed.
+     - medium
+     - The hold-off is DELAY_(k+1) + 11 valid samples, loaded two cycles after
+       the boundary decision.
+     - stream/segments
+   * - S-3
+     - The partition has no sample index on its error port, so it could not
+       tell which stored samples form the regressor of an error.
+     - high
+     - The regressor is aligned by the fixed distance of six cycles from the
+       partition's input register (S2) to its error register (S8).
+     - stream/converge, workload/workload
+   * - S-4
+     - One cycle of unequal valids leaves the bands misaligned for good, so
+       clearing MISMATCH alone would restart adaptation on misaligned
+       overlaps.
+     - medium
+     - The specification requires the host to reset the block with ``rst_n``
+       after MISMATCH.
+     - stream/mismatch
+   * - S-5
+     - A sweep started on an arbitrary cycle placed its segment boundaries
+       without regard to the traffic, so segments did not line up with the
+       channelizer's samples.
+     - medium
+     - The first boundary is the first cycle, at least 8 cycles after arming,
+       with all four ``chn_valid`` bits set.
+     - stream/segments
