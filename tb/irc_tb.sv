@@ -1,0 +1,1644 @@
+module irc_tb;
+
+  // CLOCKS AND PORTS
+
+  // reg_clk runs 0.25 % slow of 25 MHz so that its phase slides against clk
+  // by 0.1 ns per cycle. The offset keeps its edges clear of every clk edge.
+  localparam real REG_HALF_NS = 20.05;
+  localparam real REG_OFFSET_NS = 3.313;
+
+  real clk_period = 10.0;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = 12'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [8:0] scan_in = 9'd0;
+  wire [8:0] scan_out;
+  logic [3:0] chn_valid = 4'd0;
+  logic [127:0] chn_data = 128'd0;
+  wire [3:0] det_valid;
+  wire [127:0] det_data;
+
+  irc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .chn_valid(chn_valid),
+    .chn_data(chn_data),
+    .det_valid(det_valid),
+    .det_data(det_data)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(REG_OFFSET_NS);
+    forever #(REG_HALF_NS) reg_clk = ~reg_clk;
+  end
+
+  // ADDRESSES AND RESET VALUES
+
+  localparam logic [11:0] A_CTRL = 12'h000;
+  localparam logic [11:0] A_STATUS = 12'h001;
+  localparam logic [11:0] A_SEG_LEN = 12'h002;
+  localparam logic [11:0] A_SEG_COUNT = 12'h003;
+  localparam logic [11:0] A_SEG_INDEX = 12'h004;
+  localparam logic [11:0] A_NEGATE = 12'h005;
+  localparam logic [7:0] R_LMS = 8'h00;
+  localparam logic [7:0] R_DELAY = 8'h01;
+  localparam logic [7:0] R_TAP_INDEX = 8'h02;
+  localparam logic [7:0] R_TAP_CMD = 8'h03;
+  localparam logic [7:0] R_TAP_WORD = 8'h04;
+  localparam logic [7:0] R_TAP_LIVE = 8'h10;
+
+  localparam logic [31:0] ST_INIT_DONE = 32'h01;
+  localparam logic [31:0] ST_RUNNING = 32'h02;
+  localparam logic [31:0] ST_MISMATCH = 32'h04;
+  localparam logic [31:0] ST_CMD_ERROR = 32'h08;
+  localparam logic [31:0] ST_CLEAR_BUSY = 32'h10;
+
+  localparam logic [31:0] SEG_LEN_RESET = 32'd256;
+  localparam logic [31:0] SEG_COUNT_RESET = 32'd1;
+  localparam logic [31:0] LMS_RESET = 32'h0000_1000;
+  localparam logic [31:0] DELAY_RESET = 32'd1;
+
+  function automatic logic [11:0] band_addr(input int band, input logic [7:0] r);
+    return 12'h400 + 12'(band) * 12'h100 + {4'd0, r};
+  endfunction
+
+  // ERRORS AND END OF RUN
+
+  int errors = 0;
+  string test_name = "workload";
+  string case_name = "";
+  real watchdog_ns = 200000.0;
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= 24)
+      $display("ERROR at %0.1f ns: %s", $realtime, text);
+    else if (errors == 25)
+      $display("ERROR further errors are counted but not shown");
+  endfunction
+
+  function automatic void note(input string text);
+    $display("note: %s", text);
+  endfunction
+
+  task automatic finish_run();
+    if (clk_resets > 0)
+      $display("%0d rst_n resets, %0d reg_rst_n resets, %0d samples checked as y = x", clk_resets, reg_resets, self_samples);
+    if (early_passed + early_dropped > 0)
+      $display("samples in the first two clk cycles after a release: %0d passed, %0d dropped", early_passed, early_dropped);
+    $display("FIGURE cycles %0d", clk_edges);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors, test %s)", errors, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns && errors < 20)
+      #(1000.0);
+    if (errors < 20)
+      error($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // BAND WORDS
+
+  function automatic logic [31:0] band_word(input logic [127:0] bus, input int band);
+    logic [31:0] word;
+    for (int i = 0; i < 32; i++)
+      word[i] = bus[4 * i + band];
+    return word;
+  endfunction
+
+  function automatic logic [127:0] interleave(input logic [31:0] w0, input logic [31:0] w1,
+                                              input logic [31:0] w2, input logic [31:0] w3);
+    logic [127:0] bus;
+    for (int i = 0; i < 32; i++) begin
+      bus[4 * i] = w0[i];
+      bus[4 * i + 1] = w1[i];
+      bus[4 * i + 2] = w2[i];
+      bus[4 * i + 3] = w3[i];
+    end
+    return bus;
+  endfunction
+
+  // CAPTURE HISTORY
+
+  // A sample captured at the pin register leaves on det_* after the sixth
+  // edge that follows. Each edge records what it captured, and the monitor
+  // looks six edges back.
+  localparam int LATENCY = 6;
+  localparam int SELF_EDGES = 480;      // captures after rst_n that surely see zero taps
+
+  localparam int C_NEVER = 0;           // captured in reset
+  localparam int C_MAY = 1;             // first two edges after release, inside the synchronizer
+  localparam int C_MUST = 2;
+
+  localparam int K_FREE = 0;            // data not predicted
+  localparam int K_SELF = 1;            // y equals x
+  localparam int K_CASE = 2;            // from the model's expected stream
+
+  typedef struct {
+    logic [3:0] valid;
+    logic [127:0] data;
+    int epoch;
+    int cls;
+    int kind;
+    int cycle;
+  } capture_t;
+
+  capture_t history [16];
+  longint clk_edges = 0;
+  longint clk_ticks = 0;
+  int rel_edges = 0;
+  int epoch = 0;
+  int low_edges = 0;
+  int drive_kind = K_FREE;
+  int drive_cycle = -1;
+  realtime last_unequal_ns = -1.0;
+  event clk_tick;
+
+  initial
+    for (int i = 0; i < 16; i++) begin
+      history[i].valid = 4'd0;
+      history[i].data = 128'd0;
+      history[i].epoch = -1;
+      history[i].cls = C_NEVER;
+      history[i].kind = K_FREE;
+      history[i].cycle = -1;
+    end
+
+  always @(posedge clk) begin
+    capture_t c;
+    clk_edges++;
+    if (!rst_n) begin
+      rel_edges = 0;
+      low_edges++;
+    end else if (rel_edges < 1000000) begin
+      rel_edges++;
+    end
+    c.valid = chn_valid;
+    c.data = chn_data;
+    c.epoch = epoch;
+    c.cycle = drive_cycle;
+    c.cls = !rst_n ? C_NEVER : (rel_edges <= 2 ? C_MAY : C_MUST);
+    c.kind = drive_kind;
+    if (c.kind == K_FREE && rst_n && rel_edges <= SELF_EDGES)
+      c.kind = K_SELF;
+    history[int'(clk_edges % 16)] = c;
+    if (rst_n && chn_valid != 4'd0 && chn_valid != 4'hf)
+      last_unequal_ns = $realtime;
+  end
+
+  // DETECTOR MONITOR
+
+  logic [31:0] expect_q [4][$];
+  logic [31:0] last_word [4] = '{default: 32'd0};
+  int seen_epoch = 0;
+  bit clk_checks_on = 1'b0;
+  int case_samples [4] = '{default: 0};
+  int case_bad = 0;
+  int self_samples = 0;
+  int early_passed = 0;
+  int early_dropped = 0;
+  longint window_bits = 0;
+  realtime window_first = -1.0;
+  realtime window_last = -1.0;
+  bit window_open = 1'b0;
+
+  task automatic check_detector();
+    capture_t c;
+    c = history[int'((clk_edges - LATENCY) % 16)];
+    if (epoch != seen_epoch) begin
+      for (int k = 0; k < 4; k++)
+        last_word[k] = 32'd0;
+      seen_epoch = epoch;
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] got;
+      bit due;
+      got = band_word(det_data, k);
+      due = clk_edges > LATENCY && c.valid[k] && c.cls != C_NEVER && c.epoch == epoch && rst_n;
+      if (due && c.cls == C_MAY) begin
+        if (det_valid[k])
+          early_passed++;
+        else
+          early_dropped++;
+      end
+      if (det_valid[k]) begin
+        if (!due) begin
+          error($sformatf("band %0d: det_valid high with no sample due (stream cycle %0d, captured in %s)",
+                          k, c.cycle, c.cls == C_NEVER || c.epoch != epoch ? "or before reset" : "an idle cycle"));
+        end else if (c.kind == K_CASE) begin
+          if (expect_q[k].size() == 0) begin
+            error($sformatf("band %0d: extra sample %08h from stream cycle %0d after %0d expected",
+                            k, got, c.cycle, case_samples[k]));
+          end else begin
+            logic [31:0] want;
+            want = expect_q[k].pop_front();
+            if (got !== want) begin
+              case_bad++;
+              error($sformatf("band %0d sample %0d (stream cycle %0d): expected %08h, got %08h",
+                              k, case_samples[k], c.cycle, want, got));
+            end
+          end
+          case_samples[k]++;
+        end else if (c.kind == K_SELF) begin
+          self_samples++;
+          if (got !== band_word(c.data, k))
+            error($sformatf("band %0d: before the init pass ends y must equal x, input %08h, got %08h",
+                            k, band_word(c.data, k), got));
+        end
+        if (window_open && c.kind == K_CASE) begin
+          if (window_first < 0.0)
+            window_first = $realtime;
+          window_last = $realtime;
+          window_bits += 32;
+        end
+        last_word[k] = got;
+      end else begin
+        if (due && c.cls == C_MUST)
+          error($sformatf("band %0d: sample from stream cycle %0d missing, det_valid low %0d cycles after chn_valid",
+                          k, c.cycle, LATENCY));
+        if (got !== last_word[k])
+          error($sformatf("band %0d: det_data changed to %08h while det_valid low (held %08h)",
+                          k, got, last_word[k]));
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    clk_ticks++;
+    if (clk_checks_on)
+      check_detector();
+    -> clk_tick;
+  end
+
+  task automatic wait_clk(input int n);
+    repeat (n) @(clk_tick);
+  endtask
+
+  // TRAFFIC
+
+  localparam int T_IDLE = 0;
+  localparam int T_RANDOM = 1;
+  localparam int T_CASE = 2;
+
+  int traffic = T_IDLE;
+  int valid_percent = 85;
+  int unequal_per_mille = 0;
+  int inject_unequal = 0;
+
+  initial
+    forever begin
+      @(clk_tick);
+      if (traffic != T_CASE) begin
+        logic [3:0] valid;
+        valid = ($urandom_range(99) < valid_percent) ? 4'hf : 4'h0;
+        if (inject_unequal > 0) begin
+          valid = 4'b1101;
+          inject_unequal--;
+        end else if (unequal_per_mille > 0 && $urandom_range(999) < unequal_per_mille) begin
+          valid = 4'($urandom_range(14) + 1);
+        end
+        if (traffic == T_IDLE)
+          valid = 4'd0;
+        chn_valid = valid;
+        chn_data = {$urandom, $urandom, $urandom, $urandom};
+        drive_kind = K_FREE;
+        drive_cycle = -1;
+      end
+    end
+
+  // REGISTER PORT MONITOR
+
+  event reg_tick;
+  longint reg_ticks = 0;
+  logic ack_now = 1'b0;
+  logic ack_prev = 1'b0;
+  logic [31:0] rdata_now = 32'd0;
+  logic [31:0] rdata_prev = 32'd0;
+  logic req_at_edge = 1'b0;
+  logic we_at_edge = 1'b0;
+  bit reg_checks_on = 1'b0;
+  int reg_low_edges = 0;
+  realtime rst_low_since = -1.0;        // time rst_n fell, while it is low
+  realtime req_raised_at = 0.0;
+
+  always @(posedge reg_clk) begin
+    req_at_edge = reg_req;
+    we_at_edge = reg_we;
+    if (!reg_rst_n)
+      reg_low_edges++;
+  end
+
+  task automatic check_port();
+    bit rose;
+    bit fell;
+    rose = ack_now && !ack_prev;
+    fell = !ack_now && ack_prev;
+    if (!reg_rst_n) begin
+      if (ack_now)
+        error("reg_ack high while reg_rst_n is asserted");
+      if (rdata_now != 32'd0)
+        error($sformatf("reg_rdata %08h while reg_rst_n is asserted", rdata_now));
+      return;
+    end
+    if (rose && !req_at_edge)
+      error("reg_ack rose while reg_req was low");
+    if (fell && req_at_edge)
+      error("reg_ack fell while reg_req was still high");
+    if (rdata_now !== rdata_prev && !rose)
+      error($sformatf("reg_rdata changed from %08h to %08h without reg_ack rising", rdata_prev, rdata_now));
+    if (rose && we_at_edge && rdata_now != 32'd0)
+      error($sformatf("reg_rdata %08h on the acknowledge of a write", rdata_now));
+    if (rose && !rst_n && rst_low_since >= 0.0 && rst_low_since <= req_raised_at)
+      error("reg_ack rose for a request raised while rst_n was asserted");
+  endtask
+
+  always @(negedge reg_clk) begin
+    reg_ticks++;
+    ack_now = reg_ack;
+    rdata_now = reg_rdata;
+    if (reg_checks_on)
+      check_port();
+    ack_prev = ack_now;
+    rdata_prev = rdata_now;
+    -> reg_tick;
+  end
+
+  task automatic wait_reg(input int n);
+    repeat (n) @(reg_tick);
+  endtask
+
+  // HOST
+
+  // A transfer is raised in the reg_tick that calls it (now = 1) or the next
+  // one. The request fields carry random values whenever no request is up,
+  // which the block must ignore.
+  localparam int ACK_LIMIT = 600;      // reg_clk cycles, covers a wait for the init pass
+
+  localparam int X_DONE = 0;
+  localparam int X_ABANDONED = 1;
+  localparam int X_TIMEOUT = 2;
+
+  bit port_busy = 1'b0;
+  int xfer_serial = 0;
+  longint xfer_req_tick = 0;
+  int stream_now = -1;
+
+  task automatic scramble_fields();
+    reg_we = 1'($urandom);
+    reg_addr = 12'($urandom);
+    reg_wdata = $urandom;
+  endtask
+
+  task automatic xfer(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                      output logic [31:0] rdata, output int status, input bit now = 1'b0);
+    int n;
+    int hold;
+    wait (!port_busy);
+    port_busy = 1'b1;
+    if (!now)
+      @(reg_tick);
+    while (ack_now || !reg_rst_n)
+      @(reg_tick);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    req_raised_at = $realtime;
+    xfer_req_tick = reg_ticks;
+    xfer_serial++;
+    status = X_DONE;
+    rdata = 32'd0;
+    n = 0;
+    do begin
+      @(reg_tick);
+      n++;
+    end while (!ack_now && reg_rst_n && n < ACK_LIMIT);
+    if (!reg_rst_n) begin
+      reg_req = 1'b0;
+      status = X_ABANDONED;
+    end else if (!ack_now) begin
+      reg_req = 1'b0;
+      status = X_TIMEOUT;
+      error($sformatf("no reg_ack within %0d reg_clk cycles for %s of %03h", ACK_LIMIT, we ? "a write" : "a read", addr));
+      finish_run();
+    end else begin
+      rdata = rdata_now;
+      hold = $urandom_range(3) == 0 ? $urandom_range(4, 12) : $urandom_range(2);
+      repeat (hold) begin
+        @(reg_tick);
+        if (!reg_rst_n)
+          break;
+      end
+      reg_req = 1'b0;
+      if (reg_rst_n) begin
+        scramble_fields();
+        n = 0;
+        do begin
+          @(reg_tick);
+          n++;
+        end while (ack_now && reg_rst_n && n < ACK_LIMIT);
+        if (ack_now) begin
+          error($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell", ACK_LIMIT));
+          finish_run();
+        end
+      end
+    end
+    if (reg_rst_n)
+      scramble_fields();
+    port_busy = 1'b0;
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    int status;
+    xfer(1'b1, addr, data, unused, status);
+  endtask
+
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] data);
+    int status;
+    xfer(1'b0, addr, 32'd0, data, status);
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] want,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] got;
+    read_reg(addr, got);
+    if ((got & mask) !== (want & mask))
+      error($sformatf("%s: read %03h gave %08h, expected %08h under mask %08h", what, addr, got, want, mask));
+  endtask
+
+  task automatic poll_reg(input logic [11:0] addr, input logic [31:0] want,
+                          input logic [31:0] mask, input int limit, input string what);
+    logic [31:0] got;
+    int n;
+    n = 0;
+    do begin
+      read_reg(addr, got);
+      n++;
+    end while ((got & mask) !== (want & mask) && n < limit);
+    if ((got & mask) !== (want & mask))
+      error($sformatf("%s: %0d reads of %03h, last %08h, never %08h under mask %08h", what, n, addr, got, want, mask));
+  endtask
+
+  // RESETS
+
+  int clk_resets = 0;
+  int reg_resets = 0;
+  realtime clk_release_ns = 0.0;
+
+  task automatic assert_clk_reset();
+    rst_n = 1'b0;
+    epoch++;
+    clk_resets++;
+    rst_low_since = $realtime;
+  endtask
+
+  task automatic release_clk_reset();
+    rst_n = 1'b1;
+    rst_low_since = -1.0;
+    clk_release_ns = $realtime;
+  endtask
+
+  // Called in a clk_tick, it holds rst_n low for the given number of clk edges.
+  task automatic clk_reset_pulse(input int cycles);
+    assert_clk_reset();
+    wait_clk(cycles);
+    release_clk_reset();
+  endtask
+
+  // Called in a reg_tick. The host drops its request with the reset.
+  task automatic reg_reset_pulse(input int cycles);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_resets++;
+    wait_reg(cycles);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Called in a reg_tick. rst_n is released by time because its edge count
+  // is shorter than reg_rst_n's.
+  task automatic both_reset_pulse(input int clk_cycles, input int reg_cycles);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_resets++;
+    assert_clk_reset();
+    fork
+      begin
+        #(clk_cycles * clk_period);
+        release_clk_reset();
+      end
+      begin
+        wait_reg(reg_cycles);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // The first reset acts on an unknown start state, so the checks wait until
+  // both domains have seen two clock edges in reset.
+  task automatic power_on_reset();
+    #1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    rst_low_since = $realtime;
+    wait (low_edges >= 2 && reg_low_edges >= 2);
+    epoch++;
+    clk_checks_on = 1'b1;
+    reg_checks_on = 1'b1;
+    wait_reg(3);
+    @(clk_tick);
+    release_clk_reset();
+    @(reg_tick);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // REGISTER SHADOW
+
+  // The plain registers are tracked exactly. Fields that depend on the
+  // sequencer, the init pass or the traffic are compared only while known.
+  logic [31:0] sh_seg_len;
+  logic [31:0] sh_seg_count;
+  logic [31:0] sh_negate;
+  logic [31:0] sh_lms [4];
+  logic [31:0] sh_delay [4];
+  logic [31:0] sh_tap_index [4];
+  logic [127:0] sh_tap_word [4];
+  bit sh_tap_word_known [4];
+  bit cmd_error_known;
+  bit cmd_error_value;
+  bit mismatch_known;
+  bit init_done_seen;
+  bit seq_idle_known;
+  bit seq_ever_armed;
+  bit taps_zero;
+  bit accum_zero;
+
+  task automatic shadow_reset();
+    sh_seg_len = SEG_LEN_RESET;
+    sh_seg_count = SEG_COUNT_RESET;
+    sh_negate = 32'd0;
+    for (int k = 0; k < 4; k++) begin
+      sh_lms[k] = LMS_RESET;
+      sh_delay[k] = DELAY_RESET;
+      sh_tap_index[k] = 32'd0;
+      sh_tap_word[k] = 128'd0;
+      sh_tap_word_known[k] = 1'b1;
+    end
+    cmd_error_known = 1'b1;
+    cmd_error_value = 1'b0;
+    mismatch_known = 1'b0;
+    init_done_seen = 1'b0;
+    seq_idle_known = 1'b1;
+    seq_ever_armed = 1'b0;
+    taps_zero = 1'b1;
+    accum_zero = 1'b1;
+  endtask
+
+  function automatic logic [31:0] stored_seg_len(input logic [31:0] data);
+    return data[15:0] < 16'd64 ? 32'd64 : {16'd0, data[15:0]};
+  endfunction
+
+  function automatic logic [31:0] stored_seg_count(input logic [31:0] data);
+    if (data[9:0] == 10'd0)
+      return 32'd1;
+    return data[9:0] > 10'd512 ? 32'd512 : {22'd0, data[9:0]};
+  endfunction
+
+  function automatic logic [31:0] stored_delay(input logic [31:0] data);
+    if (data[10:0] == 11'd0)
+      return 32'd1;
+    return data[10:0] > 11'd1024 ? 32'd1024 : {21'd0, data[10:0]};
+  endfunction
+
+  function automatic bit unlisted(input logic [11:0] addr);
+    if (addr < 12'h400)
+      return addr > A_NEGATE;
+    if (addr < 12'h800)
+      return (addr[7:0] >= 8'h08 && addr[7:0] < 8'h10) || addr[7:0] >= 8'h18;
+    return 1'b0;
+  endfunction
+
+  // What a read must give: value under mask, and whether the upper 14 bits
+  // must copy bit 17 (live taps).
+  task automatic predict(input logic [11:0] addr, output logic [31:0] value,
+                         output logic [31:0] mask, output bit sign18);
+    int band;
+    logic [7:0] r;
+    value = 32'd0;
+    mask = 32'hffff_ffff;
+    sign18 = 1'b0;
+    band = int'(addr[9:8]);
+    r = addr[7:0];
+    if (unlisted(addr))
+      return;
+    if (addr >= 12'h800) begin
+      if (!accum_zero)
+        mask = 32'd0;
+      return;
+    end
+    if (addr >= 12'h400) begin
+      if (r == R_LMS)
+        value = sh_lms[band];
+      else if (r == R_DELAY)
+        value = sh_delay[band];
+      else if (r == R_TAP_INDEX)
+        value = sh_tap_index[band];
+      else if (r >= R_TAP_WORD && r < R_TAP_WORD + 8'd4) begin
+        value = sh_tap_word[band][32 * (r - R_TAP_WORD) +: 32];
+        if (!sh_tap_word_known[band])
+          mask = 32'd0;
+      end else if (r >= R_TAP_LIVE && !taps_zero) begin
+        mask = 32'd0;
+        sign18 = 1'b1;
+      end
+      return;
+    end
+    case (addr)
+      A_CTRL: mask = 32'hffff_fffe;
+      A_STATUS: begin
+        mask = 32'hffff_ffe0;
+        mask |= ST_CLEAR_BUSY;
+        if (init_done_seen) begin
+          value |= ST_INIT_DONE;
+          mask |= ST_INIT_DONE;
+        end else if (init_surely_busy()) begin
+          mask |= ST_INIT_DONE;
+        end
+        if (seq_idle_known)
+          mask |= ST_RUNNING;
+        if (mismatch_known)
+          mask |= ST_MISMATCH;
+        if (cmd_error_known) begin
+          mask |= ST_CMD_ERROR;
+          if (cmd_error_value)
+            value |= ST_CMD_ERROR;
+        end
+      end
+      A_SEG_LEN: value = sh_seg_len;
+      A_SEG_COUNT: value = sh_seg_count;
+      A_SEG_INDEX: mask = seq_ever_armed ? 32'hffff_fe00 : 32'hffff_ffff;
+      A_NEGATE: value = sh_negate;
+      default: ;
+    endcase
+  endtask
+
+  task automatic checked_read(input logic [11:0] addr, input string what);
+    logic [31:0] got;
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit sign18;
+    read_reg(addr, got);
+    predict(addr, value, mask, sign18);
+    if ((got & mask) !== (value & mask))
+      error($sformatf("%s: read %03h gave %08h, expected %08h under mask %08h", what, addr, got, value, mask));
+    if (sign18 && got[31:18] !== {14{got[17]}})
+      error($sformatf("%s: live tap %03h reads %08h, not sign-extended from bit 17", what, addr, got));
+    if (addr == A_STATUS && got[0])
+      init_done_seen = 1'b1;
+  endtask
+
+  // Plain register writes, with the stored value tracked.
+  task automatic plain_write(input logic [11:0] addr, input logic [31:0] data);
+    int band;
+    logic [7:0] r;
+    write_reg(addr, data);
+    band = int'(addr[9:8]);
+    r = addr[7:0];
+    if (addr == A_SEG_LEN)
+      sh_seg_len = stored_seg_len(data);
+    else if (addr == A_SEG_COUNT)
+      sh_seg_count = stored_seg_count(data);
+    else if (addr == A_NEGATE)
+      sh_negate = data & 32'hf;
+    else if (addr >= 12'h400 && addr < 12'h800) begin
+      if (r == R_LMS) begin
+        sh_lms[band] = data & 32'h1f01;
+        if (data[0])
+          taps_zero = 1'b0;
+      end else if (r == R_DELAY) begin
+        sh_delay[band] = stored_delay(data);
+      end else if (r == R_TAP_INDEX) begin
+        sh_tap_index[band] = data & 32'h1ff;
+      end else if (r >= R_TAP_WORD && r < R_TAP_WORD + 8'd4) begin
+        sh_tap_word[band][32 * (r - R_TAP_WORD) +: 32] = data;
+      end
+    end
+  endtask
+
+  // CASE FILES
+
+  typedef struct {
+    int line;
+    int phase;                          // -1 pre, -2 post, else the stream cycle
+    byte op;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    int deadline;
+  } op_t;
+
+  localparam int PH_PRE = -1;
+  localparam int PH_POST = -2;
+
+  logic [3:0] stim_valid [$];
+  logic [127:0] stim_data [$];
+  op_t ops [$];
+  int meta_cycles = -1;
+  int meta_samples [4] = '{default: -1};
+
+  function automatic string trim(input string s);
+    int first;
+    int last;
+    first = 0;
+    last = s.len() - 1;
+    while (first <= last && (s[first] == " " || s[first] == "\t" || s[first] == "\n" || s[first] == "\r"))
+      first++;
+    while (last >= first && (s[last] == " " || s[last] == "\t" || s[last] == "\n" || s[last] == "\r"))
+      last--;
+    return first > last ? "" : s.substr(first, last);
+  endfunction
+
+  function automatic bit is_hex(input string s);
+    if (s.len() == 0)
+      return 1'b0;
+    for (int i = 0; i < s.len(); i++)
+      if (!((s[i] >= "0" && s[i] <= "9") || (s[i] >= "a" && s[i] <= "f") || (s[i] >= "A" && s[i] <= "F")))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit is_decimal(input string s);
+    if (s.len() == 0)
+      return 1'b0;
+    for (int i = 0; i < s.len(); i++)
+      if (s[i] < "0" || s[i] > "9")
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void split(input string s, ref string fields [$]);
+    string word;
+    fields.delete();
+    word = "";
+    for (int i = 0; i < s.len(); i++) begin
+      if (s[i] == " " || s[i] == "\t") begin
+        if (word.len() > 0)
+          fields.push_back(word);
+        word = "";
+      end else begin
+        word = {word, s.substr(i, i)};
+      end
+    end
+    if (word.len() > 0)
+      fields.push_back(word);
+  endfunction
+
+  // Comment lines in the generated files start with # or //.
+  function automatic bit skip_line(input string s);
+    return s.len() == 0 || s[0] == "#" || (s.len() > 1 && s.substr(0, 1) == "//");
+  endfunction
+
+  task automatic load_stim(input string path);
+    int fd;
+    string line;
+    int number;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      error($sformatf("cannot open %s", path));
+      return;
+    end
+    number = 0;
+    while ($fgets(line, fd) > 0) begin
+      number++;
+      line = trim(line);
+      if (skip_line(line))
+        continue;
+      if (line.len() != 33 || !is_hex(line)) begin
+        error($sformatf("%s line %0d: expected 33 hex digits, read '%s'", path, number, line));
+        break;
+      end
+      begin
+        string digit;
+        logic [127:0] data;
+        digit = line.substr(0, 0);
+        for (int i = 0; i < 4; i++) begin
+          string chunk;
+          chunk = line.substr(1 + 8 * i, 8 + 8 * i);
+          data[127 - 32 * i -: 32] = chunk.atohex();
+        end
+        stim_valid.push_back(4'(digit.atohex()));
+        stim_data.push_back(data);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_expect(input string path, input int band);
+    int fd;
+    string line;
+    int number;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      error($sformatf("cannot open %s", path));
+      return;
+    end
+    number = 0;
+    while ($fgets(line, fd) > 0) begin
+      number++;
+      line = trim(line);
+      if (skip_line(line))
+        continue;
+      if (line.len() != 8 || !is_hex(line)) begin
+        error($sformatf("%s line %0d: expected 8 hex digits, read '%s'", path, number, line));
+        break;
+      end
+      expect_q[band].push_back(line.atohex());
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_ops(input string path);
+    int fd;
+    string line;
+    string fields [$];
+    int number;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      error($sformatf("cannot open %s", path));
+      return;
+    end
+    number = 0;
+    while ($fgets(line, fd) > 0) begin
+      op_t op;
+      bit ok;
+      number++;
+      line = trim(line);
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      split(line, fields);
+      ok = fields.size() == 6;
+      if (ok) begin
+        op.line = number;
+        op.op = fields[1][0];
+        ok = fields[1].len() == 1 && (op.op == "W" || op.op == "R" || op.op == "P");
+        ok &= is_hex(fields[2]) && is_hex(fields[3]) && is_hex(fields[4]);
+        op.addr = 12'(fields[2].atohex());
+        op.data = fields[3].atohex();
+        op.mask = fields[4].atohex();
+        if (fields[0] == "pre" || fields[0] == "post") begin
+          op.phase = fields[0] == "pre" ? PH_PRE : PH_POST;
+          ok &= fields[5] == "-";
+          op.deadline = -1;
+        end else begin
+          string cycle;
+          cycle = fields[0].substr(1, fields[0].len() - 1);
+          ok &= fields[0][0] == "@" && is_decimal(cycle) && is_decimal(fields[5]);
+          op.phase = cycle.atoi();
+          op.deadline = fields[5].atoi();
+        end
+      end
+      if (!ok) begin
+        error($sformatf("%s line %0d: cannot read '%s'", path, number, line));
+        continue;
+      end
+      ops.push_back(op);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_meta(input string path);
+    int fd;
+    string line;
+    string fields [$];
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      error($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      line = trim(line);
+      if (skip_line(line))
+        continue;
+      split(line, fields);
+      if (fields.size() < 2)
+        continue;
+      if (fields[0] == "cycles" && is_decimal(fields[1]))
+        meta_cycles = fields[1].atoi();
+      for (int k = 0; k < 4; k++)
+        if (fields[0] == $sformatf("samples_%0d", k) && is_decimal(fields[1]))
+          meta_samples[k] = fields[1].atoi();
+      if (fields[0] == "purpose")
+        $display("case %s: %s", case_name, line.substr(8, line.len() - 1));
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case(input string name);
+    string dir;
+    dir = {"tests/cases/", name, "/"};
+    stim_valid.delete();
+    stim_data.delete();
+    ops.delete();
+    for (int k = 0; k < 4; k++)
+      expect_q[k].delete();
+    load_meta({dir, "meta.txt"});
+    load_stim({dir, "stim.hex"});
+    load_ops({dir, "ops.txt"});
+    for (int k = 0; k < 4; k++)
+      load_expect({dir, $sformatf("expect_band%0d.hex", k)}, k);
+    if (meta_cycles != stim_valid.size())
+      error($sformatf("case %s: meta.txt gives %0d cycles, stim.hex has %0d", name, meta_cycles, stim_valid.size()));
+    for (int k = 0; k < 4; k++)
+      if (meta_samples[k] != expect_q[k].size())
+        error($sformatf("case %s: meta.txt gives %0d samples for band %0d, the expected file has %0d",
+                        name, meta_samples[k], k, expect_q[k].size()));
+  endtask
+
+  // CASE PLAYBACK
+
+  op_t stream_ops [$];
+  int stream_ops_open = 0;
+
+  task automatic perform_op(input op_t op);
+    logic [31:0] got;
+    int n;
+    if (op.op == "W") begin
+      write_reg(op.addr, op.data);
+      return;
+    end
+    n = 0;
+    do begin
+      read_reg(op.addr, got);
+      n++;
+    end while (op.op == "P" && (got & op.mask) !== (op.data & op.mask) && n < 4096);
+    if ((got & op.mask) !== (op.data & op.mask))
+      error($sformatf("ops.txt line %0d: %s %03h gave %08h, expected %08h under mask %08h%s",
+                      op.line, op.op == "P" ? "polling" : "reading", op.addr, got, op.data, op.mask,
+                      op.op == "P" ? " after 4096 reads" : ""));
+  endtask
+
+  // Transfers placed in the stream run in order on their own thread.
+  initial
+    forever begin
+      op_t op;
+      @(reg_tick);
+      if (stream_ops.size() == 0)
+        continue;
+      op = stream_ops.pop_front();
+      perform_op(op);
+      if (stream_now >= op.deadline)
+        error($sformatf("ops.txt line %0d: started at stream cycle %0d, done at %0d, deadline %0d",
+                        op.line, op.phase, stream_now, op.deadline));
+      stream_ops_open--;
+    end
+
+  task automatic play_case(input string name, input bit measure);
+    int cycles;
+    load_case(name);
+    cycles = stim_valid.size();
+    watchdog_ns = $realtime + (cycles + 40000) * clk_period + 400000.0;
+    traffic = T_IDLE;
+    foreach (ops[i])
+      if (ops[i].phase == PH_PRE)
+        perform_op(ops[i]);
+    wait_clk(16);
+    @(clk_tick);
+    traffic = T_CASE;
+    window_open = measure;
+    for (int c = 0; c < cycles + 64; c++) begin
+      if (c > 0)
+        @(clk_tick);
+      if (c < cycles) begin
+        chn_valid = stim_valid[c];
+        chn_data = stim_data[c];
+        drive_kind = K_CASE;
+        drive_cycle = c;
+      end else begin
+        chn_valid = 4'd0;
+        chn_data = {$urandom, $urandom, $urandom, $urandom};
+        drive_kind = K_FREE;
+        drive_cycle = -1;
+      end
+      stream_now = c;
+      foreach (ops[i])
+        if (ops[i].phase == c) begin
+          stream_ops_open++;
+          stream_ops.push_back(ops[i]);
+        end
+    end
+    while (stream_ops_open > 0) begin
+      @(clk_tick);
+      stream_now++;
+    end
+    stream_now = -1;
+    traffic = T_IDLE;
+    window_open = 1'b0;
+    foreach (ops[i])
+      if (ops[i].phase == PH_POST)
+        perform_op(ops[i]);
+    wait_clk(LATENCY + 4);
+    for (int k = 0; k < 4; k++) begin
+      $display("case %s band %0d: %0d samples checked, %0d expected", name, k, case_samples[k], meta_samples[k]);
+      if (expect_q[k].size() > 0)
+        error($sformatf("band %0d: %0d expected samples never left det_data, next %08h",
+                        k, expect_q[k].size(), expect_q[k][0]));
+    end
+    if (case_bad > 0)
+      $display("case %s: %0d samples differ from the model", name, case_bad);
+  endtask
+
+  task automatic report_throughput();
+    real span_ns;
+    real mbps;
+    if (window_first < 0.0) begin
+      error("no valid samples left det_data, so no throughput");
+      return;
+    end
+    span_ns = window_last - window_first + clk_period;
+    mbps = window_bits * 1000.0 / span_ns;
+    $display("throughput window %0.1f ns to %0.1f ns, %0d bits", window_first, window_last + clk_period, window_bits);
+    $display("FIGURE throughput_mbps %0.1f", mbps);
+  endtask
+
+  // RESET RUNS: CHECKS AFTER A RESET
+
+  task automatic expect_status(input logic [31:0] want, input logic [31:0] mask, input string what);
+    expect_reg(A_STATUS, want, mask | 32'hffff_ffe0, what);
+  endtask
+
+  task automatic clear_cmd_error();
+    write_reg(A_STATUS, ST_CMD_ERROR);
+    cmd_error_known = 1'b1;
+    cmd_error_value = 1'b0;
+  endtask
+
+  // Commands refused while the init pass runs. The pass takes 512 clk cycles,
+  // a transfer about ten reg_clk cycles, so each check confirms from the
+  // clock that the pass is still surely running.
+  function automatic bit init_surely_busy();
+    return $realtime < clk_release_ns + 440.0 * clk_period;
+  endfunction
+
+  task automatic refused_in_init(input logic [11:0] addr, input logic [31:0] data, input string what);
+    write_reg(addr, data);
+    if (!init_surely_busy()) begin
+      note($sformatf("%s: the init pass may have ended, refusal not judged", what));
+      cmd_error_known = 1'b0;
+      return;
+    end
+    expect_status(ST_CMD_ERROR, ST_CMD_ERROR | ST_INIT_DONE | ST_RUNNING | ST_CLEAR_BUSY, what);
+    clear_cmd_error();
+  endtask
+
+  task automatic init_checks(input int band);
+    logic [31:0] word;
+    refused_in_init(A_CTRL, 32'h1, "RUN before the init pass ends");
+    refused_in_init(band_addr(band, R_TAP_CMD), 32'h2, "tap write before the init pass ends");
+    for (int i = 0; i < 4; i++)
+      plain_write(band_addr(band, R_TAP_WORD + 8'(i)), $urandom);
+    write_reg(band_addr(band, R_TAP_CMD), 32'h1);
+    sh_tap_word[band] = 128'd0;
+    for (int i = 0; i < 4; i++)
+      checked_read(band_addr(band, R_TAP_WORD + 8'(i)), "tap read during the init pass returns zero");
+    expect_reg(12'h800 + 12'($urandom_range(2047)), 32'd0, 32'hffff_ffff, "accumulator after the init pass");
+    poll_reg(A_STATUS, ST_INIT_DONE, ST_INIT_DONE, 4096, "init pass");
+    init_done_seen = 1'b1;
+  endtask
+
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+  } probe_t;
+
+  probe_t stored_probe [12] = '{
+    '{A_SEG_LEN, 32'd0}, '{A_SEG_LEN, 32'd63}, '{A_SEG_LEN, 32'd64}, '{A_SEG_LEN, 32'd65535},
+    '{A_SEG_COUNT, 32'd0}, '{A_SEG_COUNT, 32'd513}, '{A_SEG_COUNT, 32'd1023}, '{A_SEG_COUNT, 32'd512},
+    '{A_SEG_COUNT, 32'd2}, '{A_NEGATE, 32'hf}, '{A_NEGATE, 32'h0}, '{A_SEG_LEN, 32'd256}
+  };
+
+  // Top addresses below 0x100 are taken as they are, the rest as band offsets.
+  logic [11:0] empty_probe [6] = '{12'h006, 12'h0ff, 12'h108, 12'h10f, 12'h118, 12'h1ff};
+
+  // Tap bank round trip, sequencer arm and disarm, accumulator clear, the
+  // mismatch bit and the stored forms of the plain registers. Needs an idle
+  // sequencer and a finished init pass.
+  task automatic idle_checks(input int band);
+    logic [127:0] word;
+    logic [8:0] entry;
+    logic [8:0] other;
+    int saved;
+
+    // tap bank
+    entry = 9'($urandom);
+    other = entry ^ 9'h155;
+    word = {$urandom, $urandom, $urandom, $urandom};
+    plain_write(band_addr(band, R_TAP_INDEX), {23'd0, entry});
+    for (int i = 0; i < 4; i++)
+      plain_write(band_addr(band, R_TAP_WORD + 8'(i)), word[32 * i +: 32]);
+    write_reg(band_addr(band, R_TAP_CMD), 32'h2);
+    checked_read(A_STATUS, "tap write while idle is accepted");
+    plain_write(band_addr(band, R_TAP_INDEX), {23'd0, other});
+    write_reg(band_addr(band, R_TAP_CMD), 32'h1);
+    sh_tap_word[band] = 128'd0;
+    for (int i = 0; i < 4; i++)
+      checked_read(band_addr(band, R_TAP_WORD + 8'(i)), "tap entry never written reads zero");
+    plain_write(band_addr(band, R_TAP_INDEX), {23'd0, entry});
+    write_reg(band_addr(band, R_TAP_CMD), 32'h1);
+    sh_tap_word[band] = word;
+    for (int i = 0; i < 4; i++)
+      checked_read(band_addr(band, R_TAP_WORD + 8'(i)), "tap entry read back");
+    checked_read(band_addr(band, R_TAP_CMD), "TAP_CMD reads zero");
+
+    // armed sequencer with no traffic, so no boundary can fall
+    saved = traffic;
+    traffic = T_IDLE;
+    wait_clk(LATENCY + 2);
+    write_reg(A_CTRL, 32'h1);
+    seq_ever_armed = 1'b1;
+    expect_status(ST_RUNNING, ST_RUNNING | ST_CMD_ERROR, "RUN while idle arms the sequencer");
+    expect_reg(A_SEG_INDEX, 32'd0, 32'hffff_ffff, "SEG_INDEX while armed");
+    write_reg(band_addr(band, R_TAP_CMD), 32'h2);
+    expect_status(ST_RUNNING | ST_CMD_ERROR, ST_RUNNING | ST_CMD_ERROR, "tap write while armed is refused");
+    clear_cmd_error();
+    write_reg(A_CTRL, 32'h3);
+    expect_status(ST_RUNNING | ST_CMD_ERROR, ST_RUNNING | ST_CMD_ERROR | ST_CLEAR_BUSY,
+                  "RUN again is no error, clear while armed is refused");
+    clear_cmd_error();
+    write_reg(A_CTRL, 32'h0);
+    expect_status(32'd0, ST_RUNNING | ST_CMD_ERROR, "RUN cleared while armed idles at once");
+    traffic = saved;
+
+    // accumulator clear
+    write_reg(A_CTRL, 32'h2);
+    expect_status(ST_CLEAR_BUSY, ST_CLEAR_BUSY | ST_CMD_ERROR | ST_RUNNING, "clear while idle is accepted");
+    write_reg(A_CTRL, 32'h1);
+    expect_status(ST_CLEAR_BUSY | ST_CMD_ERROR, ST_CLEAR_BUSY | ST_CMD_ERROR | ST_RUNNING,
+                  "RUN during the clear is refused");
+    clear_cmd_error();
+    expect_reg(12'h800 + 12'($urandom_range(2047)), 32'd0, 32'hffff_ffff, "accumulator read waits for the clear");
+    expect_status(32'd0, ST_CLEAR_BUSY | ST_RUNNING | ST_CMD_ERROR, "clear finished");
+    accum_zero = 1'b1;
+
+    // mismatch
+    saved = unequal_per_mille;
+    unequal_per_mille = 0;
+    wait_clk(LATENCY + 2);
+    write_reg(A_STATUS, ST_MISMATCH);
+    expect_status(32'd0, ST_MISMATCH, "MISMATCH cleared");
+    @(clk_tick);
+    inject_unequal = 1;
+    wait_clk(4);
+    expect_status(ST_MISMATCH, ST_MISMATCH, "one cycle of unequal chn_valid sets MISMATCH");
+    wait_clk(4);
+    expect_status(ST_MISMATCH, ST_MISMATCH, "MISMATCH is sticky");
+    write_reg(A_STATUS, ST_MISMATCH);
+    expect_status(32'd0, ST_MISMATCH, "MISMATCH cleared again");
+    mismatch_known = 1'b1;
+    unequal_per_mille = saved;
+
+    // stored forms and empty addresses
+    foreach (stored_probe[i]) begin
+      plain_write(stored_probe[i].addr, stored_probe[i].data);
+      checked_read(stored_probe[i].addr, "stored form");
+    end
+    plain_write(band_addr(band, R_DELAY), 32'd1025);
+    checked_read(band_addr(band, R_DELAY), "DELAY above 1024");
+    plain_write(band_addr(band, R_DELAY), 32'd0);
+    checked_read(band_addr(band, R_DELAY), "DELAY of 0");
+    plain_write(band_addr(band, R_LMS), 32'h0000_1f00);
+    checked_read(band_addr(band, R_LMS), "LMS fields");
+    foreach (empty_probe[i]) begin
+      logic [11:0] addr;
+      addr = empty_probe[i] < 12'h100 ? empty_probe[i] : band_addr(band, empty_probe[i][7:0]);
+      write_reg(addr, $urandom);
+      checked_read(addr, "unlisted address");
+    end
+    write_reg(A_SEG_INDEX, 32'h1ff);
+    checked_read(A_SEG_INDEX, "SEG_INDEX is read-only");
+    for (int t = 0; t < 8; t++) begin
+      write_reg(band_addr(band, R_TAP_LIVE + 8'(t)), $urandom);
+      checked_read(band_addr(band, R_TAP_LIVE + 8'(t)), "live taps are zero and read-only");
+    end
+    write_reg(12'h800 + 12'($urandom_range(2047)), $urandom);
+    checked_read(12'h800 + 12'($urandom_range(2047)), "accumulators are read-only");
+  endtask
+
+  // RESET RUNS: RANDOM TRANSFERS
+
+  task automatic random_transfer();
+    int band;
+    int pick;
+    logic [11:0] addr;
+    band = $urandom_range(3);
+    pick = $urandom_range(99);
+    if (pick < 30) begin
+      case ($urandom_range(5))
+        0: addr = A_SEG_LEN;
+        1: addr = A_SEG_COUNT;
+        2: addr = A_NEGATE;
+        3: addr = band_addr(band, R_DELAY);
+        4: addr = band_addr(band, R_TAP_INDEX);
+        default: addr = band_addr(band, R_TAP_WORD + 8'($urandom_range(3)));
+      endcase
+      plain_write(addr, addr >= band_addr(band, R_TAP_WORD) ? $urandom : ($urandom & 32'hffff));
+    end else if (pick < 40) begin
+      plain_write(band_addr(band, R_LMS), {19'd0, 5'($urandom_range(6, 20)), 7'd0, 1'($urandom)});
+    end else if (pick < 47) begin
+      write_reg(A_CTRL, 32'($urandom_range(1)));
+      seq_idle_known = 1'b0;
+      seq_ever_armed = 1'b1;
+      cmd_error_known = 1'b0;
+      taps_zero = 1'b0;
+      accum_zero = 1'b0;
+      for (int k = 0; k < 4; k++)
+        sh_tap_word_known[k] = 1'b0;
+    end else if (pick < 52) begin
+      write_reg(band_addr(band, R_TAP_CMD), 32'($urandom_range(1, 2)));
+      sh_tap_word_known[band] = 1'b0;
+      cmd_error_known = 1'b0;
+    end else if (pick < 56) begin
+      write_reg(A_STATUS, ST_CMD_ERROR);
+      cmd_error_known = 1'b1;
+      cmd_error_value = 1'b0;
+    end else begin
+      case ($urandom_range(6))
+        0: addr = A_STATUS;
+        1: addr = A_SEG_INDEX;
+        2: addr = 12'h800 + 12'($urandom_range(2047));
+        3: addr = band_addr(band, R_TAP_LIVE + 8'($urandom_range(7)));
+        4: addr = 12'($urandom_range(12'h006, 12'h3ff));
+        5: addr = A_CTRL;
+        default: addr = band_addr(band, 8'($urandom_range(7)));
+      endcase
+      checked_read(addr, "random read");
+    end
+  endtask
+
+  // RESET RUNS: A RESET IN EACH CYCLE OF A TRANSFER
+
+  localparam int RK_CLK = 0;
+  localparam int RK_REG = 1;
+  localparam int RK_BOTH = 2;
+
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] reset_value;
+    logic [31:0] old_value;
+    logic [31:0] value;
+  } victim_t;
+
+  function automatic victim_t choose_victim(input int index);
+    victim_t v;
+    int band;
+    band = index % 4;
+    case (index % 4)
+      0: begin
+        v.addr = A_SEG_LEN;
+        v.reset_value = SEG_LEN_RESET;
+        v.old_value = sh_seg_len;
+        do v.value = 32'($urandom_range(64, 65535)); while (v.value == v.old_value || v.value == v.reset_value);
+      end
+      1: begin
+        v.addr = band_addr(band, R_DELAY);
+        v.reset_value = DELAY_RESET;
+        v.old_value = sh_delay[band];
+        do v.value = 32'($urandom_range(2, 1024)); while (v.value == v.old_value);
+      end
+      2: begin
+        v.addr = A_NEGATE;
+        v.reset_value = 32'd0;
+        v.old_value = sh_negate;
+        do v.value = 32'($urandom_range(1, 15)); while (v.value == v.old_value);
+      end
+      default: begin
+        v.addr = band_addr(band, R_LMS);
+        v.reset_value = LMS_RESET;
+        v.old_value = sh_lms[band];
+        do v.value = {19'd0, 5'($urandom_range(31)), 8'd0}; while (v.value == v.old_value || v.value == v.reset_value);
+      end
+    endcase
+    return v;
+  endfunction
+
+  task automatic set_shadow(input logic [11:0] addr, input logic [31:0] value);
+    int band;
+    band = int'(addr[9:8]);
+    if (addr == A_SEG_LEN)
+      sh_seg_len = value;
+    else if (addr == A_NEGATE)
+      sh_negate = value;
+    else if (addr[7:0] == R_DELAY)
+      sh_delay[band] = value;
+    else
+      sh_lms[band] = value;
+  endtask
+
+  function automatic string kind_name(input int kind);
+    return kind == RK_CLK ? "rst_n" : (kind == RK_REG ? "reg_rst_n" : "both resets");
+  endfunction
+
+  // Returns 0 once the transfer ended before the given cycle.
+  task automatic reset_in_transfer(input int kind, input int cycle, input int index, output bit reached);
+    victim_t v;
+    bit acked_before;
+    bit first_done;
+    logic [31:0] first_value;
+    logic [31:0] got;
+    int status;
+    int my_serial;
+
+    v = choose_victim(index);
+    reached = 1'b0;
+    acked_before = 1'b0;
+    first_done = 1'b0;
+    my_serial = xfer_serial + 1;
+    fork
+      begin
+        logic [31:0] unused;
+        xfer(1'b1, v.addr, v.value, unused, status);
+      end
+      begin
+        bit seen_ack;
+        bit fallen;
+        wait (xfer_serial == my_serial);
+        seen_ack = 1'b0;
+        fallen = 1'b0;
+        while (reg_ticks < xfer_req_tick + cycle && !fallen) begin
+          @(reg_tick);
+          if (ack_now)
+            seen_ack = 1'b1;
+          else if (seen_ack && reg_ticks < xfer_req_tick + cycle)
+            fallen = 1'b1;
+        end
+        if (ack_now)
+          seen_ack = 1'b1;
+        if (!fallen) begin
+          reached = 1'b1;
+          acked_before = seen_ack;
+          if (kind == RK_CLK) begin
+            @(clk_tick);
+            clk_reset_pulse(4);
+            @(reg_tick);
+          end else if (kind == RK_REG) begin
+            reg_reset_pulse(4);
+            @(reg_tick);
+          end else begin
+            both_reset_pulse(4, 4);
+            @(reg_tick);
+          end
+          if (!port_busy) begin
+            xfer(1'b0, v.addr, 32'd0, first_value, status, 1'b1);
+            first_done = 1'b1;
+          end
+        end
+      end
+    join
+    if (!reached)
+      return;
+
+    if (!first_done)
+      read_reg(v.addr, first_value);
+    if (kind != RK_REG)
+      shadow_reset();
+    got = first_value;
+    if (kind == RK_CLK && acked_before && got !== v.reset_value)
+      error($sformatf("rst_n in cycle %0d after an acknowledged write of %08h to %03h: read %08h, not the reset value %08h",
+                      cycle, v.value, v.addr, got, v.reset_value));
+    else if (kind == RK_CLK && got !== v.reset_value && got !== v.value)
+      error($sformatf("rst_n in cycle %0d of a write of %08h to %03h: read %08h, neither the write nor the reset value %08h",
+                      cycle, v.value, v.addr, got, v.reset_value));
+    else if (kind == RK_REG && acked_before && got !== v.value)
+      error($sformatf("reg_rst_n in cycle %0d after an acknowledged write of %08h to %03h: read %08h",
+                      cycle, v.value, v.addr, got));
+    else if (kind == RK_REG && got !== v.old_value && got !== v.value)
+      error($sformatf("reg_rst_n in cycle %0d of a write of %08h to %03h: read %08h, neither the write nor the old %08h",
+                      cycle, v.value, v.addr, got, v.old_value));
+    else if (kind == RK_BOTH && got !== v.reset_value)
+      error($sformatf("both resets in cycle %0d of a write of %08h to %03h: read %08h, not the reset value %08h",
+                      cycle, v.value, v.addr, got, v.reset_value));
+    set_shadow(v.addr, got);
+
+    // later transfers are not disturbed by the abandoned one
+    read_reg(v.addr, got);
+    if (got !== first_value)
+      error($sformatf("%s in cycle %0d: %03h read %08h, then %08h", kind_name(kind), cycle, v.addr, first_value, got));
+    v = choose_victim(index);
+    plain_write(v.addr, v.value);
+    checked_read(v.addr, $sformatf("write after %s in cycle %0d", kind_name(kind), cycle));
+    if (kind != RK_REG)
+      checked_read(A_STATUS, $sformatf("status after %s in cycle %0d", kind_name(kind), cycle));
+  endtask
+
+  task automatic reset_sweep(input int kind);
+    bit reached;
+    int cycle;
+    cycle = 0;
+    do begin
+      reset_in_transfer(kind, cycle, cycle, reached);
+      cycle++;
+    end while (reached && cycle < 64);
+    $display("%s asserted in each of %0d reg_clk cycles of a transfer", kind_name(kind), cycle - 1);
+    if (cycle < 4)
+      error($sformatf("transfer shorter than %0d reg_clk cycles, sweep not credible", cycle));
+  endtask
+
+  // RESET RUNS: LONG RESETS
+
+  // A request raised while rst_n is held gets no acknowledge until the clk
+  // side is out of reset, and is then performed once.
+  task automatic request_during_clk_reset(input int kind);
+    logic [31:0] value;
+    logic [31:0] unused;
+    int status;
+    value = 32'($urandom_range(64, 65535));
+    @(reg_tick);
+    fork
+      begin
+        if (kind == RK_BOTH) begin
+          both_reset_pulse(60, 4);
+        end else begin
+          @(clk_tick);
+          clk_reset_pulse(60);
+        end
+      end
+      begin
+        if (kind == RK_BOTH) begin
+          wait (reg_rst_n == 1'b0);
+          wait (reg_rst_n == 1'b1);
+          @(reg_tick);
+          xfer(1'b1, A_SEG_LEN, value, unused, status, 1'b1);
+        end else begin
+          wait_reg(2);
+          xfer(1'b1, A_SEG_LEN, value, unused, status, 1'b1);
+        end
+      end
+    join
+    shadow_reset();
+    sh_seg_len = value;
+    checked_read(A_SEG_LEN, "write requested while rst_n was asserted");
+  endtask
+
+  // A request raised and dropped while reg_rst_n is held is not taken.
+  task automatic request_during_reg_reset();
+    logic [31:0] value;
+    do value = 32'($urandom_range(64, 65535)); while (value == sh_seg_len);
+    @(reg_tick);
+    fork
+      reg_reset_pulse(6);
+      begin
+        @(reg_tick);
+        reg_we = 1'b1;
+        reg_addr = A_SEG_LEN;
+        reg_wdata = value;
+        reg_req = 1'b1;
+        wait_reg(2);
+        reg_req = 1'b0;
+      end
+    join
+    checked_read(A_SEG_LEN, "request raised and dropped during reg_rst_n is not taken");
+  endtask
+
+  // RESET RUNS
+
+  task automatic run_reset(input int kind);
+    int band;
+    band = $urandom_range(3);
+    watchdog_ns = 3000000.0;
+    power_on_reset();
+    shadow_reset();
+    traffic = T_RANDOM;
+
+    // first transfer in the cycle after release
+    @(reg_tick);
+    begin
+      logic [31:0] got;
+      int status;
+      xfer(1'b0, A_STATUS, 32'd0, got, status, 1'b1);
+      if (got !== 32'd0)
+        error($sformatf("STATUS right after reset reads %08h, expected 0", got));
+    end
+    init_checks(band);
+    idle_checks(band);
+
+    // random start state
+    unequal_per_mille = 3;
+    mismatch_known = 1'b0;
+    repeat (40)
+      random_transfer();
+    unequal_per_mille = 0;
+    mismatch_known = 1'b0;
+
+    if (kind == RK_REG) begin
+      request_during_reg_reset();
+    end else begin
+      request_during_clk_reset(kind);
+      refused_in_init(A_CTRL, 32'h2, "clear before the init pass ends");
+      repeat (10)
+        random_transfer();
+    end
+
+    reset_sweep(kind);
+
+    // last reset with the stream stopped, so that the case starts from reset
+    traffic = T_IDLE;
+    wait (!port_busy);
+    wait_clk(LATENCY + 4);
+    if (kind == RK_REG) begin
+      @(clk_tick);
+      clk_reset_pulse(4);
+      wait_clk(8);
+      @(reg_tick);
+      reg_reset_pulse(4);
+    end else if (kind == RK_CLK) begin
+      @(clk_tick);
+      clk_reset_pulse(4);
+    end else begin
+      @(reg_tick);
+      both_reset_pulse(4, 4);
+    end
+    shadow_reset();
+    @(reg_tick);
+    begin
+      logic [31:0] got;
+      int status;
+      xfer(1'b0, A_SEG_LEN, 32'd0, got, status, 1'b1);
+      if (got !== SEG_LEN_RESET)
+        error($sformatf("SEG_LEN after the last reset reads %08h", got));
+    end
+    play_case(case_name, 1'b0);
+  endtask
+
+  // MAIN
+
+  function automatic int unsigned name_seed(input string s);
+    int unsigned h;
+    h = 32'd2166136261;
+    for (int i = 0; i < s.len(); i++)
+      h = (h ^ 32'(s[i])) * 32'd16777619;
+    return h;
+  endfunction
+
+  initial begin
+    int unsigned seed;
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name == "workload" ? "workload" : "short";
+    seed = name_seed({test_name, "/", case_name});
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, clk_period);
+
+    if (test_name == "workload") begin
+      power_on_reset();
+      play_case(case_name, 1'b1);
+      report_throughput();
+    end else if (test_name == "stream") begin
+      power_on_reset();
+      play_case(case_name, 1'b0);
+    end else if (test_name == "reset_clk") begin
+      run_reset(RK_CLK);
+    end else if (test_name == "reset_reg") begin
+      run_reset(RK_REG);
+    end else if (test_name == "reset_both") begin
+      run_reset(RK_BOTH);
+    end else begin
+      error($sformatf("unknown +test=%s", test_name));
+    end
+    wait_clk(4);
+    finish_run();
+  end
+
+endmodule
