@@ -43,8 +43,8 @@ Stream behaviour
   that follows, so ``det_valid`` is ``chn_valid`` delayed by six cycles.
 - While ``det_valid[k]`` is low, band k's ``det_data`` bits keep the last valid
   sample. All are zero after ``rst_n``.
-- While ``rst_n`` is asserted, and for six cycles after its release,
-  ``det_valid`` is low.
+- While ``rst_n`` is asserted, and for eight cycles after its release (two in
+  the reset synchronizer and six in the pipeline), ``det_valid`` is low.
 - Until the init engine has finished, y equals x for every band.
 
 Register port
