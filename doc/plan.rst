@@ -31,7 +31,7 @@ partition instances          ``u_band0`` to ``u_band3``
 clocks (SDC name = port)     ``clk`` 100 MHz, ``reg_clk`` 25 MHz, asynchronous
 resets, active low           ``rst_n`` (``clk`` domain), ``reg_rst_n`` (``reg_clk`` domain)
 modes                        ``func``, ``shift``
-sizing parameter             ``NUM_TAPS`` (3 to 5), set to 4
+sizing parameter             ``NUM_TAPS`` (3 to 5), set to 3
 ============================ ==================================================
 
 Word formats
@@ -254,7 +254,7 @@ segment in its tap bank, two 512x64 single-port memories read as one 128-bit
 word (memory A holds bits 63:0).
 
 Tap word. Each tap component is stored with its upper B = min(18,
-floor(64 / NUM_TAPS)) bits (16 for four taps). Component c (c = 2t for I,
+floor(64 / NUM_TAPS)) bits (18 for three taps, 16 for four). Component c (c = 2t for I,
 c = 2t+1 for Q) occupies word bits B*c+B-1 down to B*c. A load restores
 W = {stored bits, zeros}. Unused word bits are written as zero.
 
@@ -690,9 +690,14 @@ longest such wire carries the reference of ``u_band0`` to error former 3 under
 Sizes
 -----
 
-NUM_TAPS is planned at 4. The first synthesis counts the cells of the
-partition and of the top with that value, and the final value is then chosen
-within 3 to 5. Those counts and the choice will be entered here from the
-synthesis runs. Until then the floorplan above rests on the estimates of
-17,000 cells per partition and 16,000 for the top. The sign-off ceilings are
-34,000 cells per partition and 32,000 for the top.
+NUM_TAPS was planned at 4. The first synthesis of the partition with four
+taps (ORFS synthesis at both corners, run ``synth-band`` of the run table)
+gave 31,395 cells, of which about 5,550 are buffers and inverters that the
+flow adds, so about 25,850 logic cells against the estimate of 17,000. The
+FIR holds about 60% of them (16 multipliers of 12 by 10 bits). Three taps
+remove four of those multipliers and two of the LMS products, so NUM_TAPS is
+set to 3, the value of 3 to 5 that comes nearest the estimate. The counts with
+three taps are in the run table. The top's own logic came to about 17,150 cells
+in a first quick synthesis against the slow library, against the estimate of
+16,000. The sign-off ceilings are 34,000 cells per partition and 32,000 for the
+top.

@@ -1,6 +1,6 @@
 // Hardened partition that filters, delays and adapts one band.
 module irc_band #(
-  parameter NUM_TAPS = 4
+  parameter NUM_TAPS = 3
 ) (
   input         clk,
   input         rst_n,

@@ -1,6 +1,6 @@
 // Band registers and the slave side of the configuration bus.
 module irc_band_regs #(
-  parameter NUM_TAPS = 4
+  parameter NUM_TAPS = 3
 ) (
   input                         clk,
   input                         rst_n,

@@ -1,6 +1,6 @@
 // Conjugate-branch FIR of one band, with its input, product and output registers.
 module irc_fir #(
-  parameter NUM_TAPS = 4
+  parameter NUM_TAPS = 3
 ) (
   input                          clk,
   input                          rst_n,

@@ -1,6 +1,6 @@
 // Complex LMS update of the band's taps, from the error register to the tap registers.
 module irc_lms #(
-  parameter NUM_TAPS = 4
+  parameter NUM_TAPS = 3
 ) (
   input                          clk,
   input                          rst_n,

@@ -1,6 +1,6 @@
 // Tap bank with one tap set per segment, its init engine and the boundary swap.
 module irc_tap_bank #(
-  parameter NUM_TAPS = 4
+  parameter NUM_TAPS = 3
 ) (
   input                          clk,
   input                          rst_n,
