@@ -1,0 +1,39 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# The flow leaves scan_en free (mode flow), so that one run repairs both
+# the functional and the shift paths.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLK
+set period 10.0
+if {$mode eq "shift"} {
+  set period 40.0
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ELECTRICAL
+set_max_fanout 8 [current_design]
+
+# TEST MODE
+if {$mode eq "func"} {
+  # Scan shift is off in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Every flop shifts and every clock gate is open in shift mode.
+  set_case_analysis 1 [get_ports scan_en]
+}

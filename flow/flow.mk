@@ -1,0 +1,84 @@
+LEVEL ?= irc_band
+include flow/$(LEVEL)/config.mk
+
+export RUN_DIR = build/$(LEVEL)
+ORFS_WORK = $(abspath $(RUN_DIR)/orfs)
+ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+COMMON = flow/kit.mk flow/$(LEVEL)/config.mk flow/scripts/open.tcl $(SDC_FILES)
+
+define stage
+	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
+	$(3) $(OPENROAD) $(2) > $(RUN_DIR)/logs/$(1).log 2>&1 || (tail -n 20 $(RUN_DIR)/logs/$(1).log; false)
+endef
+
+.PHONY: synth floorplan place route-estimate picture abstract check-floorplan
+synth: $(RUN_DIR)/1_synth.v
+floorplan: $(RUN_DIR)/2_5_pdn.odb
+place: $(RUN_DIR)/3_3_place.odb
+
+# SYNTHESIS
+$(RUN_DIR)/1_synth.v: $(VERILOG_FILES) $(SYNTH_DEPENDS) flow/kit.mk flow/$(LEVEL)/config.mk
+	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(LEVEL)/config.mk \
+	  WORK_HOME=$(ORFS_WORK) $(ORFS_RESULTS)/1_2_yosys.v > $(RUN_DIR)/logs/1_synth.log 2>&1
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(RUN_DIR)/reports/1_synth_stat.txt
+
+# FLOORPLAN
+$(RUN_DIR)/2_1_floorplan.odb: $(RUN_DIR)/1_synth.v flow/$(LEVEL)/floorplan.tcl flow/scripts/tracks.tcl $(COMMON)
+	$(call stage,2_1_floorplan,flow/$(LEVEL)/floorplan.tcl)
+
+$(RUN_DIR)/2_2_macros.odb: $(RUN_DIR)/2_1_floorplan.odb flow/$(LEVEL)/macros.tcl
+	$(call stage,2_2_macros,flow/$(LEVEL)/macros.tcl)
+
+$(RUN_DIR)/2_3_pins.odb: $(RUN_DIR)/2_2_macros.odb flow/$(LEVEL)/pins.tcl
+	$(call stage,2_3_pins,flow/$(LEVEL)/pins.tcl)
+
+# Flops are swapped for scan flops ahead of the grid, since scan_replace
+# crashes on this kit once the grid is built.
+$(RUN_DIR)/2_4_scan.odb: $(RUN_DIR)/2_3_pins.odb flow/scripts/scan_replace.tcl
+	$(call stage,2_4_scan,flow/scripts/scan_replace.tcl)
+
+$(RUN_DIR)/2_5_pdn.odb: $(RUN_DIR)/2_4_scan.odb flow/$(LEVEL)/pdn.tcl
+	$(call stage,2_5_pdn,flow/$(LEVEL)/pdn.tcl)
+
+# PLACEMENT
+$(RUN_DIR)/3_1_global.odb: $(RUN_DIR)/2_5_pdn.odb flow/scripts/global_place.tcl
+	$(call stage,3_1_global,flow/scripts/global_place.tcl)
+
+$(RUN_DIR)/3_2_chains.odb: $(RUN_DIR)/3_1_global.odb flow/scripts/scan_chains.tcl
+	$(call stage,3_2_chains,flow/scripts/scan_chains.tcl)
+
+$(RUN_DIR)/3_3_place.odb: $(RUN_DIR)/3_2_chains.odb flow/scripts/place.tcl flow/scripts/report.tcl
+	$(call stage,3_3_place,flow/scripts/place.tcl)
+
+$(RUN_DIR)/reports/congestion.rpt: $(RUN_DIR)/3_3_place.odb flow/scripts/route_estimate.tcl
+	$(call stage,3_4_route_estimate,flow/scripts/route_estimate.tcl)
+route-estimate: $(RUN_DIR)/reports/congestion.rpt
+
+$(RUN_DIR)/reports/3_3_place.png: $(RUN_DIR)/3_3_place.odb flow/scripts/picture.tcl flow/scripts/picture.py
+	$(call stage,picture,flow/scripts/picture.tcl,PICTURE_STAGE=3_3_place)
+	python3 flow/scripts/picture.py $(RUN_DIR)/reports/3_3_place.boxes $@
+picture: $(RUN_DIR)/reports/3_3_place.png
+
+# ABSTRACT
+# Views of the latest database for the level above. Before routing they rest
+# on placement parasitics and ideal clocks, so they are estimates.
+ABSTRACT_STAGE ?= 3_3_place
+ABSTRACT = $(RUN_DIR)/abstract/$(DESIGN_NAME)
+$(ABSTRACT)_slow.lib $(ABSTRACT).lef: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl
+	$(call stage,abstract_slow,flow/scripts/abstract.tcl,CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(ABSTRACT)_fast.lib: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl
+	$(call stage,abstract_fast,flow/scripts/abstract.tcl,CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(ABSTRACT)_typ.lib: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl
+	$(call stage,abstract_typ,flow/scripts/abstract.tcl,CORNERS=typ ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+abstract: $(ABSTRACT)_slow.lib $(ABSTRACT)_fast.lib $(ABSTRACT)_typ.lib $(ABSTRACT).lef
+
+# CHECKS
+export CHECK_DB ?= $(RUN_DIR)/3_3_place.odb
+export CHECK_FACTS ?= $(RUN_DIR)/reports/floorplan_facts.txt
+check-floorplan: $(CHECK_DB) scripts/check_floorplan.tcl scripts/check_floorplan.py
+	$(OPENROAD) scripts/check_floorplan.tcl > $(RUN_DIR)/logs/check_floorplan.log 2>&1 \
+	  || (tail -n 20 $(RUN_DIR)/logs/check_floorplan.log; false)
+	python3 scripts/check_floorplan.py $(CHECK_FACTS) flow/$(LEVEL)/floorplan_targets.txt

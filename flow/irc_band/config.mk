@@ -1,0 +1,45 @@
+include flow/kit.mk
+
+export DESIGN_NAME = irc_band
+BAND_VERILOG ?= $(sort $(wildcard rtl/core/*.v)) $(sort $(wildcard rtl/ihp/*.v))
+export VERILOG_FILES = $(BAND_VERILOG)
+
+# CONSTRAINTS
+# The same files serve sign-off's func and shift modes, which set
+# SIGNOFF_MODE. Without it they give the flow's own mode, with scan_en
+# left free. SDC_FILE only feeds the synthesis step's copy.
+export SDC_FILE = constraints/irc_band/clocks.sdc
+export SDC_FILES = constraints/irc_band/clocks.sdc constraints/irc_band/ports.sdc
+
+# SYNTHESIS
+# The default ABC script leaves slow logic on this kit. The area script maps
+# for delay, and the buffers that it adds are removed at the floorplan.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_MEMORY_MAX_BITS = 4096
+
+# FLOORPLAN
+export CORE_UTILIZATION = 0.52
+# Margins keep the core on whole sites and rows of the die's own grid.
+export CORE_MARGIN_X = 10.08
+export CORE_MARGIN_Y = 11.34
+export MACRO_SPACING = 10.08
+export MACRO_HALO = 20
+export BANK_BAND_HEIGHT = 100
+export BANK_BAND_DENSITY = 35
+export EAST_COLUMN_WIDTH = 260
+export PIN_LAYER = Metal4
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# SCAN
+export SCAN_CHAINS = 2
+
+# PLACEMENT
+# Scan flops, port buffers and the placer's pin allowance bring the cells to
+# about 68% of the free core. The placer raises a lower target to that.
+export PLACE_DENSITY = 0.68
+export PORT_BUFFER = sg13g2_buf_4
+export SETUP_MARGIN = 0.1

@@ -1,0 +1,53 @@
+include flow/kit.mk
+
+export DESIGN_NAME = irc_top
+TOP_VERILOG ?= $(sort $(wildcard rtl/core/*.v)) $(sort $(wildcard rtl/ihp/*.v))
+export VERILOG_FILES = $(TOP_VERILOG)
+
+# CONSTRAINTS
+# The same files serve sign-off's func and shift modes, which set
+# SIGNOFF_MODE. Without it they give the flow's own mode, with scan_en and
+# scan_mode left free. SDC_FILE only feeds the synthesis step's copy.
+export SDC_FILE = constraints/irc_top/clocks.sdc
+export SDC_FILES = constraints/irc_top/clocks.sdc constraints/irc_top/ports.sdc constraints/irc_top/crossings.sdc
+
+# PARTITION VIEWS
+# The partition is read as a hardened block with one view per corner.
+PARTITION = build/irc_band/abstract/irc_band
+export SYNTH_BLACKBOXES = irc_band
+export ADDITIONAL_LEFS += $(PARTITION).lef
+export SLOW_LIB_FILES += $(PARTITION)_slow.lib
+export FAST_LIB_FILES += $(PARTITION)_fast.lib
+export PARTITION_MASTER = irc_band
+SYNTH_DEPENDS = $(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_fast.lib
+
+# SYNTHESIS
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_MEMORY_MAX_BITS = 4096
+
+# FLOORPLAN
+export CORE_UTILIZATION = 0.52
+export CORE_MARGIN_X = 10.08
+export CORE_MARGIN_Y = 11.34
+export MACRO_HALO = 20
+export MACRO_SPACING = 10.08
+export PARTITION_SPACING = 30
+export WEST_COLUMN_WIDTH = 100
+export SOUTH_STRIP_ROWS = 48
+export NORTH_BAND_HEIGHT = 108.7
+export PIN_LAYER_SOUTH = Metal4
+export PIN_LAYER_WEST = Metal3
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# SCAN
+export SCAN_CHAINS = 9
+export SCAN_SYNC_FIRST = *.stage1$$*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PORT_BUFFER = sg13g2_buf_4
+export SETUP_MARGIN = 0.1

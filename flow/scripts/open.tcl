@@ -1,0 +1,83 @@
+# KIT
+proc read_kit {} {
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# DESIGN
+proc open_netlist {netlist} {
+  read_kit
+  read_verilog $netlist
+  link_design $::env(DESIGN_NAME)
+  read_constraints
+}
+
+proc open_stage {stage} {
+  read_kit
+  read_db $::env(RUN_DIR)/$stage.odb
+  read_constraints
+}
+
+proc read_constraints {} {
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_stage {stage} {
+  write_db $::env(RUN_DIR)/$stage.odb
+}
+
+# UNITS
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# QUERIES
+proc macro_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [macro_insts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc std_cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}

@@ -1,0 +1,46 @@
+source flow/scripts/open.tcl
+open_stage 3_2_chains
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP REPAIR
+# Clocks are still ideal, so the margin stands in for what the tree costs.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+
+# The repair strings chains of rebuffer cells along side paths on this kit.
+# Every rebuffer that drives or is driven by another one alone is removed,
+# and a second pass without buffering mends what that costs.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set loads [[[$inst findITerm X] getNet] getITerms]
+  set driver [[[$inst findITerm A] getNet] getITerms]
+  foreach iterm [concat $loads $driver] {
+    set other [$iterm getInst]
+    if {$other ne $inst && [string match rebuffer* [$other getName]]} {
+      lappend chained [$inst getName]
+      break
+    }
+  }
+}
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+    -sequence "unbuffer,sizeup,swap,clone,split" -skip_last_gasp
+}
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 3_3_place
+source flow/scripts/report.tcl
