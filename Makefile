@@ -55,3 +55,52 @@ clean-band:
 	rm -rf build/irc_band
 clean-top:
 	rm -rf build/irc_top
+
+# VERIFICATION
+SIGNOFF_OUT = build/signoff_runs
+
+.PHONY: cases check-cases model-test bench mutants early-band early-top
+cases:
+	python3 model/gen_cases.py
+
+# The committed cases must equal what the model writes now.
+check-cases:
+	rm -rf build/cases_check && mkdir -p build/cases_check
+	cp -r model build/cases_check/
+	cd build/cases_check && mkdir -p tests && python3 model/gen_cases.py > gen.log
+	diff -r -x floorplan_bad tests/cases build/cases_check/tests/cases
+	@echo "committed cases equal the model's"
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	signoff run signoff/irc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run signoff/irc_top.toml --only mutants --out $(SIGNOFF_OUT)/mutants
+
+early-band: place-band
+	$(FLOW) LEVEL=irc_band check-place
+	signoff run signoff/irc_band.toml --early build/irc_band/3_3_place.odb
+
+early-top: synth-top
+	signoff run signoff/irc_top.toml --early build/irc_top/1_synth.v
+
+# CI
+# Each step prints PASS or FAIL; the last line counts them.
+CI_STEPS = model-test check-cases bench mutants early-band check-floorplan-band check-floorplan-bad early-top
+
+.PHONY: ci
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    echo "PASS $$step"; passed=$$((passed+1)); \
+	  else \
+	    echo "FAIL $$step"; tail -n 30 build/ci/$$step.log; failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -12,7 +12,7 @@ define stage
 	$(3) $(OPENROAD) $(2) > $(RUN_DIR)/logs/$(1).log 2>&1 || (tail -n 20 $(RUN_DIR)/logs/$(1).log; false)
 endef
 
-.PHONY: synth floorplan place route-estimate picture abstract check-floorplan
+.PHONY: synth floorplan place route-estimate picture abstract check-floorplan check-place
 synth: $(RUN_DIR)/1_synth.v
 floorplan: $(RUN_DIR)/2_5_pdn.odb
 place: $(RUN_DIR)/3_3_place.odb
@@ -82,3 +82,8 @@ check-floorplan: $(CHECK_DB) scripts/check_floorplan.tcl scripts/check_floorplan
 	$(OPENROAD) scripts/check_floorplan.tcl > $(RUN_DIR)/logs/check_floorplan.log 2>&1 \
 	  || (tail -n 20 $(RUN_DIR)/logs/check_floorplan.log; false)
 	python3 scripts/check_floorplan.py $(CHECK_FACTS) flow/$(LEVEL)/floorplan_targets.txt
+
+# Unconstrained endpoints, illegal macros and unconnected supplies stop the flow.
+check-place: $(RUN_DIR)/3_3_place.odb flow/scripts/check_place.tcl
+	$(call stage,check_place,flow/scripts/check_place.tcl)
+	@grep "placement check failures" $(RUN_DIR)/logs/check_place.log

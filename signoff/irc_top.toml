@@ -1,8 +1,26 @@
 include = "signoff/irc_top.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/irc_top/clocks.sdc", "constraints/irc_top/ports.sdc", "constraints/irc_top/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irc_top/clocks.sdc", "constraints/irc_top/ports.sdc", "constraints/irc_top/crossings.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "irc_band"
+lef = "build/irc_band/abstract/irc_band.lef"
+lib = { slow = "build/irc_band/abstract/irc_band_slow.lib", fast = "build/irc_band/abstract/irc_band_fast.lib", typical = "build/irc_band/abstract/irc_band_typ.lib" }

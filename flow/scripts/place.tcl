@@ -42,5 +42,8 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Repair buffers join the supplies by the rules that the grid stage stored
+global_connect
+
 save_stage 3_3_place
 source flow/scripts/report.tcl
