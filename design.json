@@ -75,7 +75,8 @@
   "model": "model/irc_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "irc_band"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -14,6 +14,18 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,35 @@
+Run table
+=========
+
+Figures are at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns of
+setup uncertainty, and hold at the fast corner. Clocks are ideal until the
+clock tree is built, so these are placement-stage figures. "GR" is the
+global-route estimate made from the placed database. No run has reached
+detailed routing, so there is no DRC count yet. A commit of "none" marks a run
+made on files that were changed before they were committed, and which cannot
+be repeated from the history.
+
+========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
+run                       commit  stage        WNS (ns)  TNS (ns)  hold (ns) overflow   DRC          cells      std-cell area (um2)
+========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
+band-synth-4taps          622ddfd synthesis    n/a       n/a       n/a       n/a        n/a          31,395     n/a
+band-place-congested      none    placement    n/a       n/a       n/a       1,757 (GR) not routed   n/a        n/a
+band-place                a1cd8c7 placement    +0.092    0.000     +0.51     0 (GR)     not routed   24,962     327,027
+band-place (GR timing)    a1cd8c7 global route -1.03     -49.6     n/a       0          not routed   24,962     327,027
+top-place-scan-en-clock   none    placement    -6.964    -9,214    n/a       n/a        not routed   25,049     413,718
+top-place                 a1cd8c7 placement    -0.388    -0.62     +0.44     0 (GR)     not routed   25,017     408,198
+top-place (GR timing)     a1cd8c7 global route -5.13     -87.2     n/a       0          not routed   25,017     408,198
+========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
+
+The cell counts of synthesis include the flow's buffers and the macros. The
+placed counts are instances of the placed database without the partitions.
+The partition synthesized with NUM_TAPS = 3 has 26,496 cells, of which 4,678
+are buffers that ABC inserts, and the top's own logic 23,113 cells with 1,285
+such buffers.
+
+Records
+-------
+
+- *Partition tap count* (band-synth-4taps)
+- *Partition placement* (band-place-congested, band-place)
+- *Top placement* (top-place-scan-en-clock, top-place)
