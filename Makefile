@@ -89,7 +89,7 @@ early-top: synth-top
 
 # CI
 # Each step prints PASS or FAIL; the last line counts them.
-CI_STEPS = model-test check-cases bench mutants early-band check-floorplan-band check-floorplan-bad early-top
+CI_STEPS = model-test check-cases bench mutants loop-latency loop-latency-bad early-band check-floorplan-band check-floorplan-bad early-top
 
 .PHONY: ci
 ci:
@@ -104,3 +104,15 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# LOOP LATENCY
+.PHONY: loop-latency loop-latency-bad
+loop-latency:
+	python3 scripts/loop_latency.py
+
+# A limit of 10 cycles is below the measured worst case, so the check must fail.
+loop-latency-bad:
+	mkdir -p build/loop_latency
+	! python3 scripts/loop_latency.py --limit 10 > build/loop_latency/bad.txt
+	grep -q "^FAIL loop latency .* above the limit of 10" build/loop_latency/bad.txt
+	@echo "loop_latency failed on a limit of 10 cycles"

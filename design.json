@@ -68,7 +68,8 @@
       "+test=stream +case=registers",
       "+test=reset_clk +case=short",
       "+test=reset_reg +case=short",
-      "+test=reset_both +case=short"
+      "+test=reset_both +case=short",
+      "+test=stream +case=negate"
     ]
   },
   "spec": "doc/plan.rst",

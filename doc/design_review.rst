@@ -142,7 +142,8 @@ run that must show each fix.
      - high
      - A seven-tap half-band, where such a sample counts three samples later,
        and an error former of three stages. The worst case is 11 cycles.
-     - loop-latency script
+     - loop-latency script (8 and 11 cycles measured on every band, both ports
+       and both phases)
    * - R2-2
      - The sign of the overlap difference depends on the parity of the sample
        count. A ``rst_n`` on an odd count, or a rotation index that counts
@@ -153,7 +154,7 @@ run that must show each fix.
        per error former is set by the host from the measured error power, and
        every ``rst_n`` clears all ADAPT bits, so no band adapts before the
        host has chosen NEGATE again.
-     - stream/gaps, reset_clk/short
+     - stream/negate, stream/gaps, reset_clk/short
    * - R2-3
      - A reset of ``clk`` alone repeated a register write that had already
        been acknowledged, because the ``reg_clk`` side kept its request raised

@@ -79,6 +79,7 @@ stream         registers         commands that meet the sequencer, a boundary, t
 reset_clk      short             ``rst_n`` alone at its minimum length, in mid-traffic and in each cycle of a register transfer; access in the first cycle after it
 reset_reg      short             ``reg_rst_n`` alone, likewise (DR-8)
 reset_both     short             both resets together, likewise
+stream         negate            overlaps in opposite phase, as after a reset on an odd sample count: error power with NEGATE clear, then convergence with NEGATE set (R2-2)
 ============== ================= ============================================================
 
 Reset runs
@@ -93,3 +94,15 @@ in reset, ``reg_ack`` held until ``reg_req`` falls, no repeated write, and
 ``det_valid`` low while ``rst_n`` is asserted. After the last reset the run
 performs a transfer in the first cycle after release and then plays the case
 ``short``, whose streams must match the model exactly.
+
+Loop latency
+------------
+
+``scripts/loop_latency.py`` builds ``tests/loop_latency/loop_latency_tb.sv``,
+a testbench of its own that may look inside the design. For every band it
+sends one impulse through ``out_*`` and one through ``ref_*``, on both
+decimation phases, and counts the cycles from the impulse's S4 register to the
+change of the second tap that its first error updates. It fails above 12
+cycles or on a missing measurement, and ``make loop-latency-bad`` shows it
+failing against a limit of 10. It measured 8 cycles on the output phase and 11
+on the other, on every band and both ports.

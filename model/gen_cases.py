@@ -470,6 +470,40 @@ def case_converge():
     return case
 
 
+class OddResetScene(Scene):
+    """The same bands one sample later than the block's rotation index."""
+
+    def clean(self, k, n):
+        return super().clean(k, n + 1)
+
+
+def case_negate():
+    # The converge case's signal as it arrives after a rst_n on an odd sample count
+    delays = pick_delays([12, 37, 22, 101], 0, 0, [0, 1, 2, 3])
+    scene = OddResetScene(23, delays=delays, negate=0b1000, level=5500.0, noise=1.5, image=0.07)
+    case = Case('negate', 'overlaps added after a reset on an odd sample count, '
+                'then NEGATE set per band from the error power and a new sweep', scene)
+    seg_len = 1000
+    case.pre = startup(delays, 0, [6, 6, 6, 6], seg_len=seg_len, seg_count=1, run=True)
+
+    # One segment with the wrong sign in three formers
+    case.traffic(seg_len - 200)
+    case.gap([write(CTRL, 0)])
+    case.traffic(seg_len + 60 - case.now)
+    case.mark('first_end')
+
+    # The odd shift flips every former's sign, so NEGATE is the complement of converge's
+    case.negate = 0b0111
+    case.before = read_accumulators([0])
+    case.gap(case.before + [write(NEGATE, case.negate), write(CTRL, 2),
+                            read(accum_address(0, 0), allowance=700), write(CTRL, 1)])
+    case.mark('second_start')
+    case.traffic(2500)
+    case.after = read_accumulators([0])
+    case.post = stop_sequencer() + case.after + read_entries([0]) + read_live_taps()
+    return case
+
+
 def case_delay_short():
     delays = [1, 2, 3, 1024]
     scene = Scene(31, delays=delays, level=5000.0, noise=4.0, centre=500.0)
@@ -631,10 +665,35 @@ def converge_figure(case, result):
                   % (k, part, start_phase, 'even' if start_phase % 2 == 0 else 'odd', begin, end))
 
 
+def negate_figure(case, result):
+    scene = case.scene
+    values = {id(op): value for op, value in zip(case.pre + case.mid + case.post, result.reads)}
+    before = [values[id(op)] for op in case.before]
+    after = [values[id(op)] for op in case.after]
+    print('Image rejection (dB) and error power (accumulator entry 0), case negate:')
+    print('  band  part  NEGATE  start   end  error power')
+    first_end = case.marks['first_end']
+    second = case.marks['second_start']
+    final = [len(result.det[k]) for k in range(BANDS)]
+    for k in range(BANDS):
+        for part, negate, window_start, window_end, power in (
+                (1, 0, 0, first_end[k] - FFT, before[k]),
+                (2, (case.negate >> k) & 1, second[k], final[k] - FFT, after[k])):
+            begin = image_rejection(result.det[k], scene, k, window_start)
+            end = image_rejection(result.det[k], scene, k, window_end)
+            print('  %4d  %4d  %6d  %5.1f  %5.1f  %11d' % (k, part, negate, begin, end, power))
+
+    # A former that adds the overlaps must stand out by at least 20 dB of error power
+    added = sum(1 << k for k in range(BANDS) if before[k] > 100 * min(before))
+    if added != case.negate:
+        raise RuntimeError('negate: error power of the first part points to NEGATE %x, not %x'
+                           % (added, case.negate))
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [case_workload, case_converge, case_delay_short, case_delay_long, case_segments,
-                case_mismatch, case_gaps, case_registers, case_short]
+                case_mismatch, case_gaps, case_registers, case_short, case_negate]
     for builder in builders:
         case = builder()
         result = simulate(case)
@@ -647,6 +706,8 @@ def main():
                  statistics.y_saturated, statistics.e_saturated, statistics.tap_saturated))
         if case.name == 'converge':
             converge_figure(case, result)
+        if case.name == 'negate':
+            negate_figure(case, result)
 
 
 if __name__ == '__main__':

@@ -28,14 +28,14 @@ otherwise, and each names its run in `runs/runs.rst`.
 | sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.092 ns, top -0.388 ns placed; -1.03 and -5.13 ns at the global-route estimate | band-place, top-place | open: RTL fixes for the listed paths are in, not yet re-run through the flow |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run, commit 11dce48 | met (RTL) |
 | hold, fast corner | 50 ps uncertainty | +0.51 ns partition, +0.44 ns top, ideal clocks | band-place, top-place | open until the clock tree |
-| loop latency | at most 12 cycles | 11 cycles by the specification's pipeline | design specification, loop latency | script not written yet |
+| loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on RTL | met (RTL) |
 | utilization | 52% start | partition 0.621 after repair, top 0.207 | band-place, top-place | top open (see pending) |
 | channels between partitions | at most 30 um | 29.76 um | top-place (placed database) | met |
 | top aspect, long side south | about 2.5:1 | 4,468 x 1,648 um, 2.71:1 | top-place | met within the plan's tolerance |
 | static IR drop | 1.5% per level | not measured | none | open |
 | register-port clock, scan shift | 25 MHz | constrained, not yet timed on a layout | none | open |
 | cells | 34,000 per partition, 32,000 top | 26,496 partition, 23,113 top (synthesis, with ABC buffers) | band-synth, synth-top | met |
-| functional tests | bench passes on RTL | 11 of 11 runs pass, bit-exact against the model | commit 4176411 | met (RTL) |
+| functional tests | bench passes on RTL | 12 of 12 runs pass, bit-exact against the model | signoff bench on the working RTL of this commit | met (RTL) |
 | mutants | 26 of 30, 14 of 20 | passed, 5 survivors listed below | commit 4176411 | met |
 
 ## Closed and open
@@ -46,7 +46,8 @@ Closed:
   (`doc/design_review.rst`) and the verification plan;
 - the bit-accurate reference model and its nine generated cases;
 - the RTL of both levels with per-kit wrappers, NUM_TAPS set to 3;
-- the self-checking testbench, passing all eleven runs, with mutants passing;
+- the self-checking testbench, passing all twelve runs, with mutants passing;
+- the loop-latency script, which measures 11 cycles at worst;
 - constraints for both modes at both levels, and the flow through placement
   on both levels with its placement and floorplan checks.
 
@@ -57,7 +58,7 @@ Open:
 - coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and
   LVS have not been run;
 - the project's own scripts for flat timing, scan shift simulation, four-state
-  reset simulation, loop latency and TopMetal2 spacing are not written yet;
+  reset simulation and TopMetal2 spacing are not written yet;
 - the sky130 reference netlist, the memory and clock-cell mapping table and
   the list of constraints that differ from sky130;
 - the items in `signoff/pending`.
