@@ -73,6 +73,7 @@ module irc_tb;
   localparam logic [7:0] R_TAP_CMD = 8'h03;
   localparam logic [7:0] R_TAP_WORD = 8'h04;
   localparam logic [7:0] R_TAP_LIVE = 8'h10;
+  localparam int NUM_TAPS = 3;
 
   localparam logic [31:0] ST_INIT_DONE = 32'h01;
   localparam logic [31:0] ST_RUNNING = 32'h02;
@@ -98,9 +99,9 @@ module irc_tb;
 
   function automatic void error(input string text);
     errors++;
-    if (errors <= 24)
+    if (errors <= 12)
       $display("ERROR at %0.1f ns: %s", $realtime, text);
-    else if (errors == 25)
+    else if (errors == 13)
       $display("ERROR further errors are counted but not shown");
   endfunction
 
@@ -111,8 +112,6 @@ module irc_tb;
   task automatic finish_run();
     if (clk_resets > 0)
       $display("%0d rst_n resets, %0d reg_rst_n resets, %0d samples checked as y = x", clk_resets, reg_resets, self_samples);
-    if (early_passed + early_dropped > 0)
-      $display("samples in the first two clk cycles after a release: %0d passed, %0d dropped", early_passed, early_dropped);
     $display("FIGURE cycles %0d", clk_edges);
     if (errors == 0)
       $display("BENCH PASS");
@@ -139,18 +138,6 @@ module irc_tb;
     return word;
   endfunction
 
-  function automatic logic [127:0] interleave(input logic [31:0] w0, input logic [31:0] w1,
-                                              input logic [31:0] w2, input logic [31:0] w3);
-    logic [127:0] bus;
-    for (int i = 0; i < 32; i++) begin
-      bus[4 * i] = w0[i];
-      bus[4 * i + 1] = w1[i];
-      bus[4 * i + 2] = w2[i];
-      bus[4 * i + 3] = w3[i];
-    end
-    return bus;
-  endfunction
-
   // CAPTURE HISTORY
 
   // A sample captured at the pin register leaves on det_* after the sixth
@@ -159,9 +146,8 @@ module irc_tb;
   localparam int LATENCY = 6;
   localparam int SELF_EDGES = 480;      // captures after rst_n that surely see zero taps
 
-  localparam int C_NEVER = 0;           // captured in reset
-  localparam int C_MAY = 1;             // first two edges after release, inside the synchronizer
-  localparam int C_MUST = 2;
+  localparam int C_NEVER = 0;           // captured in reset or in the synchronizer's two edges
+  localparam int C_MUST = 1;
 
   localparam int K_FREE = 0;            // data not predicted
   localparam int K_SELF = 1;            // y equals x
@@ -178,13 +164,11 @@ module irc_tb;
 
   capture_t history [16];
   longint clk_edges = 0;
-  longint clk_ticks = 0;
   int rel_edges = 0;
   int epoch = 0;
   int low_edges = 0;
   int drive_kind = K_FREE;
   int drive_cycle = -1;
-  realtime last_unequal_ns = -1.0;
   event clk_tick;
 
   initial
@@ -210,13 +194,11 @@ module irc_tb;
     c.data = chn_data;
     c.epoch = epoch;
     c.cycle = drive_cycle;
-    c.cls = !rst_n ? C_NEVER : (rel_edges <= 2 ? C_MAY : C_MUST);
+    c.cls = (!rst_n || rel_edges <= 2) ? C_NEVER : C_MUST;
     c.kind = drive_kind;
     if (c.kind == K_FREE && rst_n && rel_edges <= SELF_EDGES)
       c.kind = K_SELF;
     history[int'(clk_edges % 16)] = c;
-    if (rst_n && chn_valid != 4'd0 && chn_valid != 4'hf)
-      last_unequal_ns = $realtime;
   end
 
   // DETECTOR MONITOR
@@ -228,8 +210,6 @@ module irc_tb;
   int case_samples [4] = '{default: 0};
   int case_bad = 0;
   int self_samples = 0;
-  int early_passed = 0;
-  int early_dropped = 0;
   longint window_bits = 0;
   realtime window_first = -1.0;
   realtime window_last = -1.0;
@@ -248,16 +228,15 @@ module irc_tb;
       bit due;
       got = band_word(det_data, k);
       due = clk_edges > LATENCY && c.valid[k] && c.cls != C_NEVER && c.epoch == epoch && rst_n;
-      if (due && c.cls == C_MAY) begin
-        if (det_valid[k])
-          early_passed++;
-        else
-          early_dropped++;
-      end
       if (det_valid[k]) begin
         if (!due) begin
-          error($sformatf("band %0d: det_valid high with no sample due (stream cycle %0d, captured in %s)",
-                          k, c.cycle, c.cls == C_NEVER || c.epoch != epoch ? "or before reset" : "an idle cycle"));
+          string why;
+          why = "chn_valid was low";
+          if (c.cls == C_NEVER)
+            why = "captured in reset or within two edges of its release";
+          else if (c.epoch != epoch || !rst_n)
+            why = "rst_n was asserted since";
+          error($sformatf("band %0d: det_valid high with no sample due (stream cycle %0d, %s)", k, c.cycle, why));
         end else if (c.kind == K_CASE) begin
           if (expect_q[k].size() == 0) begin
             error($sformatf("band %0d: extra sample %08h from stream cycle %0d after %0d expected",
@@ -286,7 +265,7 @@ module irc_tb;
         end
         last_word[k] = got;
       end else begin
-        if (due && c.cls == C_MUST)
+        if (due)
           error($sformatf("band %0d: sample from stream cycle %0d missing, det_valid low %0d cycles after chn_valid",
                           k, c.cycle, LATENCY));
         if (got !== last_word[k])
@@ -297,7 +276,6 @@ module irc_tb;
   endtask
 
   always @(negedge clk) begin
-    clk_ticks++;
     if (clk_checks_on)
       check_detector();
     -> clk_tick;
@@ -402,9 +380,6 @@ module irc_tb;
 
   // HOST
 
-  // A transfer is raised in the reg_tick that calls it (now = 1) or the next
-  // one. The request fields carry random values whenever no request is up,
-  // which the block must ignore.
   localparam int ACK_LIMIT = 600;      // reg_clk cycles, covers a wait for the init pass
 
   localparam int X_DONE = 0;
@@ -422,62 +397,90 @@ module irc_tb;
     reg_wdata = $urandom;
   endtask
 
-  task automatic xfer(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
-                      output logic [31:0] rdata, output int status, input bit now = 1'b0);
-    int n;
-    int hold;
-    wait (!port_busy);
-    port_busy = 1'b1;
-    if (!now)
-      @(reg_tick);
-    while (ack_now || !reg_rst_n)
-      @(reg_tick);
-    reg_we = we;
-    reg_addr = addr;
-    reg_wdata = wdata;
-    reg_req = 1'b1;
-    req_raised_at = $realtime;
-    xfer_req_tick = reg_ticks;
-    xfer_serial++;
-    status = X_DONE;
-    rdata = 32'd0;
-    n = 0;
-    do begin
-      @(reg_tick);
-      n++;
-    end while (!ack_now && reg_rst_n && n < ACK_LIMIT);
-    if (!reg_rst_n) begin
-      reg_req = 1'b0;
-      status = X_ABANDONED;
-    end else if (!ack_now) begin
-      reg_req = 1'b0;
-      status = X_TIMEOUT;
-      error($sformatf("no reg_ack within %0d reg_clk cycles for %s of %03h", ACK_LIMIT, we ? "a write" : "a read", addr));
-      finish_run();
-    end else begin
-      rdata = rdata_now;
-      hold = $urandom_range(3) == 0 ? $urandom_range(4, 12) : $urandom_range(2);
-      repeat (hold) begin
+  // One thread drives the port, and callers hand it a transfer and wait,
+  // which keeps the generated code small. A transfer is raised in the
+  // reg_tick of the call (now = 1) or the next one. The request fields carry
+  // random values whenever no request is up, which the block must ignore.
+  bit host_we = 1'b0;
+  logic [11:0] host_addr = 12'd0;
+  logic [31:0] host_wdata = 32'd0;
+  bit host_now = 1'b0;
+  logic [31:0] host_rdata = 32'd0;
+  int host_status = X_DONE;
+  int host_serial = 0;
+  int host_finished = 0;
+
+  initial
+    forever begin
+      int n;
+      int hold;
+      wait (host_serial != host_finished);
+      if (!host_now)
         @(reg_tick);
-        if (!reg_rst_n)
-          break;
-      end
-      reg_req = 1'b0;
-      if (reg_rst_n) begin
-        scramble_fields();
-        n = 0;
-        do begin
+      while (ack_now || !reg_rst_n)
+        @(reg_tick);
+      reg_we = host_we;
+      reg_addr = host_addr;
+      reg_wdata = host_wdata;
+      reg_req = 1'b1;
+      req_raised_at = $realtime;
+      xfer_req_tick = reg_ticks;
+      xfer_serial++;
+      host_status = X_DONE;
+      host_rdata = 32'd0;
+      n = 0;
+      do begin
+        @(reg_tick);
+        n++;
+      end while (!ack_now && reg_rst_n && n < ACK_LIMIT);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        host_status = X_ABANDONED;
+      end else if (!ack_now) begin
+        reg_req = 1'b0;
+        host_status = X_TIMEOUT;
+        error($sformatf("no reg_ack within %0d reg_clk cycles for a transfer to %03h (reg_we %b)", ACK_LIMIT,
+                        host_addr, host_we));
+        finish_run();
+      end else begin
+        host_rdata = rdata_now;
+        hold = $urandom_range(3) == 0 ? $urandom_range(4, 12) : $urandom_range(2);
+        repeat (hold) begin
           @(reg_tick);
-          n++;
-        end while (ack_now && reg_rst_n && n < ACK_LIMIT);
-        if (ack_now) begin
-          error($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell", ACK_LIMIT));
-          finish_run();
+          if (!reg_rst_n)
+            break;
+        end
+        reg_req = 1'b0;
+        if (reg_rst_n) begin
+          scramble_fields();
+          n = 0;
+          do begin
+            @(reg_tick);
+            n++;
+          end while (ack_now && reg_rst_n && n < ACK_LIMIT);
+          if (ack_now) begin
+            error($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell", ACK_LIMIT));
+            finish_run();
+          end
         end
       end
+      if (reg_rst_n)
+        scramble_fields();
+      host_finished = host_serial;
     end
-    if (reg_rst_n)
-      scramble_fields();
+
+  task automatic xfer(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                      output logic [31:0] rdata, output int status, input bit now = 1'b0);
+    wait (!port_busy);
+    port_busy = 1'b1;
+    host_we = we;
+    host_addr = addr;
+    host_wdata = wdata;
+    host_now = now;
+    host_serial++;
+    wait (host_finished == host_serial);
+    rdata = host_rdata;
+    status = host_status;
     port_busy = 1'b0;
   endtask
 
@@ -515,6 +518,10 @@ module irc_tb;
 
   // RESETS
 
+  localparam int RK_CLK = 0;
+  localparam int RK_REG = 1;
+  localparam int RK_BOTH = 2;
+
   int clk_resets = 0;
   int reg_resets = 0;
   realtime clk_release_ns = 0.0;
@@ -532,45 +539,51 @@ module irc_tb;
     clk_release_ns = $realtime;
   endtask
 
-  // Called in a clk_tick, it holds rst_n low for the given number of clk edges.
+  // A reset is held for its minimum length in time, 4 periods of its own
+  // clock, and released on the first falling edge of that clock after it.
+  // Assertions fall between the other domain's edges, so each pulse spans
+  // exactly four rising edges of its clock.
   task automatic clk_reset_pulse(input int cycles);
     assert_clk_reset();
-    wait_clk(cycles);
+    #(cycles * clk_period);
     release_clk_reset();
   endtask
 
-  // Called in a reg_tick. The host drops its request with the reset.
   task automatic reg_reset_pulse(input int cycles);
+    realtime start;
+    start = $realtime;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     reg_resets++;
-    wait_reg(cycles);
+    do
+      @(reg_tick);
+    while ($realtime < start + cycles * 2.0 * REG_HALF_NS - 0.01);
     reg_rst_n = 1'b1;
   endtask
 
-  // Called in a reg_tick. rst_n is released by time because its edge count
-  // is shorter than reg_rst_n's.
   task automatic both_reset_pulse(input int clk_cycles, input int reg_cycles);
-    reg_rst_n = 1'b0;
-    reg_req = 1'b0;
-    reg_resets++;
-    assert_clk_reset();
     fork
-      begin
-        #(clk_cycles * clk_period);
-        release_clk_reset();
-      end
-      begin
-        wait_reg(reg_cycles);
-        reg_rst_n = 1'b1;
-      end
+      clk_reset_pulse(clk_cycles);
+      reg_reset_pulse(reg_cycles);
     join
   endtask
 
-  // The first reset acts on an unknown start state, so the checks wait until
-  // both domains have seen two clock edges in reset.
+  task automatic reset_pulse(input int kind);
+    if (kind == RK_CLK)
+      clk_reset_pulse(4);
+    else if (kind == RK_REG)
+      reg_reset_pulse(4);
+    else
+      both_reset_pulse(4, 4);
+  endtask
+
+  // The first reset acts on an unknown start state. Both resets are first
+  // held inactive for a few cycles so that the synchronizers' outputs rise
+  // and the assertion gives every asynchronous reset a falling edge, which a
+  // simulator needs when a register's clock is gated off. The checks wait
+  // until both domains have seen two clock edges in reset.
   task automatic power_on_reset();
-    #1;
+    #(4.0 * 2.0 * REG_HALF_NS);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     rst_low_since = $realtime;
@@ -603,6 +616,8 @@ module irc_tb;
   bit init_done_seen;
   bit seq_idle_known;
   bit seq_ever_armed;
+  bit run_known;
+  bit run_value;
   bit taps_zero;
   bit accum_zero;
 
@@ -623,6 +638,8 @@ module irc_tb;
     init_done_seen = 1'b0;
     seq_idle_known = 1'b1;
     seq_ever_armed = 1'b0;
+    run_known = 1'b1;
+    run_value = 1'b0;
     taps_zero = 1'b1;
     accum_zero = 1'b1;
   endtask
@@ -647,7 +664,7 @@ module irc_tb;
     if (addr < 12'h400)
       return addr > A_NEGATE;
     if (addr < 12'h800)
-      return (addr[7:0] >= 8'h08 && addr[7:0] < 8'h10) || addr[7:0] >= 8'h18;
+      return (addr[7:0] >= 8'h08 && addr[7:0] < R_TAP_LIVE) || addr[7:0] >= R_TAP_LIVE + 8'(2 * NUM_TAPS);
     return 1'b0;
   endfunction
 
@@ -687,10 +704,12 @@ module irc_tb;
       return;
     end
     case (addr)
-      A_CTRL: mask = 32'hffff_fffe;
+      A_CTRL: begin
+        value = {31'd0, run_value};
+        mask = run_known ? 32'hffff_ffff : 32'hffff_fffe;
+      end
       A_STATUS: begin
-        mask = 32'hffff_ffe0;
-        mask |= ST_CLEAR_BUSY;
+        mask = 32'hffff_ffe0 | ST_CLEAR_BUSY;
         if (init_done_seen) begin
           value |= ST_INIT_DONE;
           mask |= ST_INIT_DONE;
@@ -1005,9 +1024,8 @@ module irc_tb;
       n++;
     end while (op.op == "P" && (got & op.mask) !== (op.data & op.mask) && n < 4096);
     if ((got & op.mask) !== (op.data & op.mask))
-      error($sformatf("ops.txt line %0d: %s %03h gave %08h, expected %08h under mask %08h%s",
-                      op.line, op.op == "P" ? "polling" : "reading", op.addr, got, op.data, op.mask,
-                      op.op == "P" ? " after 4096 reads" : ""));
+      error($sformatf("ops.txt line %0d: %0d reads of %03h, last %08h, expected %08h under mask %08h",
+                      op.line, n, op.addr, got, op.data, op.mask));
   endtask
 
   // Transfers placed in the stream run in order on their own thread.
@@ -1117,6 +1135,11 @@ module irc_tb;
     if (!init_surely_busy()) begin
       note($sformatf("%s: the init pass may have ended, refusal not judged", what));
       cmd_error_known = 1'b0;
+      if (addr == A_CTRL) begin
+        run_known = 1'b0;
+        seq_idle_known = 1'b0;
+        seq_ever_armed = 1'b1;
+      end
       return;
     end
     expect_status(ST_CMD_ERROR, ST_CMD_ERROR | ST_INIT_DONE | ST_RUNNING | ST_CLEAR_BUSY, what);
@@ -1124,8 +1147,8 @@ module irc_tb;
   endtask
 
   task automatic init_checks(input int band);
-    logic [31:0] word;
     refused_in_init(A_CTRL, 32'h1, "RUN before the init pass ends");
+    checked_read(A_CTRL, "RUN refused before the init pass ends");
     refused_in_init(band_addr(band, R_TAP_CMD), 32'h2, "tap write before the init pass ends");
     for (int i = 0; i < 4; i++)
       plain_write(band_addr(band, R_TAP_WORD + 8'(i)), $urandom);
@@ -1150,7 +1173,7 @@ module irc_tb;
   };
 
   // Top addresses below 0x100 are taken as they are, the rest as band offsets.
-  logic [11:0] empty_probe [6] = '{12'h006, 12'h0ff, 12'h108, 12'h10f, 12'h118, 12'h1ff};
+  logic [11:0] empty_probe [7] = '{12'h006, 12'h0ff, 12'h108, 12'h10f, 12'h116, 12'h117, 12'h1ff};
 
   // Tap bank round trip, sequencer arm and disarm, accumulator clear, the
   // mismatch bit and the stored forms of the plain registers. Needs an idle
@@ -1181,6 +1204,14 @@ module irc_tb;
     for (int i = 0; i < 4; i++)
       checked_read(band_addr(band, R_TAP_WORD + 8'(i)), "tap entry read back");
     checked_read(band_addr(band, R_TAP_CMD), "TAP_CMD reads zero");
+    plain_write(band_addr(band, R_TAP_WORD + 8'd1), ~word[63:32]);
+    write_reg(band_addr(band, R_TAP_CMD), 32'h3);
+    write_reg(band_addr(band, R_TAP_CMD), 32'h0);
+    checked_read(band_addr(band, R_TAP_WORD + 8'd1), "TAP_CMD of 0 or 3 reads nothing");
+    checked_read(A_STATUS, "TAP_CMD of 0 or 3 is no error");
+    write_reg(band_addr(band, R_TAP_CMD), 32'h1);
+    sh_tap_word[band] = word;
+    checked_read(band_addr(band, R_TAP_WORD + 8'd1), "TAP_CMD of 0 or 3 writes nothing");
 
     // armed sequencer with no traffic, so no boundary can fall
     saved = traffic;
@@ -1188,8 +1219,16 @@ module irc_tb;
     wait_clk(LATENCY + 2);
     write_reg(A_CTRL, 32'h1);
     seq_ever_armed = 1'b1;
+    run_value = 1'b1;
     expect_status(ST_RUNNING, ST_RUNNING | ST_CMD_ERROR, "RUN while idle arms the sequencer");
+    checked_read(A_CTRL, "RUN reads the accepted start");
     expect_reg(A_SEG_INDEX, 32'd0, 32'hffff_ffff, "SEG_INDEX while armed");
+    write_reg(A_CTRL, 32'h1);
+    expect_status(ST_RUNNING, ST_RUNNING | ST_CMD_ERROR, "RUN while armed has no effect");
+    plain_write(band_addr(band, R_TAP_WORD), ~word[31:0]);
+    write_reg(band_addr(band, R_TAP_CMD), 32'h1);
+    sh_tap_word[band] = word;
+    checked_read(band_addr(band, R_TAP_WORD), "tap read while armed is performed");
     write_reg(band_addr(band, R_TAP_CMD), 32'h2);
     expect_status(ST_RUNNING | ST_CMD_ERROR, ST_RUNNING | ST_CMD_ERROR, "tap write while armed is refused");
     clear_cmd_error();
@@ -1197,8 +1236,11 @@ module irc_tb;
     expect_status(ST_RUNNING | ST_CMD_ERROR, ST_RUNNING | ST_CMD_ERROR | ST_CLEAR_BUSY,
                   "RUN again is no error, clear while armed is refused");
     clear_cmd_error();
+    checked_read(A_CTRL, "RUN after a refused clear");
     write_reg(A_CTRL, 32'h0);
+    run_value = 1'b0;
     expect_status(32'd0, ST_RUNNING | ST_CMD_ERROR, "RUN cleared while armed idles at once");
+    checked_read(A_CTRL, "RUN reads the accepted stop");
     traffic = saved;
 
     // accumulator clear
@@ -1208,6 +1250,7 @@ module irc_tb;
     expect_status(ST_CLEAR_BUSY | ST_CMD_ERROR, ST_CLEAR_BUSY | ST_CMD_ERROR | ST_RUNNING,
                   "RUN during the clear is refused");
     clear_cmd_error();
+    checked_read(A_CTRL, "RUN refused during the clear reads the last accepted value");
     expect_reg(12'h800 + 12'($urandom_range(2047)), 32'd0, 32'hffff_ffff, "accumulator read waits for the clear");
     expect_status(32'd0, ST_CLEAR_BUSY | ST_RUNNING | ST_CMD_ERROR, "clear finished");
     accum_zero = 1'b1;
@@ -1248,7 +1291,7 @@ module irc_tb;
     end
     write_reg(A_SEG_INDEX, 32'h1ff);
     checked_read(A_SEG_INDEX, "SEG_INDEX is read-only");
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < 2 * NUM_TAPS; t++) begin
       write_reg(band_addr(band, R_TAP_LIVE + 8'(t)), $urandom);
       checked_read(band_addr(band, R_TAP_LIVE + 8'(t)), "live taps are zero and read-only");
     end
@@ -1277,7 +1320,8 @@ module irc_tb;
     end else if (pick < 40) begin
       plain_write(band_addr(band, R_LMS), {19'd0, 5'($urandom_range(6, 20)), 7'd0, 1'($urandom)});
     end else if (pick < 47) begin
-      write_reg(A_CTRL, 32'($urandom_range(1)));
+      run_value = 1'($urandom_range(1));
+      write_reg(A_CTRL, {31'd0, run_value});
       seq_idle_known = 1'b0;
       seq_ever_armed = 1'b1;
       cmd_error_known = 1'b0;
@@ -1298,7 +1342,7 @@ module irc_tb;
         0: addr = A_STATUS;
         1: addr = A_SEG_INDEX;
         2: addr = 12'h800 + 12'($urandom_range(2047));
-        3: addr = band_addr(band, R_TAP_LIVE + 8'($urandom_range(7)));
+        3: addr = band_addr(band, R_TAP_LIVE + 8'($urandom_range(2 * NUM_TAPS - 1)));
         4: addr = 12'($urandom_range(12'h006, 12'h3ff));
         5: addr = A_CTRL;
         default: addr = band_addr(band, 8'($urandom_range(7)));
@@ -1307,11 +1351,78 @@ module irc_tb;
     end
   endtask
 
-  // RESET RUNS: A RESET IN EACH CYCLE OF A TRANSFER
+  // RESET RUNS: RESETS WHILE ADAPTING
 
-  localparam int RK_CLK = 0;
-  localparam int RK_REG = 1;
-  localparam int RK_BOTH = 2;
+  // Every band adapts with a large step and the sequencer runs short
+  // segments, so that a reset meets LMS updates, boundary accesses and
+  // accumulator updates in flight.
+  task automatic activate();
+    poll_reg(A_STATUS, ST_INIT_DONE, ST_INIT_DONE, 4096, "init pass before adapting");
+    init_done_seen = 1'b1;
+    write_reg(A_STATUS, ST_MISMATCH | ST_CMD_ERROR);
+    cmd_error_known = 1'b1;
+    cmd_error_value = 1'b0;
+    mismatch_known = unequal_per_mille == 0;
+    plain_write(A_NEGATE, 32'($urandom_range(15)));
+    plain_write(A_SEG_LEN, 32'($urandom_range(64, 160)));
+    plain_write(A_SEG_COUNT, 32'($urandom_range(1, 3)));
+    for (int k = 0; k < 4; k++)
+      plain_write(band_addr(k, R_LMS), {19'd0, 5'($urandom_range(1, 4)), 7'd0, 1'b1});
+    write_reg(A_CTRL, 32'h1);
+    run_value = 1'b1;
+    seq_idle_known = 1'b0;
+    seq_ever_armed = 1'b1;
+    taps_zero = 1'b0;
+    accum_zero = 1'b0;
+    for (int k = 0; k < 4; k++)
+      sh_tap_word_known[k] = 1'b0;
+  endtask
+
+  // After rst_n the live taps, the tap bank and the accumulators are zero
+  // again, whatever was in flight.
+  task automatic cleared_by_reset(input int band, input string what);
+    checked_read(A_STATUS, what);
+    for (int t = 0; t < 2 * NUM_TAPS; t++)
+      checked_read(band_addr(band, R_TAP_LIVE + 8'(t)), {what, ", live taps"});
+    plain_write(band_addr(band, R_TAP_INDEX), 32'($urandom_range(3)));
+    write_reg(band_addr(band, R_TAP_CMD), 32'h1);
+    for (int i = 0; i < 4; i++)
+      checked_read(band_addr(band, R_TAP_WORD + 8'(i)), {what, ", tap bank"});
+    checked_read(12'h800 + 12'($urandom_range(15)), {what, ", accumulators"});
+  endtask
+
+  int taps_moving = 0;
+
+  task automatic resets_while_adapting(input int kind, input int count);
+    for (int n = 0; n < count; n++) begin
+      string what;
+      what = $sformatf("%s while adapting, %0d", kind_name(kind), n);
+      activate();
+      wait_clk($urandom_range(100, 400));
+      begin
+        logic [31:0] tap;
+        read_reg(band_addr($urandom_range(3), R_TAP_LIVE + 8'($urandom_range(2 * NUM_TAPS - 1))), tap);
+        if (tap != 32'd0)
+          taps_moving++;
+      end
+      if (kind == RK_REG)
+        @(reg_tick);
+      else
+        @(clk_tick);
+      reset_pulse(kind);
+      if (kind == RK_REG) begin
+        checked_read(A_STATUS, what);
+        continue;
+      end
+      shadow_reset();
+      mismatch_known = unequal_per_mille == 0;
+      cleared_by_reset($urandom_range(3), what);
+    end
+    $display("%s while adapting: a live tap read before the reset was nonzero %0d times of %0d",
+             kind_name(kind), taps_moving, count);
+  endtask
+
+  // RESET RUNS: A RESET IN EACH CYCLE OF A TRANSFER
 
   typedef struct {
     logic [11:0] addr;
@@ -1367,7 +1478,11 @@ module irc_tb;
   endtask
 
   function automatic string kind_name(input int kind);
-    return kind == RK_CLK ? "rst_n" : (kind == RK_REG ? "reg_rst_n" : "both resets");
+    if (kind == RK_CLK)
+      return "rst_n";
+    if (kind == RK_REG)
+      return "reg_rst_n";
+    return "both resets";
   endfunction
 
   // Returns 0 once the transfer ended before the given cycle.
@@ -1393,32 +1508,27 @@ module irc_tb;
       begin
         bit seen_ack;
         bit fallen;
+        int n;
         wait (xfer_serial == my_serial);
         seen_ack = 1'b0;
         fallen = 1'b0;
-        while (reg_ticks < xfer_req_tick + cycle && !fallen) begin
-          @(reg_tick);
-          if (ack_now)
+        n = 0;
+        while (n < cycle && !fallen) begin
+          if (kind == RK_REG)
+            @(reg_tick);
+          else
+            @(clk_tick);
+          n++;
+          if (reg_ack)
             seen_ack = 1'b1;
-          else if (seen_ack && reg_ticks < xfer_req_tick + cycle)
+          else if (seen_ack && (n < cycle || kind != RK_REG))
             fallen = 1'b1;
         end
-        if (ack_now)
-          seen_ack = 1'b1;
         if (!fallen) begin
           reached = 1'b1;
-          acked_before = seen_ack;
-          if (kind == RK_CLK) begin
-            @(clk_tick);
-            clk_reset_pulse(4);
-            @(reg_tick);
-          end else if (kind == RK_REG) begin
-            reg_reset_pulse(4);
-            @(reg_tick);
-          end else begin
-            both_reset_pulse(4, 4);
-            @(reg_tick);
-          end
+          acked_before = seen_ack || reg_ack;
+          reset_pulse(kind);
+          @(reg_tick);
           if (!port_busy) begin
             xfer(1'b0, v.addr, 32'd0, first_value, status, 1'b1);
             first_done = 1'b1;
@@ -1455,11 +1565,13 @@ module irc_tb;
     read_reg(v.addr, got);
     if (got !== first_value)
       error($sformatf("%s in cycle %0d: %03h read %08h, then %08h", kind_name(kind), cycle, v.addr, first_value, got));
-    v = choose_victim(index);
+    v = choose_victim(index + 1);
     plain_write(v.addr, v.value);
     checked_read(v.addr, $sformatf("write after %s in cycle %0d", kind_name(kind), cycle));
-    if (kind != RK_REG)
+    if (kind != RK_REG) begin
+      mismatch_known = unequal_per_mille == 0;
       checked_read(A_STATUS, $sformatf("status after %s in cycle %0d", kind_name(kind), cycle));
+    end
   endtask
 
   task automatic reset_sweep(input int kind);
@@ -1470,7 +1582,10 @@ module irc_tb;
       reset_in_transfer(kind, cycle, cycle, reached);
       cycle++;
     end while (reached && cycle < 64);
-    $display("%s asserted in each of %0d reg_clk cycles of a transfer", kind_name(kind), cycle - 1);
+    if (kind == RK_REG)
+      $display("%s asserted in each of %0d reg_clk cycles of a transfer", kind_name(kind), cycle - 1);
+    else
+      $display("%s asserted in each of %0d clk cycles of a transfer", kind_name(kind), cycle - 1);
     if (cycle < 4)
       error($sformatf("transfer shorter than %0d reg_clk cycles, sweep not credible", cycle));
   endtask
@@ -1570,6 +1685,8 @@ module irc_tb;
         random_transfer();
     end
 
+    resets_while_adapting(kind, 6);
+    activate();
     reset_sweep(kind);
 
     // last reset with the stream stopped, so that the case starts from reset
@@ -1598,7 +1715,6 @@ module irc_tb;
       if (got !== SEG_LEN_RESET)
         error($sformatf("SEG_LEN after the last reset reads %08h", got));
     end
-    play_case(case_name, 1'b0);
   endtask
 
   // MAIN
@@ -1614,29 +1730,27 @@ module irc_tb;
   initial begin
     int unsigned seed;
     void'($value$plusargs("test=%s", test_name));
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = test_name == "workload" ? "workload" : "short";
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "short";
+      if (test_name == "workload")
+        case_name = "workload";
+    end
     seed = name_seed({test_name, "/", case_name});
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, clk_period);
 
-    if (test_name == "workload") begin
+    if (test_name == "workload" || test_name == "stream") begin
       power_on_reset();
-      play_case(case_name, 1'b1);
-      report_throughput();
-    end else if (test_name == "stream") begin
-      power_on_reset();
-      play_case(case_name, 1'b0);
-    end else if (test_name == "reset_clk") begin
-      run_reset(RK_CLK);
-    end else if (test_name == "reset_reg") begin
-      run_reset(RK_REG);
-    end else if (test_name == "reset_both") begin
-      run_reset(RK_BOTH);
+    end else if (test_name == "reset_clk" || test_name == "reset_reg" || test_name == "reset_both") begin
+      run_reset(test_name == "reset_clk" ? RK_CLK : (test_name == "reset_reg" ? RK_REG : RK_BOTH));
     end else begin
       error($sformatf("unknown +test=%s", test_name));
+      finish_run();
     end
+    play_case(case_name, test_name == "workload");
+    if (test_name == "workload")
+      report_throughput();
     wait_clk(4);
     finish_run();
   end

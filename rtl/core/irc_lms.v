@@ -204,9 +204,12 @@ module irc_lms #(
   end
 
   // S10 STEP
-  // The rounding constant is added here and the shift is left to the tap
-  // stage. The shift travels with the step so that a MU_SHIFT write never
-  // splits one update.
+  // The rounding constant is added here, and so is the part of the shift in
+  // whole bytes (MU_SHIFT bits 4:3). The tap stage shifts by the remaining
+  // bits 2:0, which keeps the MU_SHIFT decode and its fanout out of the tap
+  // path. Both parts come from the MU_SHIFT of this cycle, so a write never
+  // splits one update. Above a shift of 25 the rounded step is always zero,
+  // and it is cleared here.
   //
   // The tap to be updated is also taken here. The only write it can miss is
   // one at the same edge, which the pointer rules out: two writes on
@@ -214,12 +217,16 @@ module irc_lms #(
   wire [26:0] half = (mu_shift == 5'd0 || mu_shift > 5'd25) ? 27'd0 : (27'd1 << (mu_shift - 5'd1));
   wire signed [26:0] rounded_i = {{2{product_ii[24]}}, product_ii} - {{2{product_qq[24]}}, product_qq} + half;
   wire signed [26:0] rounded_q = {{2{product_iq[24]}}, product_iq} + {{2{product_qi[24]}}, product_qi} + half;
+  wire               step_zero = (mu_shift > 5'd25);
+  wire [4:0]         byte_shift = {mu_shift[4:3], 3'd0};
+  wire signed [26:0] coarse_i = step_zero ? 27'sd0 : (rounded_i >>> byte_shift);
+  wire signed [26:0] coarse_q = step_zero ? 27'sd0 : (rounded_q >>> byte_shift);
 
   reg               step_valid;
   reg [2:0]         step_tap;
   reg signed [26:0] step_i;
   reg signed [26:0] step_q;
-  reg [4:0]         step_shift;
+  reg [2:0]         step_shift;    // MU_SHIFT bits 2:0
   reg [35:0]        step_current;  // W_Q, W_I of the tap to be updated
   wire              step_clk;
 
@@ -244,21 +251,20 @@ module irc_lms #(
     if (!rst_n) begin
       step_i <= 27'sd0;
       step_q <= 27'sd0;
-      step_shift <= 5'd0;
+      step_shift <= 3'd0;
       step_current <= 36'd0;
     end else begin
-      step_i <= rounded_i;
-      step_q <= rounded_q;
-      step_shift <= mu_shift;
+      step_i <= coarse_i;
+      step_q <= coarse_q;
+      step_shift <= mu_shift[2:0];
       step_current <= taps[product_tap*36 +: 36];
     end
   end
 
   // S11 AND S12 TAP UPDATE
-  // Above a shift of 25 the rounded step is always zero.
   wire               tap_write = step_valid && !boundary;
-  wire signed [26:0] scaled_i = (step_shift > 5'd25) ? 27'sd0 : (step_i >>> step_shift);
-  wire signed [26:0] scaled_q = (step_shift > 5'd25) ? 27'sd0 : (step_q >>> step_shift);
+  wire signed [26:0] scaled_i = step_i >>> step_shift;
+  wire signed [26:0] scaled_q = step_q >>> step_shift;
   wire signed [17:0] current_i = step_current[17:0];
   wire signed [17:0] current_q = step_current[35:18];
   wire signed [27:0] updated_i = {{10{current_i[17]}}, current_i} - {scaled_i[26], scaled_i};
