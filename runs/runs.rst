@@ -19,6 +19,8 @@ band-place (GR timing)    a1cd8c7 global route -1.03     -49.6     n/a       0  
 top-place-scan-en-clock   none    placement    -6.964    -9,214    n/a       n/a        not routed   25,049     413,718
 top-place                 a1cd8c7 placement    -0.388    -0.62     +0.44     0 (GR)     not routed   25,017     408,198
 top-place (GR timing)     a1cd8c7 global route -5.13     -87.2     n/a       0          not routed   25,017     408,198
+band-place-fixed          114a4d6 placement    +0.115    0.000     +0.52     0 (GR)     not routed   25,303     329,364
+band-place-fixed (GR)     114a4d6 global route -0.693    -17.1     n/a       0          not routed   25,303     329,364
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The

@@ -16,9 +16,15 @@ module irc_error_power (
 
   reg         error_valid;
   reg  [23:0] error_data;
-  reg         boundary;       // P+5
+  reg         boundary_early; // P+5
+  reg         store_early;
+  reg         active_early;
+  reg         boundary;       // P+6
   reg         store;
   reg         active;
+  reg         product_valid;
+  reg  [22:0] product_i;
+  reg  [22:0] product_q;
   reg         square_valid;
   reg  [23:0] square_sum;
   reg  [23:0] sum_low;
@@ -27,6 +33,7 @@ module irc_error_power (
   reg         overflow;
 
   wire        error_clk;
+  wire        product_clk;
   wire        square_clk;
   wire        low_clk;
   wire        high_clk;
@@ -39,14 +46,20 @@ module irc_error_power (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
+      boundary_early <= 1'b0;
+      store_early <= 1'b0;
+      active_early <= 1'b0;
       boundary <= 1'b0;
       store <= 1'b0;
       active <= 1'b0;
     end else begin
       error_valid <= err_valid;
-      boundary <= power_boundary;
-      store <= power_store;
-      active <= power_active;
+      boundary_early <= power_boundary;
+      store_early <= power_store;
+      active_early <= power_active;
+      boundary <= boundary_early;
+      store <= store_early;
+      active <= active_early;
     end
   end
 
@@ -66,21 +79,43 @@ module irc_error_power (
   end
 
   // SQUARES
+  // The two squares and their sum take a cycle each, and the strobes above
+  // are delayed by one more register to stay aligned with them.
   wire signed [11:0] e_i = error_data[11:0];
   wire signed [11:0] e_q = error_data[23:12];
-  wire [23:0]        square_next = e_i * e_i + e_q * e_q;
+  wire signed [23:0] square_i = e_i * e_i;
+  wire signed [23:0] square_q = e_q * e_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      product_valid <= 1'b0;
       square_valid <= 1'b0;
     end else begin
-      square_valid <= error_valid;
+      product_valid <= error_valid;
+      square_valid <= product_valid;
+    end
+  end
+
+  irc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (error_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_i <= 23'd0;
+      product_q <= 23'd0;
+    end else begin
+      product_i <= square_i[22:0];
+      product_q <= square_q[22:0];
     end
   end
 
   irc_clock_gate u_square_gate (
     .clk         (clk),
-    .enable      (error_valid),
+    .enable      (product_valid),
     .test_enable (scan_en),
     .gated_clk   (square_clk)
   );
@@ -89,7 +124,7 @@ module irc_error_power (
     if (!rst_n) begin
       square_sum <= 24'd0;
     end else begin
-      square_sum <= square_next;
+      square_sum <= {1'b0, product_i} + {1'b0, product_q};
     end
   end
 
