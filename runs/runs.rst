@@ -21,6 +21,9 @@ top-place                 a1cd8c7 placement    -0.388    -0.62     +0.44     0 (
 top-place (GR timing)     a1cd8c7 global route -5.13     -87.2     n/a       0          not routed   25,017     408,198
 band-place-fixed          114a4d6 placement    +0.115    0.000     +0.52     0 (GR)     not routed   25,303     329,364
 band-place-fixed (GR)     114a4d6 global route -0.693    -17.1     n/a       0          not routed   25,303     329,364
+top-place-fixed           114a4d6 placement    -5.892    -56.95    n/a       n/a        not routed   25,478     419,036
+top-place-squares         d721deb placement    -2.820    -27.41    +0.40     0 (GR)     not routed   26,231     435,881
+top-place-squares (GR)    d721deb global route -6.576    -115.5    n/a       0          not routed   26,231     435,881
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -34,4 +37,4 @@ Records
 
 - *Partition tap count* (band-synth-4taps)
 - *Partition placement* (band-place-congested, band-place)
-- *Top placement* (top-place-scan-en-clock, top-place)
+- *Top placement* (top-place-scan-en-clock, top-place, top-place-fixed, top-place-squares)

@@ -27,8 +27,46 @@ global route the worst paths were:
 - the 32-bit saturating sum of the error-power unit.
 
 Each got an added register or a restructured adder in the RTL, none of which
-moves a stage that the specification fixes. The next run will show the
-result.
+moves a stage that the specification fixes.
+
+After the RTL changes
+---------------------
+
+The changes made the top worse, not better. Run top-place-fixed (commit
+114a4d6) placed at WNS -5.892 ns. Its worst path now starts at the
+error-power unit's new input register and ends in its square register, 14.9 ns
+of which several nets carry 0.2 to 0.3 pF with 1.4 to 2.4 ns slews::
+
+    Startpoint: u_error_power0.error_data[0]$_DFF_PN0_
+    Endpoint: u_error_power0.square_sum[22]$_DFF_PN0_
+     4    0.190    2.431    2.032    3.809 ^ _27185_/Y (sg13g2_a22oi_1)
+    -5.892   slack (VIOLATED)
+
+We split the squares from their sum (commit d721deb). Run top-place-squares
+placed at WNS -2.820 ns and read -6.576 ns at the global-route estimate, with
+the same kind of path: a 12 by 12 square whose gates sit up to about a
+millimetre apart. The placement picture shows the top's cells drawn to the
+west end of the strip and up the west column, with the strip under
+``u_band3`` nearly empty, so error-power unit 0 is stretched between its error
+former and the link to the north strip.
+
+========================= =========== ================ =================
+figure                    top-place   top-place-fixed  top-place-squares
+========================= =========== ================ =================
+placed WNS (ns)           -0.388      -5.892           -2.820
+placed TNS (ns)           -0.62       -56.95           -27.41
+GR WNS (ns)               -5.13       n/a              -6.576
+GR TNS (ns)               -87.2       n/a              -115.5
+GR overflow               0           n/a              0
+========================= =========== ================ =================
+
+The cause is placement rather than logic depth, so the next fix is in the
+flow: a region for error former k and error-power unit k in the south strip
+under ``u_bandk``. A first try with regions built from instance names failed
+in the global placer (GPL-0304, a region with no free area by its count), and
+flat synthesis leaves only the flip-flops with hierarchical names, so the
+region must be drawn from the flip-flops and their fan-in. That run has not
+been made, and the top is not within 5% of the period at this commit.
 
 The top's standard cells fill 0.207 of the core area left after the
 partitions and memories, against the starting figure of 0.52. The strips are

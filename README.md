@@ -16,27 +16,30 @@ The picture shows `irc_top` after placement: the four partitions in a row,
 the accumulator memories in the north strip and the top's logic in the south
 strip (run top-place).
 
-**Status: not signed off.** Both levels are placed at the slow corner within
-5% of the period. The clock trees, routing, GDS and the whole sign-off run are
-still to come. Figures below come from commit a1cd8c7 unless a row says
-otherwise, and each names its run in `runs/runs.rst`.
+**Status: not signed off.** The partition is placed at the slow corner with
+positive slack. The top was placed within 5% of the period at commit a1cd8c7
+(WNS -0.388 ns), but at this commit it reads -2.820 ns, because error-power
+unit 0 is stretched along the strip (runs/top-place.rst). The clock trees,
+routing, GDS and the whole sign-off run are still to come. Figures below come
+from commit d721deb unless a row says otherwise, and each names its run in
+`runs/runs.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.092 ns, top -0.388 ns placed; -1.03 and -5.13 ns at the global-route estimate | band-place, top-place | open: RTL fixes for the listed paths are in, not yet re-run through the flow |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.115 ns placed, -0.693 ns at the global-route estimate; top -2.820 ns placed, -6.576 ns at the estimate | band-place-fixed (114a4d6), top-place-squares | open: tap fan-out in the partition, error-power placement at the top |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run, commit 11dce48 | met (RTL) |
-| hold, fast corner | 50 ps uncertainty | +0.51 ns partition, +0.44 ns top, ideal clocks | band-place, top-place | open until the clock tree |
+| hold, fast corner | 50 ps uncertainty | +0.52 ns partition, +0.40 ns top, ideal clocks | band-place-fixed, top-place-squares | open until the clock tree |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on RTL | met (RTL) |
-| utilization | 52% start | partition 0.621 after repair, top 0.207 | band-place, top-place | top open (see pending) |
+| utilization | 52% start | partition 0.621 after repair, top 0.207 | band-place, top-place (a1cd8c7) | top open (see pending) |
 | channels between partitions | at most 30 um | 29.76 um | top-place (placed database) | met |
 | top aspect, long side south | about 2.5:1 | 4,468 x 1,648 um, 2.71:1 | top-place | met within the plan's tolerance |
 | static IR drop | 1.5% per level | not measured | none | open |
 | register-port clock, scan shift | 25 MHz | constrained, not yet timed on a layout | none | open |
-| cells | 34,000 per partition, 32,000 top | 26,496 partition, 23,113 top (synthesis, with ABC buffers) | band-synth, synth-top | met |
-| functional tests | bench passes on RTL | 12 of 12 runs pass, bit-exact against the model | signoff bench on the working RTL of this commit | met (RTL) |
-| mutants | 26 of 30, 14 of 20 | passed, 5 survivors listed below | commit 4176411 | met |
+| cells | 34,000 per partition, 32,000 top | 26,947 partition, 24,162 top (synthesis, with ABC buffers) | band-place-fixed, top-place-squares | met |
+| functional tests | bench passes on RTL | 12 of 12 runs pass, bit-exact against the model | `signoff run --only lock,design,bench,mutants` at d721deb | met (RTL) |
+| mutants | 26 of 30, 14 of 20 | passed, 5 survivors listed below | d721deb | met |
 
 ## Closed and open
 
@@ -49,10 +52,14 @@ Closed:
 - the self-checking testbench, passing all twelve runs, with mutants passing;
 - the loop-latency script, which measures 11 cycles at worst;
 - constraints for both modes at both levels, and the flow through placement
-  on both levels with its placement and floorplan checks.
+  on both levels with its placement and floorplan checks;
+- CI (`make ci`), which passed 10 of 10 steps in 32 minutes on a clean
+  checkout of commit 114a4d6 with an empty HOME.
 
 Open:
 
+- the top's placed timing (see the status above), the partition's tap
+  fan-out at the global-route estimate, and the partition's `rst_n` recovery;
 - clock trees (with the memories' early clock branch), routing, GDS, the
   partition's abstract from a routed database, and the whole sign-off run;
 - coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and
