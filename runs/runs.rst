@@ -7,7 +7,7 @@ clock tree is built, so these are placement-stage figures. "GR" is the
 global-route estimate made from the placed database. No run has reached
 detailed routing, so there is no DRC count yet. A commit of "none" marks a run
 made on files that were changed before they were committed, and which cannot
-be repeated from the history.
+be repeated from the history, and "HEAD" the commit that adds the row.
 
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 run                       commit  stage        WNS (ns)  TNS (ns)  hold (ns) overflow   DRC          cells      std-cell area (um2)
@@ -24,6 +24,8 @@ band-place-fixed (GR)     114a4d6 global route -0.693    -17.1     n/a       0  
 top-place-fixed           114a4d6 placement    -5.892    -56.95    n/a       n/a        not routed   25,478     419,036
 top-place-squares         d721deb placement    -2.820    -27.41    +0.40     0 (GR)     not routed   26,231     435,881
 top-place-squares (GR)    d721deb global route -6.576    -115.5    n/a       0          not routed   26,231     435,881
+top-place-reverted        HEAD    placement    -0.895    -2.865    +0.41     0 (GR)     not routed   25,085     410,060
+top-place-reverted (GR)   HEAD    global route -1.430    -57.8     n/a       0          not routed   25,085     410,060
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -37,4 +39,4 @@ Records
 
 - *Partition tap count* (band-synth-4taps)
 - *Partition placement* (band-place-congested, band-place)
-- *Top placement* (top-place-scan-en-clock, top-place, top-place-fixed, top-place-squares)
+- *Top placement* (top-place-scan-en-clock, top-place, top-place-fixed, top-place-squares, top-place-reverted)

@@ -66,7 +66,33 @@ under ``u_bandk``. A first try with regions built from instance names failed
 in the global placer (GPL-0304, a region with no free area by its count), and
 flat synthesis leaves only the flip-flops with hierarchical names, so the
 region must be drawn from the flip-flops and their fan-in. That run has not
-been made, and the top is not within 5% of the period at this commit.
+been made.
+
+Revert
+------
+
+Since both figures got worse, the four top-level units (error former, error
+power, accumulator, register bridge) went back to their state of commit
+a1cd8c7, while the partition keeps its LMS change. All twelve testbench runs
+and the mutants pass on that RTL. Run top-place-reverted places the top
+against the partition's new views:
+
+========================= ================= ==================
+figure                    top-place-squares top-place-reverted
+========================= ================= ==================
+placed WNS (ns)           -2.820            -0.895
+placed TNS (ns)           -27.41            -2.865
+GR WNS (ns)               -6.576            -1.430
+GR TNS (ns)               -115.5            -57.8
+GR overflow               0                 0
+========================= ================= ==================
+
+The worst placed path is again the error into the error-power square, about a
+millimetre away (``u_error_former0.err_data`` to
+``u_error_power0.square_sum``). The top stays outside 5% of the period. The
+register fixes are still the right ones for the global-route paths, and they
+come back together with the strip regions, so that the placer keeps each
+error-power unit in one piece.
 
 The top's standard cells fill 0.207 of the core area left after the
 partitions and memories, against the starting figure of 0.52. The strips are

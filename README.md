@@ -18,28 +18,29 @@ strip (run top-place).
 
 **Status: not signed off.** The partition is placed at the slow corner with
 positive slack. The top was placed within 5% of the period at commit a1cd8c7
-(WNS -0.388 ns), but at this commit it reads -2.820 ns, because error-power
-unit 0 is stretched along the strip (runs/top-place.rst). The clock trees,
+(WNS -0.388 ns) against the four-tap partition. Against the current partition
+it reads -0.895 ns placed and -1.430 ns at the global-route estimate, with
+the error-to-square path of the error-power unit worst (runs/top-place.rst). The clock trees,
 routing, GDS and the whole sign-off run are still to come. Figures below come
-from commit d721deb unless a row says otherwise, and each names its run in
+from the commit that adds run top-place-reverted unless a row says otherwise, and each names its run in
 `runs/runs.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.115 ns placed, -0.693 ns at the global-route estimate; top -2.820 ns placed, -6.576 ns at the estimate | band-place-fixed (114a4d6), top-place-squares | open: tap fan-out in the partition, error-power placement at the top |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.115 ns placed, -0.693 ns at the global-route estimate; top -0.895 ns placed, -1.430 ns at the estimate | band-place-fixed (114a4d6), top-place-reverted | open: tap fan-out in the partition, error-power placement at the top |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run, commit 11dce48 | met (RTL) |
-| hold, fast corner | 50 ps uncertainty | +0.52 ns partition, +0.40 ns top, ideal clocks | band-place-fixed, top-place-squares | open until the clock tree |
+| hold, fast corner | 50 ps uncertainty | +0.52 ns partition, +0.41 ns top, ideal clocks | band-place-fixed, top-place-reverted | open until the clock tree |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on RTL | met (RTL) |
 | utilization | 52% start | partition 0.621 after repair, top 0.207 | band-place, top-place (a1cd8c7) | top open (see pending) |
 | channels between partitions | at most 30 um | 29.76 um | top-place (placed database) | met |
 | top aspect, long side south | about 2.5:1 | 4,468 x 1,648 um, 2.71:1 | top-place | met within the plan's tolerance |
 | static IR drop | 1.5% per level | not measured | none | open |
 | register-port clock, scan shift | 25 MHz | constrained, not yet timed on a layout | none | open |
-| cells | 34,000 per partition, 32,000 top | 26,947 partition, 24,162 top (synthesis, with ABC buffers) | band-place-fixed, top-place-squares | met |
-| functional tests | bench passes on RTL | 12 of 12 runs pass, bit-exact against the model | `signoff run --only lock,design,bench,mutants` at d721deb | met (RTL) |
-| mutants | 26 of 30, 14 of 20 | passed, 5 survivors listed below | d721deb | met |
+| cells | 34,000 per partition, 32,000 top | 26,947 partition, 23,113 top (synthesis, with ABC buffers) | band-place-fixed, top-place-reverted | met |
+| functional tests | bench passes on RTL | 12 of 12 runs pass, bit-exact against the model | `signoff run --only lock,design,bench,mutants` on this commit's RTL | met (RTL) |
+| mutants | 26 of 30, 14 of 20 | passed, 5 survivors listed below | this commit's RTL | met |
 
 ## Closed and open
 
