@@ -107,7 +107,7 @@ memory enables off.
 ========== =========== ===========================================================
 chains     clock       contents
 ========== =========== ===========================================================
-0 to 7     ``clk``     a segment of the top's flip-flops, then one partition chain
+0 to 7     ``clk``     one partition chain, then a segment of the top's flip-flops
                        (chain c runs through ``u_band(c/2)`` chain c mod 2)
 8          ``reg_clk`` every ``reg_clk`` flip-flop
 ========== =========== ===========================================================

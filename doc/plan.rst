@@ -353,10 +353,13 @@ sky130) are instantiated through the clock gate wrapper for enable groups: the
 tap registers, the valid-qualified pipelines and the configuration registers.
 Their test enable is ``scan_en``.
 
-Every flip-flop is on a scan chain. Top chains 0 to 7 each run through a
-segment of the top's own ``clk`` flops and then one partition chain (top chain
-c goes through ``u_band(c/2)`` chain c mod 2). Chain 8 holds the ``reg_clk``
-flops. No chain ends on a synchronizer's first stage. In ``shift`` both clocks
+Every flip-flop is on a scan chain. Top chains 0 to 7 each run through one
+partition chain and then a segment of the top's own ``clk`` flops (top chain
+c goes through ``u_band(c/2)`` chain c mod 2). The partition comes first
+because the RTL ties each partition's scan input to its chain's ``scan_in``
+pin, so that the RTL carries every partition connection and the
+equivalence checks compare it; the flow stitches the top's flops behind
+the partition's scan output. Chain 8 holds the ``reg_clk`` flops. No chain ends on a synchronizer's first stage. In ``shift`` both clocks
 run at 25 MHz, ``scan_en`` and ``scan_mode`` are high, and ``scan_mode`` routes
 each reset from its pin past the synchronizer. In ``func`` both are low. Memory
 enables are held off while ``scan_en`` is high.

@@ -7,7 +7,7 @@ export RUN_DIR = build/$(LEVEL)
 ORFS_WORK = $(abspath $(RUN_DIR)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
-COMMON = flow/kit.mk flow/$(LEVEL)/config.mk flow/scripts/open.tcl $(SDC_FILES)
+COMMON = flow/kit.mk flow/$(LEVEL)/config.mk flow/scripts/open.tcl $(SDC_FILES) $(LAYER_RC)
 
 define stage
 	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports

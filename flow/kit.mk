@@ -56,9 +56,17 @@ export MEMORY_CLOCK_DELAY = sg13g2_dlygate4sd3_1
 export ECO_SETUP_MARGIN = 0.15
 # Longest wire, in microns, of a net that the ECO repairs again for slew or load.
 export ECO_MAX_WIRE = 200
-# Whether an ECO round repairs the antenna violations that it finds.
+# Whether an ECO round repairs the antenna violations that it finds after
+# its route, and whether it repairs those of its input ahead of its route.
 export ECO_ANTENNA_REPAIR ?= 1
+export ECO_ANTENNA_FIRST ?= 0
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export CLOCK_LEAF_SPAN = 150
+# Registers on port paths, held to their mean clock arrival by the first ECO
+# round where they lie further from it than PORT_SKEW_WINDOW (ns); none by
+# default.
+export PORT_REGISTERS ?=
+export PORT_SKEW_WINDOW ?= 0.3
+export PORT_CLOCK_DELAYS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export DPL_MAX_DISPLACEMENT ?= 240 378

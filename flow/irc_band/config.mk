@@ -43,3 +43,10 @@ export SCAN_CHAINS = 2
 export PLACE_DENSITY = 0.68
 export PORT_BUFFER = sg13g2_buf_4
 export SETUP_MARGIN = 0.1
+
+# WIRE RC
+# Layer resistance and capacitance fitted to this level's routed extraction
+# (scripts/fit_layer_rc.py). The platform's values give Metal5 0.086 fF/um,
+# where the routed nets read about 0.15 to 0.19 nominal, so long nets were
+# timed too fast from placement to the ECO.
+export LAYER_RC = flow/irc_band/layer_rc.tcl

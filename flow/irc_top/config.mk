@@ -4,6 +4,13 @@ export DESIGN_NAME = irc_top
 TOP_VERILOG ?= $(sort $(wildcard rtl/core/*.v)) $(sort $(wildcard rtl/ihp/*.v))
 export VERILOG_FILES = $(TOP_VERILOG)
 
+# WIRE RC
+# Layer resistance and capacitance fitted to this level's routed extraction
+# (scripts/fit_layer_rc.py). The platform's values give Metal5 0.086 fF/um,
+# where the routed nets read about 0.15 to 0.19 nominal, so long nets were
+# timed too fast from placement to the ECO.
+export LAYER_RC = flow/irc_top/layer_rc.tcl
+
 # CONSTRAINTS
 # The same files serve sign-off's func and shift modes, which set
 # SIGNOFF_MODE. Without it they give the flow's own mode, with scan_en and
@@ -13,7 +20,8 @@ export SDC_FILES = constraints/irc_top/clocks.sdc constraints/irc_top/ports.sdc 
 
 # PARTITION VIEWS
 # The partition is read as a hardened block with one view per corner.
-PARTITION = build/irc_band/abstract/irc_band
+BAND_DIR ?= build/irc_band
+PARTITION = $(BAND_DIR)/abstract/irc_band
 export SYNTH_BLACKBOXES = irc_band
 export ADDITIONAL_LEFS += $(PARTITION).lef
 export SLOW_LIB_FILES += $(PARTITION)_slow.lib
@@ -87,10 +95,16 @@ export GRT_DPL_MAX_DISPLACEMENT = $(DPL_MAX_DISPLACEMENT)
 # setup and hold misses of the routed top (-1.436 ns and -0.239 ns in the
 # flow's own extraction, run top-route); the first round left -0.939 ns on
 # the register bridge's read path across the strip, through nets of up to
-# 300 fF that the second round cuts.
+# 300 fF that the second round cuts. Each round gives its input's antenna
+# violations their diodes ahead of its own route, which routes those nets
+# again with the rest (67 violations after the detailed route of run
+# top-final, 72 after its ECO).
 export ECO_FIRST_INPUT = 5_2_route
 export ECO_ANTENNA_REPAIR = 0
+export ECO_ANTENNA_FIRST = 1
+# The pin stages hold the registers on the chn_* and det_* port paths.
+export PORT_REGISTERS = u_chn_pin* u_det_pin*
 
 # GDS
 # The partition's layout is merged in with the cells' and memories'.
-export LEVEL_GDS = build/irc_band/6_final.gds
+export LEVEL_GDS = $(BAND_DIR)/6_final.gds

@@ -28,11 +28,42 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [llength [$net getITerms]]
 }
 
+# ANTENNAS OF THE INPUT
+# With ECO_ANTENNA_FIRST = 1, the violations of the routed input get their
+# diodes here, inside the incremental route, so that their nets are routed
+# again with the ECO's other nets rather than in a detailed route of the
+# whole level, which stalled at the top (run top-antenna).
+if {$::env(ECO_ANTENNA_FIRST)} {
+  set antennas [check_antennas -report_file $reports/eco_antennas_input.txt]
+  puts "antenna violations of the input: $antennas"
+  if {$antennas} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin 10
+  }
+}
+
 # MEMORY CLOCK BRANCH
 # The registers' tree came out at about 1.9 ns, so the memories led them by
 # 1.3 ns against the planned 0.7 ns, and their inputs lost the difference.
 # A delay cell ahead of each branch buffer takes the difference back.
 # A later round finds the delay cells in place and adds none.
+# A delay cell of the given master between a clock pin and its net, placed
+# at the pin's cell. Returns the cell; its output net is CLOCK.
+proc delay_ahead {iterm master cell_name net_name} {
+  set block [ord::get_db_block]
+  set source [$iterm getNet]
+  set delay [odb::dbInst_create $block $master $cell_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$delay findITerm A] connect $source
+  [$delay findITerm X] connect $net
+  $iterm connect $net
+  lassign [[$iterm getInst] getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+
 set delay_master [$db findMaster $::env(MEMORY_CLOCK_DELAY)]
 set edited {}
 set index 0
@@ -46,17 +77,8 @@ foreach buffer [$block getInsts] {
   }
   set input [$buffer findITerm A]
   set source [$input getNet]
-  set delay [odb::dbInst_create $block $delay_master "clkmem_delay_$index"]
-  set net [odb::dbNet_create $block "clkmem_early_$index"]
-  $net setSigType CLOCK
-  $input disconnect
-  [$delay findITerm A] connect $source
-  [$delay findITerm X] connect $net
-  $input connect $net
-  lappend edited $source $net
-  lassign [$buffer getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
+  delay_ahead $input $delay_master "clkmem_delay_$index" "clkmem_early_$index"
+  lappend edited $source [$input getNet]
   incr index
 }
 puts "memory clock delay cells: $index"
@@ -126,6 +148,154 @@ foreach net [$block getNets] {
   }
 }
 puts "registers moved onto leaves: $moved"
+
+# PORT REGISTERS
+# Sign-off holds the clock arrival at each register on a port path within
+# 0.5 ns of their mean. Registers that the tree put on a shallow leaf, such
+# as the pin stages' valid flops, came out 0.6 to 0.7 ns early (run
+# top-final). In the first round, a register of PORT_REGISTERS whose arrival
+# lies more than PORT_SKEW_WINDOW from the mean moves to the leaf net of the
+# same clock root (no clock gate between) within CLOCK_LEAF_SPAN whose
+# registers arrive nearest the mean, if that leaf has a load to spare and
+# brings it at least 0.1 ns nearer. An early register with no such leaf gets
+# a delay cell of its own ahead of its clock pin, the shortest of
+# PORT_CLOCK_DELAYS that brings it within the window.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "port"
+    }
+    set input [$driver findITerm A]
+    if {![is_clock_buffer $driver] && ![string match sg13g2_dly* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  error "no clock root above [$net getName]"
+}
+proc clock_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+# The mean arrival at a leaf net's register clock pins, or "" with none.
+proc leaf_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      set total [expr {$total + [clock_arrival $iterm]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+set port_moved 0
+set port_delayed 0
+if {$::env(ECO_MODE) eq "repair" && $::env(PORT_REGISTERS) ne ""} {
+  set port_registers {}
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(PORT_REGISTERS) {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"
+          && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        lappend port_registers $inst
+        break
+      }
+    }
+  }
+  if {[llength $port_registers] == 0} {
+    error "PORT_REGISTERS matches no register"
+  }
+  set total 0.0
+  foreach inst $port_registers {
+    set total [expr {$total + [clock_arrival [$inst findITerm CLK]]}]
+  }
+  set mean [expr {$total / [llength $port_registers]}]
+  set window $::env(PORT_SKEW_WINDOW)
+  puts [format "port registers: %d, mean clock arrival %.3f ns" [llength $port_registers] $mean]
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [string match *leaf* [$net getName]]} {
+      lappend leaf_nets $net
+    }
+  }
+  set span [dbu $::env(CLOCK_LEAF_SPAN)]
+  foreach inst $port_registers {
+    set clock_pin [$inst findITerm CLK]
+    set arrival [clock_arrival $clock_pin]
+    if {abs($arrival - $mean) <= $window} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set root [clock_root $net]
+    set best ""
+    set best_error [expr {abs($arrival - $mean) - 0.1}]
+    foreach leaf $leaf_nets {
+      if {$leaf eq $net || [llength [$leaf getITerms]] >= 8} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [distance $inst [$driver getInst]] > $span} {
+        continue
+      }
+      if {[clock_root $leaf] ne $root} {
+        continue
+      }
+      set there [leaf_arrival $leaf]
+      if {$there eq ""} {
+        continue
+      }
+      set leaf_error [expr {abs($there - $mean)}]
+      if {$leaf_error < $best_error} {
+        set best $leaf
+        set best_error $leaf_error
+      }
+    }
+    if {$best ne ""} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      lappend edited $net $best
+      puts [format "port register %s moved from %s (%.3f ns) to %s (about %.3f ns)" \
+        [$inst getName] [$net getName] $arrival [$best getName] [leaf_arrival $best]]
+      incr port_moved
+      continue
+    }
+    if {$arrival > $mean} {
+      puts [format "port register %s at %.3f ns: late, and no leaf nearer the mean" [$inst getName] $arrival]
+      continue
+    }
+    set delay [delay_ahead $clock_pin [$db findMaster [lindex $::env(PORT_CLOCK_DELAYS) 0]] \
+      "port_clock_delay_$port_delayed" "port_clock_delayed_$port_delayed"]
+    lappend edited $net [$clock_pin getNet]
+    foreach master $::env(PORT_CLOCK_DELAYS) {
+      $delay swapMaster [$db findMaster $master]
+      set now [clock_arrival $clock_pin]
+      if {$now >= $mean - $window} {
+        break
+      }
+    }
+    puts [format "port register %s at %.3f ns: %s ahead of its clock pin, now %.3f ns" \
+      [$inst getName] $arrival [[$delay getMaster] getName] $now]
+    incr port_delayed
+  }
+}
+puts "port registers moved: $port_moved, delayed: $port_delayed"
 
 # CLOCK FANOUT AND SPAN
 # The kit's fanout limit of 8 holds on clock nets. A clock net with more

@@ -32,6 +32,11 @@ proc read_constraints {} {
     read_sdc $sdc
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The level's own layer RC, fitted to its routed extraction, replaces the
+  # platform's where the level has one.
+  if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne ""} {
+    source $::env(LAYER_RC)
+  }
 }
 
 proc save_stage {stage} {

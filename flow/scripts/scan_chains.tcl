@@ -13,7 +13,10 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# The net behind an input's port buffer, where buffer_ports put one.
+# The net behind an input's port buffer. buffer_ports skips an input that
+# had no load after synthesis, such as a scan input whose chain holds only
+# flops that the flow stitches; such an input gets a port buffer here, beside
+# its pin, with its former loads moved behind it.
 proc inside_net {name} {
   set net [port_net $name]
   set loads [$net getITerms]
@@ -23,7 +26,21 @@ proc inside_net {name} {
       return [[$inst findITerm X] getNet]
     }
   }
-  return $net
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] \
+    "input_buffer_[string map {[ _ ] {}} $name]"]
+  set inside [odb::dbNet_create $block "[$net getName]_buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inside
+  }
+  [pin_of $buffer A] connect $net
+  [pin_of $buffer X] connect $inside
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "port buffer added on $name"
+  return $inside
 }
 
 proc pin_of {inst name} {
@@ -144,6 +161,25 @@ dict for {clock flops} $by_clock {
   set index 0
   foreach chain $chains order $orders {
     set from [inside_net [dict get $chain in]]
+
+    # A partition chain comes first: the RTL ties the partition's scan input
+    # to the chain's scan input pin, and the top's flops follow its scan
+    # output.
+    if {[dict exists $chain through]} {
+      lassign [dict get $chain through] name bit
+      set partition [$block findInst $name]
+      set partition_in [pin_of $partition "scan_in\[$bit\]"]
+      if {[$partition_in getNet] ne $from} {
+        error "$name scan_in\[$bit\] is not on [dict get $chain in] in the netlist"
+      }
+      set partition_out [pin_of $partition "scan_out\[$bit\]"]
+      if {[$partition_out getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_scan_out_$bit"]
+        $partition_out connect $net
+      }
+      set from [$partition_out getNet]
+    }
+
     foreach inst $order {
       set scan_in [pin_of $inst SCD]
       release $scan_in
@@ -152,20 +188,6 @@ dict for {clock flops} $by_clock {
       release $scan_enable
       $scan_enable connect $enable
       set from [[pin_of $inst Q] getNet]
-    }
-
-    if {[dict exists $chain through]} {
-      lassign [dict get $chain through] name bit
-      set partition [$block findInst $name]
-      set partition_in [pin_of $partition "scan_in\[$bit\]"]
-      release $partition_in
-      $partition_in connect $from
-      set partition_out [pin_of $partition "scan_out\[$bit\]"]
-      if {[$partition_out getNet] eq "NULL"} {
-        set net [odb::dbNet_create $block "${name}_scan_out_$bit"]
-        $partition_out connect $net
-      }
-      set from [$partition_out getNet]
     }
 
     # The port buffer of the scan output now takes the chain's end. Where

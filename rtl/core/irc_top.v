@@ -103,7 +103,9 @@ module irc_top (
   );
 
   // SCAN
-  // Chains are stitched by the flow.
+  // Top chain c enters partition u_band(c/2) at its chain c mod 2 from the
+  // scan input pin. The flow stitches the top's own flops behind each
+  // partition's scan output and on to scan_out.
   assign scan_out = 9'd0;
 
   // BUS ORDER
@@ -271,7 +273,7 @@ module irc_top (
     .clk       (clk),
     .rst_n     (clk_rst_n),
     .scan_en   (scan_en),
-    .scan_in   (2'b00),
+    .scan_in   (scan_in[1:0]),
     .scan_out  (),
     .in_valid  (in_valid[0]),
     .in_data   (in_data[31:0]),
@@ -296,7 +298,7 @@ module irc_top (
     .clk       (clk),
     .rst_n     (clk_rst_n),
     .scan_en   (scan_en),
-    .scan_in   (2'b00),
+    .scan_in   (scan_in[3:2]),
     .scan_out  (),
     .in_valid  (in_valid[1]),
     .in_data   (in_data[63:32]),
@@ -321,7 +323,7 @@ module irc_top (
     .clk       (clk),
     .rst_n     (clk_rst_n),
     .scan_en   (scan_en),
-    .scan_in   (2'b00),
+    .scan_in   (scan_in[5:4]),
     .scan_out  (),
     .in_valid  (in_valid[2]),
     .in_data   (in_data[95:64]),
@@ -346,7 +348,7 @@ module irc_top (
     .clk       (clk),
     .rst_n     (clk_rst_n),
     .scan_en   (scan_en),
-    .scan_in   (2'b00),
+    .scan_in   (scan_in[7:6]),
     .scan_out  (),
     .in_valid  (in_valid[3]),
     .in_data   (in_data[127:96]),
