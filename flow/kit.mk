@@ -56,6 +56,9 @@ export MEMORY_CLOCK_DELAY = sg13g2_dlygate4sd3_1
 export ECO_SETUP_MARGIN = 0.15
 # Longest wire, in microns, of a net that the ECO repairs again for slew or load.
 export ECO_MAX_WIRE = 200
+# Wire capacitance, in pF, above which a net on a failing setup path is cut
+# in the same way.
+export ECO_LONG_NET_CAP = 0.08
 # Whether an ECO round repairs the antenna violations that it finds after
 # its route, and whether it repairs those of its input ahead of its route.
 export ECO_ANTENNA_REPAIR ?= 1

@@ -29,15 +29,58 @@ foreach net [$block getNets] {
 }
 
 # ANTENNAS OF THE INPUT
-# With ECO_ANTENNA_FIRST = 1, the violations of the routed input get their
-# diodes here, inside the incremental route, so that their nets are routed
-# again with the ECO's other nets rather than in a detailed route of the
-# whole level, which stalled at the top (run top-antenna).
+# With ECO_ANTENNA_FIRST = 1, each gate pin that check_antennas finds over
+# the ratio on the routed input gets a diode beside it here, inside the
+# incremental route, so that its net is routed again with the ECO's other
+# nets rather than in a detailed route of the whole level, which stalled at
+# the top (run top-antenna). repair_antennas in this place gave diodes to
+# fewer than half of the top's 50 violations (run top-rc-preview). The
+# diode's diffusion, 2.0 um2, lifts the cumulative ratio allowed from 200 to
+# over 3,200.
+proc violating_pins {report} {
+  set pins {}
+  set net ""
+  set pin ""
+  set file [open $report r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "antenna report: a violation outside a net and pin: $line"
+      }
+      dict set pins $pin $net
+    }
+  }
+  close $file
+  return $pins
+}
 if {$::env(ECO_ANTENNA_FIRST)} {
   set antennas [check_antennas -report_file $reports/eco_antennas_input.txt]
   puts "antenna violations of the input: $antennas"
-  if {$antennas} {
-    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin 10
+  set diode_master [$db findMaster $::env(ANTENNA_DIODE)]
+  set diodes 0
+  dict for {pin net_name} [violating_pins $reports/eco_antennas_input.txt] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "antenna report names $pin on $net_name, which the database lacks"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master "eco_diode_[$block getName]_$diodes"]
+    [$diode findITerm A] connect $net
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+  puts "antenna diodes added: $diodes"
+  if {$antennas && $diodes == 0} {
+    error "antenna violations of the input, and no diode added"
   }
 }
 
@@ -389,8 +432,10 @@ set resized {}
 foreach path_end [find_timing_paths -path_delay max -path_group asynchronous \
     -group_path_count 1000 -slack_max $::env(ECO_SETUP_MARGIN)] {
   foreach pin [[$path_end path] pins] {
+    # A pin on a kept module's boundary is no cell's own, and gives none or
+    # several.
     set cell [get_cells -of_objects $pin]
-    if {$cell eq ""} {
+    if {[llength $cell] != 1} {
       continue
     }
     set name [get_full_name $cell]
@@ -402,8 +447,15 @@ foreach path_end [find_timing_paths -path_delay max -path_group asynchronous \
 }
 puts "reset-tree buffers sized up for recovery: [llength $resized]"
 
+# A buffer that cuts a net across a partition may lie far from the nearest
+# row (run top-rc-preview: three such buffers failed legalization in the
+# second round); GRT_DPL_MAX_DISPLACEMENT, where set, lets it go that far.
+set legalize_options {}
+if {$::env(GRT_DPL_MAX_DISPLACEMENT) ne ""} {
+  set legalize_options [list -max_displacement $::env(GRT_DPL_MAX_DISPLACEMENT)]
+}
 global_connect
-detailed_placement
+detailed_placement {*}$legalize_options
 
 # The estimate comes first so that a net that the repair creates or changes
 # gets a placement estimate of its wire; after the extraction alone, the
@@ -449,6 +501,36 @@ if {$::env(ECO_MODE) eq "limits"} {
       lappend long_nets [get_full_name [get_nets -of_objects [get_pins [lindex $line 0]]]]
     }
   }
+  # Nets on the setup paths that still fail, whose wire holds more than
+  # ECO_LONG_NET_CAP: the first round's repair judged them on estimates
+  # that the route outgrew (run band-rc: a tap register's fan-out buffer,
+  # sg13g2_buf_1, on 299 fF).
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} {
+        continue
+      }
+      # The path's clock network is the tree's, and stays as built.
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -corner slow [get_full_name $net]
+      set text [sta::redirect_string_end]
+      if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
+        error "no wire capacitance in the report of [get_full_name $net]"
+      }
+      if {$wire > $::env(ECO_LONG_NET_CAP)} {
+        lappend long_nets [get_full_name $net]
+      }
+    }
+  }
   set long_nets [lsort -unique $long_nets]
   foreach name $long_nets {
     rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta $::env(ECO_MAX_WIRE)] 15.0 15.0
@@ -466,7 +548,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement {*}$legalize_options
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
