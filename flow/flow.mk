@@ -94,8 +94,14 @@ $(RUN_DIR)/5_5_eco.odb: $(RUN_DIR)/5_4_eco.odb flow/scripts/eco.tcl flow/scripts
 	$(call stage,5_5_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=5_4_eco)
 	$(call stage,5_5_eco,flow/scripts/eco.tcl,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_MODE=limits)
 
+# A level whose final layout breaks a rule of the kit's deck that the
+# router passes names the nets to route again (REROUTE_NETS) and takes
+# 5_6_reroute as its final stage.
+$(RUN_DIR)/5_6_reroute.odb: $(RUN_DIR)/5_5_eco.odb flow/scripts/reroute.tcl
+	$(call stage,5_6_reroute,flow/scripts/reroute.tcl)
+
 # The stage that 6_final takes: the last ECO round by default; a level may
-# stop earlier (FINAL_ECO_STAGE in its config.mk).
+# stop earlier or add the reroute (FINAL_ECO_STAGE in its config.mk).
 FINAL_ECO_STAGE ?= 5_5_eco
 $(RUN_DIR)/6_final.odb: $(RUN_DIR)/$(FINAL_ECO_STAGE).odb flow/scripts/final.tcl
 	$(call stage,6_final,flow/scripts/final.tcl,FINAL_INPUT=$(FINAL_ECO_STAGE))

@@ -50,3 +50,12 @@ export SETUP_MARGIN = 0.1
 # where the routed nets read about 0.15 to 0.19 nominal, so long nets were
 # timed too fast from placement to the ECO.
 export LAYER_RC = flow/irc_band/layer_rc.tcl
+
+# REROUTE
+# Net _19860_ came out of the second ECO round with a 5 nm jog of its
+# Metal2 beside its via pad, a notch that breaks M2.b (0.21 um) in the
+# kit's deck at (268.80, 132.97) while the router's checker passes it (run
+# band-rc). It is routed again on its own, with another seed.
+export REROUTE_NETS = _19860_
+export REROUTE_SEED = 2
+export FINAL_ECO_STAGE = 5_6_reroute
