@@ -181,6 +181,75 @@ run's one miss is the setup row in ``signoff/pending``.
 
 .. image:: irc_band_final.png
 
-The routed partition after the ECO rounds (run band-eco2), with fill: the two
+The routed partition after the ECO rounds (the picture is of run band-rc;
+band-eco2 looked alike), with fill: the two
 single-port memories of the tap bank at the north-west, the two-port delay
 memory below them, and the logic in the east column and the south band.
+
+Wire RC from the extraction (run band-rc)
+-----------------------------------------
+
+The partition was placed and routed again from its global placement with
+the wire RC fitted to run band-eco2's extraction (``flow/irc_band/layer_rc.tcl``,
+see *Top back end*, section "Wire RC against the extraction"): Metal5
+0.154 fF/um nominal in place of the platform's 0.086, 0.44 ohm/um on the
+thin metals in place of up to 2.5, and 20 ohm a via in place of 2. Stages
+from global placement to the antenna stage ran at 6 threads and the ECO
+rounds at 8 (commit 2f53c69 flow).
+
+========================= ============== ===============
+figure                    band-route,    band-rc
+                          band-eco2
+========================= ============== ===============
+global route WNS (ns)     -0.497         -0.393
+routed WNS (ns)           -0.993         -0.365
+after ECO round 1 (ns)    -0.934         -0.345
+after ECO round 2 (ns)    -0.020         +0.083
+hold after the ECO (ns)   +0.072         +0.071
+antenna (routed, left)    n/a            14, 0
+========================= ============== ===============
+
+Global routing now reads close to what routing gives (-0.393 against
+-0.365 ns), and the routed partition starts 0.63 ns nearer. The first ECO
+round repaired little: its repair judged the tap fan-out met after three
+resizes, and the worst path then ran through a fan-out buffer,
+``sg13g2_buf_1``, on 299 fF of routed wire. The second round now also cuts
+the signal nets of the setup paths that still fail whose wire holds over
+0.08 pF (four nets here, with one slew repair), and its route left one
+antenna violation, which it repaired. The flow's final report reads
++0.083 ns setup and +0.071 ns hold.
+
+The whole sign-off run on that database passed every check but DRC, where
+the kit's deck found one M2.b marker (Metal2 space or notch under 0.21 um)
+at (268.80, 132.97). Net ``_19860_`` had left the second ECO round with a
+5 nm jog of its Metal2 (x 268.795 against its via pad at 268.800), and the
+router's own checker passes such a notch. A stage of its own
+(``5_6_reroute``, commit 828ea40) destroys the wires of the nets named in
+``REROUTE_NETS`` and routes them again, with every other net as it is and
+another seed; ``_19860_`` now runs on the track grid without a jog, with no
+violation from the router and no antenna violation, and the flow's final
+report is unchanged. Run band-rc is the whole sign-off run on that layout.
+
+A first try of the first ECO round ended in a Tcl error after its route
+(``invalid command name "eq"``), after the script had been edited while
+the stage ran; OpenROAD appears to read a script as it goes, so no stage's
+script is edited while it runs. The round was run again unchanged.
+
+Run band-rc is the whole sign-off run on the rerouted layout (``signoff run
+signoff/irc_band.toml --record``): ``SIGNOFF PASS``, 28 checks passed.
+
+==================================== ===============
+figure                               band-rc
+==================================== ===============
+setup WNS, func, slow (ns)           +0.083
+hold WNS, worst corner (ns)          +0.075
+DRC markers, LVS                     0, clean
+antenna, electrical, clock slew      pass
+power in the workload (mW)           17.02
+standard-cell area (um2), cells      363,760, 26,591
+mutants                              29 of 30, 20 of 20
+==================================== ===============
+
+The scan shift simulation of the project (``make scan-shift-band`` on this
+run's final netlist) passes: chain 0 with 830 flops and chain 1 with 829.
+

@@ -10,6 +10,7 @@ the worst corner, DRC from the kit's deck, and placed cells without fill.
 A commit of "none" marks a run
 made on files that were changed before they were committed, and which cannot
 be repeated from the history, and "HEAD" the commit that adds the row.
+"sign-off (7)" is a run of seven of sign-off's checks (``--only``).
 
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 run                       commit  stage        WNS (ns)  TNS (ns)  hold (ns) overflow   DRC          cells      std-cell area (um2)
@@ -42,7 +43,9 @@ top-route                 3db2d77 routed       -1.436    -12.80    -0.239    0  
 top-antenna               3db2d77 antenna      n/a       n/a       n/a       0          stalled      n/a        n/a
 top-eco-1                 3db2d77 ECO          -0.941    -2.800    +0.023    0          0            n/a        n/a
 band-eco2                 844860d sign-off     -0.020    -0.020    +0.072    0          0            26,578     363,216
-top-final                 HEAD    sign-off     -1.204    -6.604    +0.068    0          see record   n/a        n/a
+top-final                 a0a83c8 sign-off     -1.204    -6.604    +0.068    0          8 (M4.d)     n/a        n/a
+top-rc-preview            96c8077 sign-off (7) -1.024    -23.68    -0.189    0          not run      n/a        n/a
+band-rc                   828ea40 sign-off     +0.083    0.000     +0.075    0          0            26,591     363,760
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -57,6 +60,6 @@ Records
 - *Partition tap count* (band-synth-4taps)
 - *Partition placement* (band-place-congested, band-place)
 - *Top placement* (top-place-scan-en-clock, top-place, top-place-fixed, top-place-squares, top-place-reverted, top-place-links, top-place-channels, top-cts)
-- *Partition back end* (band-cts, band-route, band-eco, band-eco-est, band-eco2)
-- *Top back end* (top-grt-nondr, top-grt, top-route, top-antenna, top-eco-1, top-final, top-crossings, scan-top, flat-top)
+- *Partition back end* (band-cts, band-route, band-eco, band-eco-est, band-eco2, band-rc)
+- *Top back end* (top-grt-nondr, top-grt, top-route, top-antenna, top-eco-1, top-final, top-crossings, scan-top, flat-top, top-rc-preview)
 - *sky130 reference synthesis* (sky130-synth-abc, sky130-ref)

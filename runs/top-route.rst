@@ -196,3 +196,86 @@ Own checks on the routed top
   reference register now lies inside a flattened partition. Sign-off passes
   hold on the same database, so this is the script's port reference, still
   to be mended; no register-to-register path is among the worst.
+
+Wire RC against the extraction
+------------------------------
+
+Run top-final's read path was judged at +0.706 ns after global routing and
+came out at -2.308 ns once routed and extracted. The nets on it were routed
+much as global routing had laid them (``net4635``: 853 um of Metal5 and
+233 um of Metal3 against 864 and 252 um in the guides), but the estimate
+gave them 0.13 pF where the extraction gave 0.32 pF. A least-squares fit of
+each routed signal net's extracted capacitance to its length on each layer
+and its via count (``scripts/fit_layer_rc.py``, 8,330 nets of run
+top-final, nominal extraction) gives, per um:
+
+========== ============= ============= ============= =============
+layer      platform C    top fit C     partition     fit R (ohm)
+           (fF)          (fF)          fit C (fF)    both levels
+========== ============= ============= ============= =============
+Metal2     0.169         0.147         0.164         0.43 to 0.44
+Metal3     0.183         0.192         0.169         0.44
+Metal4     0.166         0.176         0.174         0.44
+Metal5     0.086         0.194         0.154         0.44
+========== ============= ============= ============= =============
+
+and 20.1 ohm a via, the kit's value. The platform's Metal5 capacitance is
+under half of what signal nets on Metal5 read here, and its wire resistance
+(2.5 ohm/um on Metal2) six times the extracted. Each level now reads its own
+fitted values (``flow/<level>/layer_rc.tcl``, generated from runs top-final
+and band-eco2) after the platform's. On run top-final's global-route
+database the read path's nets then read 0.23 to 0.28 pF and the stage's
+WNS -0.97 ns, the miss that routing showed.
+
+Preview of the changed flow (run top-rc-preview)
+------------------------------------------------
+
+The flow's changes of this round were run through the top against the same
+partition views as run top-final (band-eco2), four threads, commit 96c8077
+through the first ECO round (its second round ran the explicit diodes of
+commit 2f53c69 and stopped, see below): the fitted wire RC, the partition-first
+scan chains with the partitions' scan inputs tied to the scan pins in the
+RTL, a port buffer on every scan input, diodes for the routed input's
+antenna violations inside the ECO, and the port registers' clock ECO.
+
+========================= ============== ===================
+figure                    top-final      top-rc-preview
+========================= ============== ===================
+global route WNS (ns)     +0.706         -1.083
+routed WNS (ns)           -2.308         -0.727
+routed hold (ns)          -0.059         +0.061
+after ECO round 1 (ns)    -1.183, +0.066 -1.024, -0.189
+antenna nets (sign-off)   72             49
+========================= ============== ===================
+
+Global routing now shows the misses that routing brings, and the routed top
+starts 1.6 ns nearer. The ECO's first round then lost 0.3 ns: its hold
+repair put delay cells on nets that also carry setup-critical paths (five
+``sg13g2_dlygate4sd3_1`` on error former 1's ``a_swap``, whose scan
+successor is clocked 1 ns later), and the moves of registers off trunk nets
+and the clock-net splits shifted arrivals. Its second round stopped when
+three buffers that cut long nets across a partition found no row within
+the legalizer's default reach (DPL-0036); the ECO now legalizes with the
+level's ``GRT_DPL_MAX_DISPLACEMENT``. ``repair_antennas`` inside the ECO
+gave diodes to 20 of 50 violations and left 49; the ECO now puts one
+``sg13g2_antennanp`` beside each violating gate pin of the report (51 on
+the first round's result, where the second round then stopped); the
+preview's GDS is the first round's.
+
+Sign-off on the preview, stopped after its first ECO round (``signoff run
+--only slack,clocks,electrical,antenna,equiv,rtl,crossings`` on a copy of
+the configuration that names this build):
+
+- equivalence and rtl pass: the partitions' scan pins now match the RTL, and
+  the 106 undecided registers of run top-final are gone (96 compare points
+  rest on the random runs, as the check allows for rtl);
+- ``port_buffers`` passes; crossings 8 of 8;
+- setup -1.024 ns (62 endpoints), recovery -0.629 ns (41), hold -0.189 ns
+  at the slow corner (9, into a memory capture register's scan input),
+  port-register skew 0.615 ns (36 of 272), clock slew 278 ps on 7 pins and
+  3 nets over 300 fF: the second ECO round, which cuts long nets, did not
+  run.
+
+The preview is therefore no improvement as a whole, and the top stays at
+run top-final. The top is to be rebuilt against the partition of run
+band-rc with the ECO's hold repair kept off setup-critical nets.

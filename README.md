@@ -17,39 +17,47 @@ partitions in a row, the accumulator memories in the north strip, and each
 band's error former and error-power unit in the south strip under its
 partition.
 
-**Status: not signed off.** The partition is routed, has a GDS and has been
-through the whole sign-off run (run band-eco2): every check passes except
-setup, which misses by 20 ps on one endpoint and stands in
-`signoff/pending`. The top is routed with no design-rule violation from the
-router, through its ECO rounds, has a GDS that holds the partitions', and has
-been through the sign-off run (run top-final), in which LVS, IR drop, hold
-and 20 more checks pass and whose DRC had not finished when this commit was
-made; setup (-1.204 ns on
-the register bridge's read path), 72 antenna nets, one unbuffered scan port,
-port-register skew (0.694 ns against 0.5 ns) and the equivalence of the
-partitions' scan pins miss and stand in `signoff/pending`; the crossings,
-which that run found unlisted, are now listed and pass (run top-crossings).
-RTL is frozen at commit 8734c68. Figures below come from commit 844860d
-(partition) and the commit that adds each top run's row (top), and each
-names its run in `runs/runs.rst`.
+**Status: the partition is signed off; the top is not.** The partition was
+placed and routed again with wire RC fitted to its own extraction and
+passed the whole sign-off run (run band-rc, `SIGNOFF PASS`: setup
++0.083 ns, hold +0.075 ns, DRC and LVS clean, 17.02 mW). The top of record is run top-final, built
+against the views of the earlier partition run band-eco2: it is routed
+with no design-rule violation from the router, has a GDS that holds the
+partitions', and has been through the whole sign-off run, in which LVS,
+IR drop, hold and 20 more checks pass; setup (-1.204 ns on the register
+bridge's read path), 72 antenna nets, one unbuffered scan port,
+port-register skew (0.694 ns against 0.5 ns), the partitions' scan pins
+under equivalence and rtl, and 8 Metal4 minimum-area markers miss and
+stand in `signoff/pending`. The flow changes made since (fitted wire RC,
+partition-first scan chains tied in the RTL, a port buffer on every scan
+input, ECO steps for antennas, port registers and long nets) were previewed
+on the top (run top-rc-preview): equivalence, rtl and the port buffers pass
+there, but its ECO left new hold and recovery misses, so the top is to be
+rebuilt against the signed-off partition. RTL is frozen at commit 8734c68;
+the one change since, at commit 96c8077, ties the partitions' scan inputs to
+the scan pins (reason: the top-final equivalence report). Partition figures
+come from commit 828ea40 and the top's from commit a0a83c8 (its DRC
+markers from a second whole sign-off run on the same database, whose
+latch-up and well rules had not finished at this commit); each names its
+run in `runs/runs.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition -0.020 ns on one endpoint (tap fan-out into a FIR product); top -1.204 ns on 11 endpoints (register bridge read path); both at sign-off | band-eco2, top-final | open |
-| hold, every corner | 50 ps uncertainty | partition +0.072 ns, top +0.068 ns, at sign-off in both modes | band-eco2, top-final | met |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.083 ns; top -1.204 ns on 11 endpoints (register bridge read path); both at sign-off | band-rc, top-final | partition met, top open |
+| hold, every corner | 50 ps uncertainty | partition +0.075 ns, top +0.068 ns, at sign-off in both modes | band-rc, top-final | met |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition and top pass at sign-off | band-eco2, top-final | met |
-| power | none given | partition 17.08 mW in the workload | band-eco2 | recorded |
-| utilization | 52% start | partition 0.675 of the free core; top 0.261 | check-levels on band-eco and top-final | top open (see pending) |
+| static IR drop | 1.5% per level | partition and top pass at sign-off | band-rc, top-final | met |
+| power | none given | partition 17.02 mW in the workload | band-rc | recorded |
+| utilization | 52% start | partition 0.675 of the free core; top 0.261 | check-levels on band-rc and top-final | top open (see pending) |
 | channels between partitions | 30 um | 29.76 um, three channels | check-levels on the placed top | met |
 | top aspect, long side south | about 2.5:1 | 2.70:1 | check-levels on the placed top | met within 10% |
 | cells | 34,000 per partition, 32,000 top | 26,944 partition, 23,113 top (synthesis) | band-route, top-place-reverted | met |
-| functional tests | bench passes | 12 of 12 runs, bit-exact against the model, on RTL and on the partition's final netlist (gate-level) | band-eco2 | met |
+| functional tests | bench passes | 12 of 12 runs, bit-exact against the model, on RTL and on the partition's final netlist (gate-level) | band-rc | met |
 | coverage | 90% lines and branches | 100% and 100% at both levels | coverage check in CI | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 28 of 30 and 18 of 20; survivors listed below | band-eco2, CI | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 28 of 30 and 18 of 20; survivors listed below | band-rc, CI | met |
 
 ## Closed and open
 
@@ -59,18 +67,22 @@ Closed:
   generated cases;
 - the RTL of both levels with per-kit wrappers (NUM_TAPS = 3), frozen at
   commit 8734c68; later RTL changes need a reason from a report, a review or
-  a failing test, written in their commit;
+  a failing test, written in their commit (one since: the partitions' scan
+  inputs tied to the scan pins, commit 96c8077);
 - the self-checking testbench, 100% line and branch coverage, mutants;
 - constraints for both modes at both levels;
-- the partition's back end: clock tree with the memories' early branch,
-  routing, antenna repair, two ECO rounds (a full one, then one for recovery
-  and long nets), GDS, and a whole sign-off run in which everything but one
-  setup endpoint passes, including DRC, LVS, equivalence, gate-level
-  simulation, clock slew, electrical limits, IR drop and power;
+- the partition, signed off: clock tree with the memories' early branch,
+  routing, antenna repair, two ECO rounds (a full one, then one for
+  recovery, long nets and the failing paths' long wires), a reroute of one
+  net that the kit's deck failed, GDS, and a whole sign-off run that passes
+  every check (run band-rc, `SIGNOFF PASS`);
+- wire RC fitted to each level's routed extraction, read by every stage
+  from placement to the ECO (`scripts/fit_layer_rc.py`);
 - the top's back end to GDS: clock tree, global route without overflow,
-  detailed route without violations, two ECO rounds, and a sign-off run in
-  which bench, coverage, mutants, gate-level simulation, grid, routing,
-  power, IR drop, LVS and hold at every corner pass;
+  detailed route without violations, two ECO rounds, and the whole sign-off
+  run (run top-final), in which bench, coverage, mutants, gate-level
+  simulation, grid, routing, power, IR drop, LVS and hold at every corner
+  pass;
 - the register port's clock and reset crossings, listed with their schemes
   and passing on the routed top (run top-crossings);
 - the project's own checks: four-state reset simulation (24 of 24 items),
@@ -80,41 +92,43 @@ Closed:
   timing and loop latency, each seen to fail on a bad input;
 - the sky130 reference synthesis of both levels, the kit-element table and
   the list of constraint differences (`doc/integration.rst`);
-- CI (`make ci`): 15 of 15 steps passed in 9 min 1 s on a clean checkout
-  of commit 39faa10 with an empty HOME (8 threads, beside the top's
-  sign-off run).
+- CI (`make ci`): 15 of 15 steps passed in 9 min 56 s on a clean checkout
+  of commit 96c8077 with an empty HOME (8 threads, beside other runs).
 
 Open:
 
-- partition setup: -0.020 ns on one endpoint, the tap fan-out into the FIR
-  products, which has missed in every routed run (-0.993, -0.934, then
-  met with recovery at -0.027, now -0.020 ns);
+- the top is to be rebuilt against the signed-off partition (run band-rc)
+  with the flow of this commit; run top-final, the top of record, used the
+  views of run band-eco2 and the flow before the fitted wire RC;
 - top setup, -1.204 ns on 11 endpoints of the register bridge's read path
-  across the strip, whose routed nets (up to 380 fF) are far longer than
-  the repair's estimates; the read path needs buffering planned along the
-  strip, or a register stage, which is an RTL change after the freeze;
-- the top's 72 antenna nets: the detailed route after antenna repair
-  stalled in one worker for over 30 minutes with three seeds, so the top's
-  ECO rounds leave antennas alone (run top-antenna);
-- the top's port-register skew, 0.694 ns against 0.5 ns on 12 of 269 port
-  registers, and the plan's balanced trunk that clocks the partitions early
-  by their own latency: this tree builder has no `-insertion_delay`, and a
-  second tree for the partitions' clock pins stopped it (CTS-0065). The
-  partitions hang on the top's tree as ordinary sinks;
-- the top's scan ports get no port buffer (`scan_in[5]` at sign-off), and
-  the partitions' scan pins differ between the synthesized and the routed
-  top, since the flow stitches them; the top's RTL would have to carry those
-  connections;
+  across the strip (run top-final), whose routed nets (up to 380 fF) the
+  platform's wire RC put at a third of that; with the fitted RC the global
+  route shows the miss (-1.083 ns in run top-rc-preview) and the routed top
+  starts at -0.727 ns, but the ECO's hold repair then puts delay cells on
+  setup-critical nets whose scan successors are clocked up to 1 ns apart;
+- the top's clock tree: registers from 2.2 to 7 ns of insertion (run
+  top-rc-preview), which drives both the hold repair above and the
+  port-register skew (0.694 ns against 0.5 ns on 12 of 269 port registers
+  in run top-final; the valid flops of the pin stages sit on shallow
+  leaves); the plan's balanced trunk that clocks the partitions early by
+  their own latency is not built: this tree builder has no
+  `-insertion_delay`, and a second tree for the partitions' clock pins
+  stopped it (CTS-0065);
+- the top's antenna nets: 72 in run top-final, 49 in run top-rc-preview;
+  the ECO now puts a diode beside each violating gate pin, not yet run
+  through to the top's GDS;
+- the top's DRC (run top-final): 8 Metal4 minimum-area markers, each
+  exactly a via-stack patch of the partitions' `scan_in[0]` route, which
+  the partition's own DRC passes; the latch-up and well rules were still
+  running after three hours at this commit;
+- the partitions' scan pins under equivalence and rtl, one unbuffered scan
+  port and 106 undecided registers in run top-final: closed in the preview
+  by the RTL change and the scan-input port buffers, to be closed at the
+  top of record by its rebuild;
 - flat timing across the hierarchy (run flat-top): setup -1.204 ns, the
   same read path; hold misses only on input ports into the pin registers,
   whose reference register the script takes inside a flattened partition
   (pending list);
-- the top's DRC: the deck ran for over an hour on the top's GDS (run
-  top-final, patience 4) and had not finished when this commit was made, so
-  the top's layout rules are not judged yet;
-- the top's rtl check: the partitions' scan pins differ from the RTL as
-  under equivalence, and 106 registers' next states are undecided beside
-  that difference (pending list);
 - top utilization 0.261 against the starting figure of 0.52, which the strips'
   size sets (pending list);
 - the items in `signoff/pending`.
