@@ -92,8 +92,9 @@ Closed:
   timing and loop latency, each seen to fail on a bad input;
 - the sky130 reference synthesis of both levels, the kit-element table and
   the list of constraint differences (`doc/integration.rst`);
-- CI (`make ci`): 15 of 15 steps passed in 9 min 56 s on a clean checkout
-  of commit 96c8077 with an empty HOME (8 threads, beside other runs).
+- CI (`make ci`): 15 of 15 steps passed in 12 min 9 s on a clean checkout
+  of commit ee786eb with an empty HOME (8 threads, beside the top's
+  sign-off run).
 
 Open:
 
