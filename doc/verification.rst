@@ -314,8 +314,8 @@ check                   what it reads and judges                       bad input
 
 The reset simulation passed all 24 of its items on the RTL and on both
 synthesized netlists, and on the routed partition netlist as well. The scan
-shift passed both chains of the routed partition (894 and 893 bits) and
-caught all three faults. On the routed top (run top-final) the scan shift
+shift passed both chains of the routed partition (894 and 893 bits, runs
+band-eco2 and band-rc) and caught all three faults. On the routed top (run top-final) the scan shift
 passed all nine chains through the partitions' routed netlists, and the
 TopMetal2 check passed the top's GDS (33 wide polygons). Flat timing read
 every net of both levels once the top's SPEF was read with the slash of the
