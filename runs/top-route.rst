@@ -162,7 +162,13 @@ LVS, IR drop               pass
 bench, coverage, mutants,  pass
 gate-level simulation,
 grid, routing, power
-DRC                        not finished after over an hour, not judged
+DRC                        not finished after over an hour in the first
+                           run; a second whole run on the same database
+                           found 8 M4.d markers (Metal4 minimum area), each
+                           a via-stack patch of a partition's ``scan_in[0]``
+                           route whose via pads the streamed GDS has and the
+                           deck's input lacks; its latch-up and well rules
+                           ran for over four hours
 ========================== ================================================
 
 The register port's crossings had no ``[[crossing]]`` entries, since the

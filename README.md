@@ -119,9 +119,10 @@ Open:
   the ECO now puts a diode beside each violating gate pin, not yet run
   through to the top's GDS;
 - the top's DRC (run top-final): 8 Metal4 minimum-area markers, each
-  exactly a via-stack patch of the partitions' `scan_in[0]` route, which
+  exactly a via-stack patch of the partitions' `scan_in[0]` route, whose
+  via pads the streamed GDS has and the layout that the deck reads lacks;
   the partition's own DRC passes; the latch-up and well rules were still
-  running after three hours at this commit;
+  running after four hours at this commit;
 - the partitions' scan pins under equivalence and rtl, one unbuffered scan
   port and 106 undecided registers in run top-final: closed in the preview
   by the RTL change and the scan-input port buffers, to be closed at the
