@@ -195,7 +195,8 @@ see *Top back end*, section "Wire RC against the extraction"): Metal5
 0.154 fF/um nominal in place of the platform's 0.086, 0.44 ohm/um on the
 thin metals in place of up to 2.5, and 20 ohm a via in place of 2. Stages
 from global placement to the antenna stage ran at 6 threads and the ECO
-rounds at 8 (commit 2f53c69 flow).
+rounds at 8 (commit 2f53c69 flow); ``make`` runs every stage at 8, so a
+rebuild repeats the flow but not necessarily this run's figures.
 
 ========================= ============== ===============
 figure                    band-route,    band-rc
