@@ -285,3 +285,15 @@ the configuration that names this build):
 The preview is therefore no improvement as a whole, and the top stays at
 run top-final. The top is to be rebuilt against the partition of run
 band-rc with the ECO's hold repair kept off setup-critical nets.
+
+Against the signed-off partition (run top-next, not finished)
+-------------------------------------------------------------
+
+A build of the top with the flow of commit 00d3bf8 against the views of run
+band-rc (``make -f flow/flow.mk LEVEL=irc_top``, 8 threads, its own build
+folder) placed the top with +1.596 ns of setup and then stopped in the
+clock-tree stage: the tree builder's repair of long clock nets
+(``-repair_clock_nets``) put a buffer, ``wire6228``, inside a partition's
+footprint, and legalization failed on it (DPL-0036), with the default reach
+and with placement's 500 x 450 um alike. The tree's long-net repair, or where
+its buffers may go, is the next change for the top.

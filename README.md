@@ -100,7 +100,10 @@ Open:
 
 - the top is to be rebuilt against the signed-off partition (run band-rc)
   with the flow of this commit; run top-final, the top of record, used the
-  views of run band-eco2 and the flow before the fitted wire RC;
+  views of run band-eco2 and the flow before the fitted wire RC. A first
+  such build (run top-next) stopped in the clock-tree stage, where the tree
+  builder's long-net repair put a buffer inside a partition's footprint that
+  legalization could not place;
 - top setup, -1.204 ns on 11 endpoints of the register bridge's read path
   across the strip (run top-final), whose routed nets (up to 380 fF) the
   platform's wire RC put at a third of that; with the fitted RC the global
