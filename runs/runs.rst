@@ -46,6 +46,7 @@ band-eco2                 844860d sign-off     -0.020    -0.020    +0.072    0  
 top-final                 a0a83c8 sign-off     -1.204    -6.604    +0.068    0          8 (M4.d)     n/a        n/a
 top-rc-preview            96c8077 sign-off (7) -1.024    -23.68    -0.189    0          not run      n/a        n/a
 band-rc                   828ea40 sign-off     +0.083    0.000     +0.075    0          0            26,591     363,760
+top-next                  00d3bf8 clock tree   stopped   n/a       n/a       n/a        not routed   n/a        n/a
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -61,5 +62,5 @@ Records
 - *Partition placement* (band-place-congested, band-place)
 - *Top placement* (top-place-scan-en-clock, top-place, top-place-fixed, top-place-squares, top-place-reverted, top-place-links, top-place-channels, top-cts)
 - *Partition back end* (band-cts, band-route, band-eco, band-eco-est, band-eco2, band-rc)
-- *Top back end* (top-grt-nondr, top-grt, top-route, top-antenna, top-eco-1, top-final, top-crossings, scan-top, flat-top, top-rc-preview)
+- *Top back end* (top-grt-nondr, top-grt, top-route, top-antenna, top-eco-1, top-final, top-crossings, scan-top, flat-top, top-rc-preview, top-next)
 - *sky130 reference synthesis* (sky130-synth-abc, sky130-ref)
