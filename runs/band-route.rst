@@ -73,7 +73,7 @@ The ECO stage (``flow/scripts/eco.tcl``) works on the routed database:
   and fill goes back.
 
 The ECO rounds, as run
-~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~
 
 Figures from ``signoff run`` (its own extraction) at the slow corner in the
 functional mode, hold at the worst corner:
