@@ -68,6 +68,18 @@ export DPL_MAX_DISPLACEMENT = 500 450
 export PORT_BUFFER = sg13g2_buf_4
 export SETUP_MARGIN = 0.1
 
+# CLOCK TREE
+# Repeaters every 300 um along the tree's trunks: at the kit's 100 the
+# partitions' clock pins came 3.4 ns after the clock port and the
+# registers 5.9 ns after it, for 4.4 mm across the die; at 300, 2.6 to 2.9
+# and 5.3 ns (trial trees on the placement of run top-next, estimated from
+# placement). The trunk's buffers drive 300 um of wire well within their
+# slew limit.
+export CTS_BUF_DISTANCE = 300
+# Tree cells that the builder leaves over a partition are moved out before
+# legalization (see the clock-tree stage).
+export CTS_EVICT = 1
+
 # ROUTING
 # With the flat 0.3 of the placement estimate, the routed top took 49
 # rounds to clear its overflow, sent its north-south nets round partition 0
@@ -83,6 +95,11 @@ export GRT_CONGESTION_ITERATIONS = 100
 # Each change that the repair made after global routing took a new route
 # of its net, minutes apiece near the router's capacity (run top-grt-nondr).
 export GRT_REPAIR_ESTIMATE = placement
+# Buffer removal in the setup repair, with the incremental router open,
+# crashed the router on the net that it merged (signal 11 in
+# GlobalRouter::removeNet from UnbufferMove, run top-next): the repair at
+# this stage only sizes, swaps, buffers and clones.
+export GRT_SETUP_REPAIR_ARGS = -skip_buffer_removal
 # The repair after global routing left a buffer over partition 0, on a net
 # that goes round it (run top-grt-nondr).
 export GRT_DPL_MAX_DISPLACEMENT = $(DPL_MAX_DISPLACEMENT)

@@ -71,8 +71,13 @@ proc repair_step {script} {
 repair_step {
   repair_design
 }
+# GRT_SETUP_REPAIR_ARGS adds options to the setup repair (default none).
+set setup_repair_args {}
+if {[info exists ::env(GRT_SETUP_REPAIR_ARGS)]} {
+  set setup_repair_args $::env(GRT_SETUP_REPAIR_ARGS)
+}
 repair_step {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp {*}$setup_repair_args
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 }
 
