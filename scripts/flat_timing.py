@@ -145,6 +145,8 @@ def main():
         if len(warnings) > 5:
             fail(f"flat timing {mode} {args.corner}: {len(warnings) - 5} more warnings in {log}")
         for line in text.splitlines():
+            if line.startswith("port reference"):
+                print(f"flat timing {mode} {args.corner}: {line}")
             if line.startswith("FAIL"):
                 fail(line[5:])
             match = re.match(r"RESULT (\S+) (\S+) (\S+) wns (\S+) tns (\S+)", line)

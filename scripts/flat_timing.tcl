@@ -72,6 +72,42 @@ proc unannotated {report} {
   return $missing
 }
 
+# Clock pins of the registers that sign-off leaves out of the mean clock
+# arrival: every register inside a partition copy, and the memories.
+proc uncounted_clock_pins {partitions} {
+  set blocks {}
+  foreach name $partitions {
+    lappend blocks [get_full_name [get_cells $name]]
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set instance [$pin instance]
+    if {[get_property [get_lib_cells -of_objects $instance] is_memory]} {
+      lappend pins $pin
+      continue
+    }
+    for {set parent [$instance parent]} {$parent ne [sta::top_instance]} {set parent [$parent parent]} {
+      if {[get_full_name $parent] in $blocks} {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+proc read_parasitics {} {
+  # A flat layout's SPEF may name its divider '|', where '/' is part of
+  # a name, so each file is read with its own divider.
+  set_divider [setting FLAT_TOP_SPEF]
+  read_spef [setting FLAT_TOP_SPEF]
+  set_divider [setting FLAT_BAND_SPEF]
+  foreach instance [setting FLAT_PARTITIONS] {
+    read_spef -path $instance [setting FLAT_BAND_SPEF]
+  }
+  sta::set_path_divider /
+}
+
 proc session {} {
   set mode [setting SIGNOFF_MODE]
   set corner [setting FLAT_CORNER]
@@ -91,30 +127,62 @@ proc session {} {
   }
   link_design irc_top
 
+  # PARASITICS
+  # As in sign-off, the parasitics are read before the SDC, so that the
+  # port budgets' reference is chosen on extracted clock latencies, and
+  # again after it, because a load set by the SDC is timed wrongly until
+  # the SPEF is read again.
+  set dry [setting FLAT_DRY_RUN]
+  if {$dry} {
+    puts "DRY RUN: no parasitics, so these figures are no sign-off"
+  } else {
+    read_parasitics
+  }
+
   # CONSTRAINTS
-  # The top's SDC propagates the clocks once the tree is built, and takes
-  # its port budgets from the mean arrival at every register, partitions'
-  # included.
+  # Sign-off reads the partitions and memories as blocks, so the mean clock
+  # arrival and the reference register of the top's port budgets come from
+  # the top's own registers. Linked flat, the partitions' registers would
+  # move the mean and could become the reference, so their clock pins and
+  # the memories' are held at 0, which leaves them no clock arrival, while
+  # the SDC is read.
   set ::clock_tree_built 1
+  set uncounted [uncounted_clock_pins [setting FLAT_PARTITIONS]]
+  set_case_analysis 0 $uncounted
   foreach sdc [setting FLAT_SDC] {
     read_sdc $sdc
   }
+  unset_case_analysis $uncounted
 
-  # PARASITICS
-  # The SPEFs are read after the SDC, because a load set later is timed
-  # wrongly until the SPEF is read again.
-  if {[setting FLAT_DRY_RUN]} {
-    puts "DRY RUN: no parasitics, so these figures are no sign-off"
-  } else {
-    # A flat layout's SPEF may name its divider '|', where '/' is part of
-    # a name, so each file is read with its own divider.
-    set_divider [setting FLAT_TOP_SPEF]
-    read_spef [setting FLAT_TOP_SPEF]
-    set_divider [setting FLAT_BAND_SPEF]
-    foreach instance [setting FLAT_PARTITIONS] {
-      read_spef -path $instance [setting FLAT_BAND_SPEF]
+  # PORT REFERENCE
+  write_sdc -no_timestamp $reports/constraints.sdc
+  set excluded {}
+  foreach pin $uncounted {
+    dict set excluded [get_full_name $pin] 1
+  }
+  set file [open $reports/constraints.sdc]
+  set references {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
     }
-    sta::set_path_divider /
+  }
+  close $file
+  if {![dict size $references]} {
+    error "$reports/constraints.sdc gives no port delay a reference pin"
+  }
+  dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+      puts "port reference $clock $pin"
+      if {[dict exists $excluded $pin]} {
+        puts "FAIL flat timing $mode $corner: the port delays on $clock count from $pin,\
+          a register that sign-off leaves out"
+      }
+    }
+  }
+
+  if {!$dry} {
+    read_parasitics
     report_parasitic_annotation -report_unannotated > $reports/annotation.txt
     set missing [unannotated $reports/annotation.txt]
     set file [open $reports/unannotated.txt w]
