@@ -71,7 +71,11 @@ if {$::env(ECO_ANTENNA_FIRST)} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set diode [odb::dbInst_create $block $diode_master "eco_diode_[$block getName]_$diodes"]
+    # Named after the round, since an earlier round's diodes keep theirs.
+    set diode [odb::dbInst_create $block $diode_master "eco_diode_$::env(ECO_OUTPUT)_$diodes"]
+    if {$diode eq "NULL"} {
+      error "diode eco_diode_$::env(ECO_OUTPUT)_$diodes could not be created"
+    }
     [$diode findITerm A] connect $net
     lassign [$inst getLocation] x y
     $diode setLocation $x $y
@@ -200,9 +204,10 @@ puts "registers moved onto leaves: $moved"
 # lies more than PORT_SKEW_WINDOW from the mean moves to the leaf net of the
 # same clock root (no clock gate between) within CLOCK_LEAF_SPAN whose
 # registers arrive nearest the mean, if that leaf has a load to spare and
-# brings it at least 0.1 ns nearer. An early register with no such leaf gets
-# a delay cell of its own ahead of its clock pin, the shortest of
-# PORT_CLOCK_DELAYS that brings it within the window.
+# brings it within the window. (A move to any nearer leaf left three valid
+# flops 0.66 to 0.99 ns early in run top-next.) An early register with no
+# such leaf gets a delay cell of its own ahead of its clock pin, the
+# shortest of PORT_CLOCK_DELAYS that brings it within the window.
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
@@ -283,7 +288,7 @@ if {$::env(ECO_MODE) eq "repair" && $::env(PORT_REGISTERS) ne ""} {
     set net [$clock_pin getNet]
     set root [clock_root $net]
     set best ""
-    set best_error [expr {abs($arrival - $mean) - 0.1}]
+    set best_error $window
     foreach leaf $leaf_nets {
       if {$leaf eq $net || [llength [$leaf getITerms]] >= 8} {
         continue
