@@ -65,11 +65,14 @@ export ECO_ANTENNA_REPAIR ?= 1
 export ECO_ANTENNA_FIRST ?= 0
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export CLOCK_LEAF_SPAN = 150
-# Registers on port paths, held to their mean clock arrival by the first ECO
-# round where they lie further from it than PORT_SKEW_WINDOW (ns); none by
-# default.
+# Registers on port paths, held to the mean clock arrival of PORT_CLOCK's
+# registers by the first ECO round where they lie further from it than
+# PORT_SKEW_WINDOW (ns); none by default.
 export PORT_REGISTERS ?=
 export PORT_SKEW_WINDOW ?= 0.3
 export PORT_CLOCK_DELAYS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# Whether the clock-tree stage and the ECO move cells that land over a hard
+# placement blockage or a macro out beside it before legalization.
+export EVICT_FROM_BLOCKAGES ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export DPL_MAX_DISPLACEMENT ?= 240 378

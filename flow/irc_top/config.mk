@@ -76,9 +76,9 @@ export SETUP_MARGIN = 0.1
 # placement). The trunk's buffers drive 300 um of wire well within their
 # slew limit.
 export CTS_BUF_DISTANCE = 300
-# Tree cells that the builder leaves over a partition are moved out before
-# legalization (see the clock-tree stage).
-export CTS_EVICT = 1
+# Cells that the tree builder or the ECO's repairs leave over a partition
+# are moved out before legalization.
+export EVICT_FROM_BLOCKAGES = 1
 
 # ROUTING
 # With the flat 0.3 of the placement estimate, the routed top took 49
@@ -121,6 +121,7 @@ export ECO_ANTENNA_REPAIR = 0
 export ECO_ANTENNA_FIRST = 1
 # The pin stages hold the registers on the chn_* and det_* port paths.
 export PORT_REGISTERS = u_chn_pin* u_det_pin*
+export PORT_CLOCK = clk
 
 # GDS
 # The partition's layout is merged in with the cells' and memories'.

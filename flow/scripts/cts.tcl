@@ -88,76 +88,9 @@ foreach name [lsort [array names branch_pins]] {
 # clock gates towards theirs, with no regard to hard placement blockages.
 # At the top such a cell can land over a partition, up to 575 um from the
 # nearest row that the legalizer may use (DPL-0036, run top-next). With
-# CTS_EVICT = 1, each such cell is first moved out to the
-# nearest point beside the blockages in one of the four directions; the
-# legalizer then only settles it on a row nearby.
-proc blocked_box {box boxes} {
-  foreach other $boxes {
-    lassign $other x0 y0 x1 y1
-    if {[lindex $box 0] < $x1 && [lindex $box 2] > $x0 && [lindex $box 1] < $y1 && [lindex $box 3] > $y0} {
-      return $other
-    }
-  }
-  return {}
-}
-if {[info exists ::env(CTS_EVICT)] && $::env(CTS_EVICT)} {
-  set boxes {}
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-      continue
-    }
-    set box [$blockage getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach inst [macro_insts] {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set core [$block getCoreArea]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set here [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[blocked_box $here $boxes] eq {}} {
-      continue
-    }
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set best {}
-    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
-      lassign $here x0 y0
-      for {set step 0} {$step < 20} {incr step} {
-        set hit [blocked_box [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]] $boxes]
-        if {$hit eq {}} {
-          break
-        }
-        lassign $hit bx0 by0 bx1 by1
-        if {$dx < 0} { set x0 [expr {$bx0 - $width}] }
-        if {$dx > 0} { set x0 $bx1 }
-        if {$dy < 0} { set y0 [expr {$by0 - $height}] }
-        if {$dy > 0} { set y0 $by1 }
-      }
-      if {$hit ne {} || $x0 < [$core xMin] || $y0 < [$core yMin] \
-          || $x0 + $width > [$core xMax] || $y0 + $height > [$core yMax]} {
-        continue
-      }
-      set distance [expr {abs($x0 - [lindex $here 0]) + abs($y0 - [lindex $here 1])}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $x0 $y0]
-      }
-    }
-    if {$best eq {}} {
-      error "no place beside the blockages for [$inst getName]"
-    }
-    lassign $best distance x0 y0
-    puts [format "moved out of a blockage: %s by %.1f um" [$inst getName] [microns $distance]]
-    $inst setLocation $x0 $y0
-    incr moved
-  }
-  puts "cells moved out of blockages: $moved"
+# EVICT_FROM_BLOCKAGES = 1 such cells are first moved out (open.tcl).
+if {$::env(EVICT_FROM_BLOCKAGES)} {
+  evict_from_blockages
 }
 global_connect
 detailed_placement

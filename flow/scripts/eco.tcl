@@ -230,9 +230,21 @@ proc clock_root {net} {
   }
   error "no clock root above [$net getName]"
 }
+# A register's clock arrival as sign-off's port budgets count it: midway
+# between its early and late latency at the slow corner, by the procedures
+# of the sign-off SDC helper that the constraints source. The window's
+# centre is the mean over all the clock's registers, the partitions' and
+# memories' aside, as there; the port registers' own mean lay 0.41 ns later
+# than it in run top-rc-preview, whose port skew failed.
 proc clock_arrival {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  return [get_property [get_pins $name] arrival_max_rise]
+  sta::worst_slack_cmd max
+  set vertex [lindex [[lindex [get_pins $name] 0] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+  if {[dict size $times] != 1} {
+    error "$name: clock arrival for [dict size $times] clocks"
+  }
+  return [expr {[dict get [lindex $times 1] slow] * 1e9}]
 }
 # The mean arrival at a leaf net's register clock pins, or "" with none.
 proc leaf_arrival {net} {
@@ -269,9 +281,11 @@ if {$::env(ECO_MODE) eq "repair" && $::env(PORT_REGISTERS) ne ""} {
   foreach inst $port_registers {
     set total [expr {$total + [clock_arrival [$inst findITerm CLK]]}]
   }
-  set mean [expr {$total / [llength $port_registers]}]
+  set port_mean [expr {$total / [llength $port_registers]}]
+  set mean [mean_clock_arrival $::env(PORT_CLOCK) slow]
   set window $::env(PORT_SKEW_WINDOW)
-  puts [format "port registers: %d, mean clock arrival %.3f ns" [llength $port_registers] $mean]
+  puts [format "port registers: %d, their mean clock arrival %.3f ns, the clock's mean %.3f ns" \
+    [llength $port_registers] $port_mean $mean]
   set leaf_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [string match *leaf* [$net getName]]} {
@@ -552,6 +566,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# The limits round's repeaters along a long net's Steiner tree can land over
+# a partition, beyond the legalizer's reach (DPL-0036, run top-next).
+if {$::env(EVICT_FROM_BLOCKAGES)} {
+  evict_from_blockages
 }
 detailed_placement {*}$legalize_options
 foreach inst $locked {

@@ -113,3 +113,77 @@ proc read_parasitics {} {
     read_spef -corner $corner $::env(RUN_DIR)/parasitics/$corner.spef
   }
 }
+
+# CELLS UNDER BLOCKAGES
+# Each placed cell over a hard placement blockage or a macro moves to the
+# nearest point beside them in one of the four directions, ahead of
+# legalization, which then only settles it on a row nearby.
+proc blocked_box {box boxes} {
+  foreach other $boxes {
+    lassign $other x0 y0 x1 y1
+    if {[lindex $box 0] < $x1 && [lindex $box 2] > $x0 && [lindex $box 1] < $y1 && [lindex $box 3] > $y0} {
+      return $other
+    }
+  }
+  return {}
+}
+proc evict_from_blockages {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set here [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[blocked_box $here $boxes] eq {}} {
+      continue
+    }
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set best {}
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+      lassign $here x0 y0
+      for {set step 0} {$step < 20} {incr step} {
+        set hit [blocked_box [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]] $boxes]
+        if {$hit eq {}} {
+          break
+        }
+        lassign $hit bx0 by0 bx1 by1
+        if {$dx < 0} { set x0 [expr {$bx0 - $width}] }
+        if {$dx > 0} { set x0 $bx1 }
+        if {$dy < 0} { set y0 [expr {$by0 - $height}] }
+        if {$dy > 0} { set y0 $by1 }
+      }
+      if {$hit ne {} || $x0 < [$core xMin] || $y0 < [$core yMin] \
+          || $x0 + $width > [$core xMax] || $y0 + $height > [$core yMax]} {
+        continue
+      }
+      set distance [expr {abs($x0 - [lindex $here 0]) + abs($y0 - [lindex $here 1])}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $x0 $y0]
+      }
+    }
+    if {$best eq {}} {
+      error "no place beside the blockages for [$inst getName]"
+    }
+    lassign $best distance x0 y0
+    puts [format "moved out of a blockage: %s by %.1f um" [$inst getName] [microns $distance]]
+    $inst setLocation $x0 $y0
+    incr moved
+  }
+  puts "cells moved out of blockages: $moved"
+}
