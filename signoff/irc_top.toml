@@ -4,10 +4,15 @@ design = "design.json"
 # tool gets four times its usual time-out.
 patience = 4
 
+# The build folder of the top's flow; another may be named with
+# -D top=build/FOLDER.
+[vars]
+top = "build/irc_top"
+
 [files]
-synth = "build/irc_top/1_synth.v"
-odb = "build/irc_top/6_final.odb"
-gds = "build/irc_top/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 # DRC
 # The kit's extra rules (latch-up, wells and the rest) had run for over five
