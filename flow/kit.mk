@@ -63,6 +63,8 @@ export ECO_LONG_NET_CAP = 0.08
 # its route, and whether it repairs those of its input ahead of its route.
 export ECO_ANTENNA_REPAIR ?= 1
 export ECO_ANTENNA_FIRST ?= 0
+# The ECO round that repairs hold: repair (the first) or limits (the second).
+export ECO_HOLD_ROUND ?= repair
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export CLOCK_LEAF_SPAN = 150
 # Registers on port paths, held to the mean clock arrival of PORT_CLOCK's

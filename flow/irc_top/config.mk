@@ -119,6 +119,9 @@ export GRT_DPL_MAX_DISPLACEMENT = $(DPL_MAX_DISPLACEMENT)
 export ECO_FIRST_INPUT = 5_2_route
 export ECO_ANTENNA_REPAIR = 0
 export ECO_ANTENNA_FIRST = 1
+# Hold is repaired in the second round, on the first round's routed clock
+# edits (see the ECO's repair step).
+export ECO_HOLD_ROUND = limits
 # The pin stages hold the registers on the chn_* and det_* port paths.
 export PORT_REGISTERS = u_chn_pin* u_det_pin*
 export PORT_CLOCK = clk

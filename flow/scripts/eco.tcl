@@ -494,13 +494,24 @@ puts "nets edited before the repair, estimated: [llength [lsort -unique $edited]
 
 # REPAIR
 # Slews and loads with a margin, then setup in the functional mode. Hold is
-# repaired last in the flow's own mode, where the shift paths are timed too.
-if {$::env(ECO_MODE) eq "repair"} {
-  repair_design -slew_margin 15 -cap_margin 15
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+# repaired last in the flow's own mode, where the shift paths are timed too,
+# in the round that ECO_HOLD_ROUND names. At the top the first round's
+# clock edits (51 leaf nets split, port registers' delay cells) were timed
+# on estimates, and its hold repair put delay cells on paths whose routed
+# hold slack then stood at +1.1 ns, taking setup from -0.256 to -1.717 ns
+# (run top-next): there hold waits for the second round, which times the
+# first's routed clock nets.
+proc repair_hold {} {
   unset ::env(SIGNOFF_MODE)
   read_constraints
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+}
+if {$::env(ECO_MODE) eq "repair"} {
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  if {$::env(ECO_HOLD_ROUND) eq "repair"} {
+    repair_hold
+  }
 }
 
 # LONG NETS
@@ -556,6 +567,9 @@ if {$::env(ECO_MODE) eq "limits"} {
   }
 }
 puts "nets repaired for slew or load: [llength $long_nets]"
+if {$::env(ECO_MODE) eq "limits" && $::env(ECO_HOLD_ROUND) eq "limits"} {
+  repair_hold
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
