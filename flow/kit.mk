@@ -65,6 +65,8 @@ export ECO_ANTENNA_REPAIR ?= 1
 export ECO_ANTENNA_FIRST ?= 0
 # The ECO round that repairs hold: repair (the first) or limits (the second).
 export ECO_HOLD_ROUND ?= repair
+# Whether that round repairs hold in the functional mode before the flow's.
+export ECO_HOLD_FUNC ?= 0
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export CLOCK_LEAF_SPAN = 150
 # Registers on port paths, held to the mean clock arrival of PORT_CLOCK's

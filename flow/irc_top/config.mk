@@ -122,6 +122,7 @@ export ECO_ANTENNA_FIRST = 1
 # Hold is repaired in the second round, on the first round's routed clock
 # edits (see the ECO's repair step).
 export ECO_HOLD_ROUND = limits
+export ECO_HOLD_FUNC = 1
 # The pin stages hold the registers on the chn_* and det_* port paths.
 export PORT_REGISTERS = u_chn_pin* u_det_pin*
 export PORT_CLOCK = clk

@@ -501,7 +501,15 @@ puts "nets edited before the repair, estimated: [llength [lsort -unique $edited]
 # hold slack then stood at +1.1 ns, taking setup from -0.256 to -1.717 ns
 # (run top-next): there hold waits for the second round, which times the
 # first's routed clock nets.
+# With ECO_HOLD_FUNC = 1 hold is first repaired in the functional mode, in
+# which the session has read its extraction: after the constraints are read
+# again for the flow's mode, the second round of run top-next saw -0.069 ns
+# where its input's extraction gave -0.323 ns in the functional mode, and
+# sign-off then found -0.468 ns on the accumulator's capture registers.
 proc repair_hold {} {
+  if {$::env(ECO_HOLD_FUNC)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+  }
   unset ::env(SIGNOFF_MODE)
   read_constraints
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
