@@ -119,6 +119,13 @@ export GRT_DPL_MAX_DISPLACEMENT = $(DPL_MAX_DISPLACEMENT)
 export ECO_FIRST_INPUT = 5_2_route
 export ECO_ANTENNA_REPAIR = 0
 export ECO_ANTENNA_FIRST = 1
+# The second round cuts long wires on failing setup paths and over their
+# slew or load limit every 600 um: at the kit's 200 um its repeaters
+# (sg13g2_buf_4, about 0.25 ns a stage at the slow corner) made the
+# register bridge's read path slower than the uncut wire, -1.673 ns against
+# -0.530 ns at 600 um in the flow's extraction (run top-next, second round
+# from the same first).
+export ECO_MAX_WIRE = 600
 # Hold is repaired in the second round, on the first round's routed clock
 # edits (see the ECO's repair step).
 export ECO_HOLD_ROUND = limits
