@@ -10,7 +10,8 @@ the worst corner, DRC from the kit's deck, and placed cells without fill.
 A commit of "none" marks a run
 made on files that were changed before they were committed, and which cannot
 be repeated from the history, and "HEAD" the commit that adds the row.
-"sign-off (7)" is a run of seven of sign-off's checks (``--only``).
+"sign-off (7)" is a run of seven of sign-off's checks (``--only``), "sign-off (4)"
+of four (slack, clocks, electrical, antenna).
 
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 run                       commit  stage        WNS (ns)  TNS (ns)  hold (ns) overflow   DRC          cells      std-cell area (um2)
@@ -46,7 +47,13 @@ band-eco2                 844860d sign-off     -0.020    -0.020    +0.072    0  
 top-final                 a0a83c8 sign-off     -1.204    -6.604    +0.068    0          8 (M4.d)     n/a        n/a
 top-rc-preview            96c8077 sign-off (7) -1.024    -23.68    -0.189    0          not run      n/a        n/a
 band-rc                   828ea40 sign-off     +0.083    0.000     +0.075    0          0            26,591     363,760
-top-next                  00d3bf8 clock tree   stopped   n/a       n/a       n/a        not routed   n/a        n/a
+top-next-cts-stop         00d3bf8 clock tree   stopped   n/a       n/a       n/a        not routed   n/a        n/a
+top-next (GR)             4245ddf global route -0.113    -0.299    +0.069    0          not routed   n/a        n/a
+top-next (routed)         4245ddf routed       -0.256    -2.212    +0.015    0          0            n/a        n/a
+top-next-routed           6d82f6f sign-off (4) -0.256    -0.871    met       0          not run      n/a        n/a
+top-next-eco1             none    sign-off     -1.717    -51.99    -0.516    0          0            n/a        n/a
+top-next-200              bca32f5 sign-off (4) -1.737    -20.16    -0.468    0          not run      n/a        n/a
+top-next                  f564bb7 sign-off     -0.530    -2.95     -0.378    0          0            30,445     533,624
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -62,5 +69,5 @@ Records
 - *Partition placement* (band-place-congested, band-place)
 - *Top placement* (top-place-scan-en-clock, top-place, top-place-fixed, top-place-squares, top-place-reverted, top-place-links, top-place-channels, top-cts)
 - *Partition back end* (band-cts, band-route, band-eco, band-eco-est, band-eco2, band-rc)
-- *Top back end* (top-grt-nondr, top-grt, top-route, top-antenna, top-eco-1, top-final, top-crossings, scan-top, flat-top, top-rc-preview, top-next)
+- *Top back end* (top-grt-nondr, top-grt, top-route, top-antenna, top-eco-1, top-final, top-crossings, scan-top, flat-top, top-rc-preview, top-next-cts-stop, top-next and its ECO variants)
 - *sky130 reference synthesis* (sky130-synth-abc, sky130-ref)

@@ -286,14 +286,147 @@ The preview is therefore no improvement as a whole, and the top stays at
 run top-final. The top is to be rebuilt against the partition of run
 band-rc with the ECO's hold repair kept off setup-critical nets.
 
-Against the signed-off partition (run top-next, not finished)
--------------------------------------------------------------
+Against the signed-off partition (run top-next)
+-----------------------------------------------
 
-A build of the top with the flow of commit 00d3bf8 against the views of run
-band-rc (``make -f flow/flow.mk LEVEL=irc_top``, 8 threads, its own build
-folder) placed the top with +1.596 ns of setup and then stopped in the
+A first build of the top with the flow of commit 00d3bf8 against the views
+of run band-rc (run top-next-cts-stop; ``make -f flow/flow.mk
+LEVEL=irc_top``, 8 threads, its own build folder) placed the top with +1.596 ns of setup and then stopped in the
 clock-tree stage: the tree builder's repair of long clock nets
 (``-repair_clock_nets``) put a buffer, ``wire6228``, inside a partition's
 footprint, and legalization failed on it (DPL-0036), with the default reach
-and with placement's 500 x 450 um alike. The tree's long-net repair, or where
-its buffers may go, is the next change for the top.
+and with placement's 500 x 450 um alike.
+
+Clock tree. Trial trees on that placement, each built by
+``clock_tree_synthesis`` in a session of its own and timed on placement
+estimates (slow corner, latest arrival), gave:
+
+====================================== ============ ============ ==========
+trial                                  partitions'  registers,   port regs
+                                       clock pins   mean (range) range
+====================================== ============ ============ ==========
+repeaters every 100 um (kit.mk)       3.39-3.49    5.88 (5.45-  5.46-6.25
+                                                    6.55)
+partitions' pins off the tree          n/a          8.25 (6.54-  6.55-8.69
+                                                    8.81)
+``-no_insertion_delay``                3.91-4.33    4.58 (3.65-  3.65-4.85
+                                                    5.58)
+repeaters every 200 um                 2.79-3.04    5.42 (5.00-  5.01-5.79
+                                                    6.05)
+repeaters every 300 um                 2.62-2.87    5.26 (4.85-  4.85-5.64
+                                                    6.11)
+====================================== ============ ============ ==========
+
+The tree builder reads the partitions' clock latency from their views
+(1.33 to 2.39 ns at the slow corner) and clocks their pins that much ahead
+of the registers, as the plan asks; without the views' latency the
+partitions' registers would trail the top's by about 2 ns. Taken off the
+tree, the partitions leave the registers' tree deeper, not shallower.
+``-balance_levels`` changed nothing here (at 200 um, with and without). The top now spaces its trunk
+repeaters 300 um apart (``CTS_BUF_DISTANCE``), and any tree cell left over a
+hard placement blockage is moved out beside it before legalization
+(``EVICT_FROM_BLOCKAGES``; 53 cells, a few microns each). The setup repair
+at global routing crashed the router when it removed a buffer (signal 11 in
+``GlobalRouter::removeNet``), so the top's runs it without buffer removal.
+
+With these (commit 4245ddf), from the same placement:
+
+====================== ========= ========= ==========
+stage                  WNS (ns)  TNS (ns)  hold (ns)
+====================== ========= ========= ==========
+clock tree             -0.147    -0.355    +0.076
+global route           -0.113    -0.299    +0.069
+detailed route         -0.256    n/a       +0.015
+====================== ========= ========= ==========
+
+Global routing had no overflow (3.07 m of wire), and detailed routing ended
+with no violation after 37 minutes. The routed figures are the flow's own
+extraction.
+
+ECO rounds. The first round (repair: the routed input's antenna diodes, the
+memories' clock delay cells, the port registers' clock step, 51 clock leaf
+nets split, slews, loads and setup) and the second (limits: long wires on
+failing setup paths and over their limits, recovery) were run in several
+forms from the same routed database, each judged by sign-off's timing,
+clock, electrical and antenna checks (``--only``, each with its own
+``--out``) before the whole run:
+
+=================== ======================================= ========= ========= ========== ========= =======
+run                 ECO                                     setup     hold      recovery   electr.   antenna
+                                                            (ns)      (ns)      (ns)       misses    nets
+=================== ======================================= ========= ========= ========== ========= =======
+top-next-routed     none (final from the detailed route)    -0.256    met       -0.156     81 pins   47
+top-next-eco1       first round only, hold in it             -1.717    -0.516    -0.259     42 pins   56
+top-next-200        both, hold in the second, cuts at 200   -1.737    -0.468    -0.298     0         5
+top-next-hold       as above, hold first in func mode       -1.673    -0.466    n/r        n/r       n/r
+top-next            as above, cuts at 600 um                -0.530    -0.378    -0.264     1 pin     14
+=================== ======================================= ========= ========= ========== ========= =======
+
+(top-next-hold's figures are the flow's final report; "n/r" marks a check
+not run on it. Run top-next-eco1's first round ran with the port-register
+step of commit b50b59a before that commit added the ECO's eviction of cells
+over the partitions, so its commit stands as "none".) Without the ECO the read path misses by 0.256 ns, but the
+port registers (skew 1.07 ns) and 81 pins over their slew or load limits
+fail, and the clock slew reaches 414 ps. The first round alone took the
+register bridge's read path from -0.256 to about -1.7 ns: its repairs made
+nets of the path longer once routed again (``net4309``, 650 um between its
+pins, came out at 1.14 pF), and its hold repair, timed on placement
+estimates of the clock nets that it had just split, put delay cells on
+paths whose routed hold slack then stood at +1.1 ns. Hold now waits for the
+second round (``ECO_HOLD_ROUND``), which times the first round's routed
+clock nets, and is first repaired there in the functional mode
+(``ECO_HOLD_FUNC``). The second round's cuts every 200 um (``sg13g2_buf_4``
+stages of about 0.25 ns at the slow corner) were slower than the uncut wire;
+every 600 um they give -0.530 ns. The eight valid flops of the pin stages,
+0.6 to 1.1 ns early on shallow leaves, got a delay cell each ahead of their
+clock pin, and port-register skew passes.
+
+Run top-next, the top of record, is the last row: the flow of commit
+f564bb7 (``ECO_MAX_WIRE`` given on make's command line for its second round
+before that commit set it in the top's configuration), 8 threads up to the
+first ECO round and 7 for the second round and the final stage.
+
+Sign-off of run top-next (``signoff run signoff/irc_top.toml --record``,
+whole run, 28 minutes): ``SIGNOFF OPEN``, 26 checks pass and every miss
+stands in ``signoff/pending``. Excerpt of its summary:
+
+=============== ======================================================
+check           result
+=============== ======================================================
+equiv, rtl      pass (rtl: 96 of 11,754 compare points rest on 20,000
+                random cycles)
+crossings       8 of 8
+drc             0 markers; the kit's main rules (``extra_rules =
+                false``); the partitions as black boxes passed in run
+                band-rc
+lvs             11 of 11
+ir              0.097% (1.16 mV)
+power           94.4 mW in the workload (68.1 mW in the memories and
+                partitions' views)
+clocks          port skew 0.477 ns (at most 0.5); clock slew 225 ps at
+                the typical corner on 8 pins (at most 150)
+slack           setup -0.530 ns (23 endpoints), hold -0.378 ns slow,
+                -0.224 ns fast (10), recovery -0.264 ns (8), det_valid[3]
+                -0.005 ns
+electrical      one pin at 301.7 fF (at most 300); slews pass
+antenna         14 nets
+=============== ======================================================
+
+The project's own checks on the same database: scan shift passes on all
+nine chains (1,257 or 1,258 flops on each ``clk`` chain through its
+partition, 83 on ``reg_clk``); TopMetal2 spacing passes (33 wide parts);
+check-levels gives a utilization of 0.263 and passes the channels (29.76 um)
+and the aspect (2.699:1); flat timing (port budgets from the top's own
+registers) gives setup -0.604 ns, the reset's recovery into partition 3's
+registers, and hold -0.410 ns (slow) and -0.224 ns (fast) on the
+accumulator's capture registers, as sign-off.
+
+What limits the top now, from these runs: the first ECO round's reroutes
+lengthen nets of long paths (the read path loses 1.4 ns there); the
+memories' early clock branch hangs on the clock port's net, so the memories
+lead the registers by about 2.75 ns instead of 0.7 ns and the port drives
+about 0.8 pF; and the hold repair does not see the accumulator's capture
+registers' scan inputs as the routed top has them. The next build is to
+take the memories' branch from the tree at the planned lead, put a buffer
+at the clock port, and keep the first round's repairs off routed nets that
+they do not need to change.

@@ -12,46 +12,41 @@ synthesized reference.
 
 ![irc_top routed](runs/irc_top_final.png)
 
-The picture shows the routed `irc_top` with fill (run top-final): the four
+The picture shows the routed `irc_top` with fill (run top-next): the four
 partitions in a row, the accumulator memories in the north strip, and each
 band's error former and error-power unit in the south strip under its
 partition.
 
-**Status: the partition is signed off; the top is not.** The partition was
-placed and routed again with wire RC fitted to its own extraction and
+**Status: the partition is signed off; the top is not.** The partition
 passed the whole sign-off run (run band-rc, `SIGNOFF PASS`: setup
-+0.083 ns, hold +0.075 ns, DRC and LVS clean, 17.02 mW). The top of record is run top-final, built
-against the views of the earlier partition run band-eco2: it is routed
-with no design-rule violation from the router, has a GDS that holds the
-partitions', and has been through the whole sign-off run, in which LVS,
-IR drop, hold and 20 more checks pass; setup (-1.204 ns on the register
-bridge's read path), 72 antenna nets, one unbuffered scan port,
-port-register skew (0.694 ns against 0.5 ns), the partitions' scan pins
-under equivalence and rtl, and 8 Metal4 minimum-area markers miss and
-stand in `signoff/pending`. The flow changes made since (fitted wire RC,
-partition-first scan chains tied in the RTL, a port buffer on every scan
-input, ECO steps for antennas, port registers and long nets) were previewed
-on the top (run top-rc-preview): equivalence, rtl and the port buffers pass
-there, but its ECO left new hold and recovery misses, so the top is to be
-rebuilt against the signed-off partition. RTL is frozen at commit 8734c68;
-the one change since, at commit 96c8077, ties the partitions' scan inputs to
-the scan pins (reason: the top-final equivalence report). Partition figures
-come from commit 828ea40 and the top's from commit a0a83c8 (its DRC
-markers from a second whole sign-off run on the same database, whose
-latch-up and well rules had not finished at this commit); each names its
-run in `runs/runs.rst`.
++0.083 ns, hold +0.075 ns, DRC and LVS clean, 17.02 mW). The top was
+rebuilt against the partition's signed-off views (run top-next) and its
+whole sign-off run ends `SIGNOFF OPEN`: 26 checks pass, among them DRC (the
+kit's main rules, 0 markers), LVS, equivalence, rtl, crossings, IR drop,
+port-register skew (0.477 ns against 0.5 ns) and the port buffers, and
+every miss stands in `signoff/pending` with its figure: setup -0.530 ns on
+23 endpoints, hold -0.378 ns on the scan inputs of the accumulator's memory
+capture registers, recovery -0.264 ns, one output at -0.005 ns, clock slew
+225 ps at the typical corner on 8 pins, one pin at 301.7 fF and 14 antenna
+nets. The top's DRC leaves out the kit's extra rules, as sign-off's release
+bars do above 10,000 cells: on the earlier top they had run for over five
+hours without finishing. RTL is frozen at commit 8734c68; the one change
+since, at commit 96c8077, ties the partitions' scan inputs to the scan
+pins (reason: the top-final equivalence report). Partition figures come
+from commit 828ea40 and the top's from commit f564bb7; each names its run
+in `runs/runs.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.083 ns; top -1.204 ns on 11 endpoints (register bridge read path); both at sign-off | band-rc, top-final | partition met, top open |
-| hold, every corner | 50 ps uncertainty | partition +0.075 ns, top +0.068 ns, at sign-off in both modes | band-rc, top-final | met |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.083 ns; top -0.530 ns on 23 endpoints; both at sign-off | band-rc, top-next | partition met, top open |
+| hold, every corner | 50 ps uncertainty | partition +0.075 ns; top -0.378 ns on 10 scan inputs of the accumulator's capture registers; at sign-off in both modes | band-rc, top-next | partition met, top open |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition and top pass at sign-off | band-rc, top-final | met |
-| power | none given | partition 17.02 mW in the workload | band-rc | recorded |
-| utilization | 52% start | partition 0.675 of the free core; top 0.261 | check-levels on band-rc and top-final | top open (see pending) |
+| static IR drop | 1.5% per level | partition passes; top 0.097% (1.16 mV) at sign-off | band-rc, top-next | met |
+| power | none given | partition 17.02 mW, top 94.4 mW with its partitions and memories, in the workload | band-rc, top-next | recorded |
+| utilization | 52% start | partition 0.675 of the free core; top 0.263 | check-levels on band-rc and top-next | top open (see pending) |
 | channels between partitions | 30 um | 29.76 um, three channels | check-levels on the placed top | met |
 | top aspect, long side south | about 2.5:1 | 2.70:1 | check-levels on the placed top | met within 10% |
 | cells | 34,000 per partition, 32,000 top | 26,944 partition, 23,113 top (synthesis) | band-route, top-place-reverted | met |
@@ -78,18 +73,24 @@ Closed:
   every check (run band-rc, `SIGNOFF PASS`);
 - wire RC fitted to each level's routed extraction, read by every stage
   from placement to the ECO (`scripts/fit_layer_rc.py`);
-- the top's back end to GDS: clock tree, global route without overflow,
-  detailed route without violations, two ECO rounds, and the whole sign-off
-  run (run top-final), in which bench, coverage, mutants, gate-level
-  simulation, grid, routing, power, IR drop, LVS and hold at every corner
-  pass;
+- the top's back end to GDS against the signed-off partition (run
+  top-next): a clock tree that clocks the partitions' pins ahead of the
+  registers by the latency in their views, with trunk repeaters every
+  300 um; global route without overflow; detailed route without
+  violations; two ECO rounds (antenna diodes, the memories' and port
+  registers' clock steps, clock fanout and span, then long wires, recovery
+  and hold on the routed clock nets); GDS; and the whole sign-off run, in
+  which bench, coverage, mutants, gate-level simulation, equivalence, rtl,
+  crossings, grid, routing, power, IR drop, DRC (main rules), LVS and
+  port-register skew pass (`SIGNOFF OPEN`);
 - the register port's clock and reset crossings, listed with their schemes
   and passing on the routed top (run top-crossings);
 - the project's own checks: four-state reset simulation (24 of 24 items),
   level geometry, TopMetal2 spacing (passes on the top's GDS, 33 wide
-  polygons), scan shift (both chains of the routed partition, and all nine
-  chains of the routed top through the partitions, run scan-top), flat
-  timing and loop latency, each seen to fail on a bad input;
+  polygons, run top-next), scan shift (both chains of the routed partition, and all nine
+  chains of the routed top through the partitions, runs scan-top and
+  top-next), flat timing and loop latency, each seen to fail on a bad
+  input;
 - the sky130 reference synthesis of both levels, the kit-element table and
   the list of constraint differences (`doc/integration.rst`);
 - CI (`make ci`): 15 of 15 steps passed in 12 min 9 s on a clean checkout
@@ -98,44 +99,31 @@ Closed:
 
 Open:
 
-- the top is to be rebuilt against the signed-off partition (run band-rc)
-  with the flow of this commit; run top-final, the top of record, used the
-  views of run band-eco2 and the flow before the fitted wire RC. A first
-  such build (run top-next) stopped in the clock-tree stage, where the tree
-  builder's long-net repair put a buffer inside a partition's footprint that
-  legalization could not place;
-- top setup, -1.204 ns on 11 endpoints of the register bridge's read path
-  across the strip (run top-final), whose routed nets (up to 380 fF) the
-  platform's wire RC put at a third of that; with the fitted RC the global
-  route shows the miss (-1.083 ns in run top-rc-preview) and the routed top
-  starts at -0.727 ns, but the ECO's hold repair then puts delay cells on
-  setup-critical nets whose scan successors are clocked up to 1 ns apart;
-- the top's clock tree: registers from 2.2 to 7 ns of insertion (run
-  top-rc-preview), which drives both the hold repair above and the
-  port-register skew (0.694 ns against 0.5 ns on 12 of 269 port registers
-  in run top-final; the valid flops of the pin stages sit on shallow
-  leaves); the plan's balanced trunk that clocks the partitions early by
-  their own latency is not built: this tree builder has no
-  `-insertion_delay`, and a second tree for the partitions' clock pins
-  stopped it (CTS-0065);
-- the top's antenna nets: 72 in run top-final, 49 in run top-rc-preview;
-  the ECO now puts a diode beside each violating gate pin, not yet run
-  through to the top's GDS;
-- the top's DRC (run top-final): 8 Metal4 minimum-area markers, each
-  exactly a via-stack patch of the partitions' `scan_in[0]` route, whose
-  via pads the streamed GDS has and the layout that the deck reads lacks;
-  the partition's own DRC passes; the latch-up and well rules were still
-  running after four hours at this commit;
-- the partitions' scan pins under equivalence and rtl, one unbuffered scan
-  port and 106 undecided registers in run top-final: closed in the preview
-  by the RTL change and the scan-input port buffers, to be closed at the
-  top of record by its rebuild;
-- flat timing across the hierarchy (run flat-top): setup -1.204 ns, the
-  same read path; hold misses only on input ports into the pin registers,
-  whose reference register the script takes inside a flattened partition
-  (pending list);
-- top utilization 0.261 against the starting figure of 0.52, which the strips'
-  size sets (pending list);
+- top setup, -0.530 ns on 23 endpoints (run top-next): the accumulator's
+  clear_busy into its memory address registers and error former 2's swap
+  flags; the register bridge's read path (-1.204 ns in run top-final) is
+  no longer among the 20 worst, but the ECO's first round still lengthens
+  its nets once rerouted (-0.256 ns before the ECO, about -1.7 ns after the
+  first round);
+- top hold, -0.378 ns on the scan inputs of the accumulator's memory
+  capture registers, and recovery, -0.264 ns on error former 1's registers
+  at the far end of the strip from the reset synchronizer;
+- the top's clock slew (225 ps against 150 ps at the typical corner on
+  8 pins), one pin at 301.7 fF against 300 fF, one output 5 ps late, and
+  14 antenna nets (72 in run top-final);
+- the memories' clock at the top leads the registers by 2.75 ns against the
+  planned 0.7 ns (first ECO round of run top-next-eco1, the flow's
+  extraction): their early branch hangs on the clock port's net, which then
+  carries about 0.8 pF to the memories and the tree's root;
+- flat timing across the hierarchy (run top-next): setup -0.604 ns, the
+  reset's recovery into partition 3's registers, and hold -0.410 ns (slow)
+  and -0.224 ns (fast), the same capture registers as sign-off; the port
+  budgets now count from the top's own registers, as sign-off's do;
+- the top's DRC without the kit's extra rules (latch-up, wells), which ran
+  over five hours on the earlier top without finishing; the partition's DRC
+  runs them;
+- top utilization 0.263 against the starting figure of 0.52, which the
+  strips' size sets (pending list);
 - the items in `signoff/pending`.
 
 Mutant survivors (each needs a better test, not a design change; the reason
