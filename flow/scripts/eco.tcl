@@ -232,7 +232,7 @@ proc clock_root {net} {
 }
 # A register's clock arrival as sign-off's port budgets count it: midway
 # between its early and late latency at the slow corner, by the procedures
-# of the sign-off SDC helper that the constraints source. The window's
+# of sign-off's SDC library that the constraints source. The window's
 # centre is the mean over all the clock's registers, the partitions' and
 # memories' aside, as there; the port registers' own mean lay 0.41 ns later
 # than it in run top-rc-preview, whose port skew failed.
