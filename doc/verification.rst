@@ -315,13 +315,17 @@ check                   what it reads and judges                       bad input
 The reset simulation passed all 24 of its items on the RTL and on both
 synthesized netlists, and on the routed partition netlist as well. The scan
 shift passed both chains of the routed partition (894 and 893 bits, runs
-band-eco2 and band-rc) and caught all three faults. On the routed top (run top-final) the scan shift
-passed all nine chains through the partitions' routed netlists, and the
-TopMetal2 check passed the top's GDS (33 wide polygons). Flat timing read
-every net of both levels once the top's SPEF was read with the slash of the
-strip units' flat names escaped; it fails on the register bridge's read
-path (setup -1.204 ns) and on hold from input ports whose reference
-register it takes inside a flattened partition (run flat-top, see the run
-records). The kit's own TopMetal2 rule in its
+band-eco2 and band-rc) and caught all three faults. On the routed top (runs top-final and
+top-next) the scan shift passed all nine chains through the partitions'
+routed netlists, and the TopMetal2 check passed the top's GDS (33 wide
+polygons). Flat timing read every net of both levels once the top's SPEF
+was read with the slash of the strip units' flat names escaped. Its port
+budgets now count from the top's own registers, with the partitions' and
+memories' registers held out while the constraints are read, as sign-off
+reads them as blocks (in run flat-top the reference register lay inside a
+flattened partition and input ports failed hold). On run top-next it fails
+on the reset's recovery into partition 3's registers (setup -0.604 ns) and
+on hold into the accumulator's capture registers (-0.410 ns slow, -0.224 ns
+fast), the registers on which sign-off fails hold too. The kit's own TopMetal2 rule in its
 DRC deck does not flag two wide lines close together, so ``check_topmetal2``
 is the only check of that case.

@@ -301,21 +301,21 @@ Clock tree. Trial trees on that placement, each built by
 ``clock_tree_synthesis`` in a session of its own and timed on placement
 estimates (slow corner, latest arrival), gave:
 
-====================================== ============ ============ ==========
-trial                                  partitions'  registers,   port regs
-                                       clock pins   mean (range) range
-====================================== ============ ============ ==========
-repeaters every 100 um (kit.mk)       3.39-3.49    5.88 (5.45-  5.46-6.25
-                                                    6.55)
-partitions' pins off the tree          n/a          8.25 (6.54-  6.55-8.69
-                                                    8.81)
-``-no_insertion_delay``                3.91-4.33    4.58 (3.65-  3.65-4.85
-                                                    5.58)
-repeaters every 200 um                 2.79-3.04    5.42 (5.00-  5.01-5.79
-                                                    6.05)
-repeaters every 300 um                 2.62-2.87    5.26 (4.85-  4.85-5.64
-                                                    6.11)
-====================================== ============ ============ ==========
+==================================== =========== ============= ===========
+trial                                partitions' registers,    port
+                                     clock pins  mean (range)  registers
+==================================== =========== ============= ===========
+repeaters every 100 um (kit.mk)      3.39-3.49   5.88 (5.45-   5.46-6.25
+                                                 6.55)
+partitions' pins off the tree        n/a         8.25 (6.54-   6.55-8.69
+                                                 8.81)
+``-no_insertion_delay``              3.91-4.33   4.58 (3.65-   3.65-4.85
+                                                 5.58)
+repeaters every 200 um               2.79-3.04   5.42 (5.00-   5.01-5.79
+                                                 6.05)
+repeaters every 300 um               2.62-2.87   5.26 (4.85-   4.85-5.64
+                                                 6.11)
+==================================== =========== ============= ===========
 
 The tree builder reads the partitions' clock latency from their views
 (1.33 to 2.39 ns at the slow corner) and clocks their pins that much ahead
