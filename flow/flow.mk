@@ -100,6 +100,13 @@ $(RUN_DIR)/5_5_eco.odb: $(RUN_DIR)/5_4_eco.odb flow/scripts/eco.tcl flow/scripts
 $(RUN_DIR)/5_6_reroute.odb: $(RUN_DIR)/5_5_eco.odb flow/scripts/reroute.tcl
 	$(call stage,5_6_reroute,flow/scripts/reroute.tcl)
 
+# A level whose last ECO round leaves a few hold misses gives them delay
+# cells of their own at the endpoints (HOLD_FIX_MARGIN, HOLD_FIX_CELL) and
+# takes 5_6_hold as its final stage.
+$(RUN_DIR)/5_6_hold.odb: $(RUN_DIR)/5_5_eco.odb flow/scripts/hold_fix.tcl flow/scripts/extract.tcl
+	$(call stage,5_6_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=5_5_eco)
+	$(call stage,5_6_hold,flow/scripts/hold_fix.tcl)
+
 # The stage that 6_final takes: the last ECO round by default; a level may
 # stop earlier or add the reroute (FINAL_ECO_STAGE in its config.mk).
 FINAL_ECO_STAGE ?= 5_5_eco

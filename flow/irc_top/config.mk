@@ -134,6 +134,14 @@ export ECO_HOLD_FUNC = 1
 export PORT_REGISTERS = u_chn_pin* u_det_pin*
 export PORT_CLOCK = clk
 
+# LAST HOLD MISSES
+# The rounds left the accumulator's capture registers' scan inputs short of
+# hold (-0.378 ns in sign-off, run top-next): a last stage gives each
+# endpoint under the margin delay cells of its own.
+export HOLD_FIX_MARGIN = 0.08
+export HOLD_FIX_CELL = sg13g2_dlygate4sd3_1
+export FINAL_ECO_STAGE = 5_6_hold
+
 # GDS
 # The partition's layout is merged in with the cells' and memories'.
 export LEVEL_GDS = $(BAND_DIR)/6_final.gds

@@ -1,0 +1,154 @@
+source flow/scripts/open.tcl
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+open_stage 5_5_eco
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(RUN_DIR)/reports
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# LAST HOLD MISSES
+# The ECO rounds repair hold on estimates of the nets that they change, and
+# their routes then leave a few endpoints short: the scan inputs of the
+# accumulator's memory capture registers missed by up to 0.378 ns in
+# sign-off (run top-next). On the routed database and its own extraction,
+# in the functional mode, each endpoint that misses hold by more than
+# HOLD_FIX_MARGIN at the slow or the fast corner, and has setup slack to
+# spare, gets delay cells of its own between the pin and its net, placed at
+# the register, until it meets the margin at both corners. Only those new
+# cells and the nets of their pins are placed and routed again. The
+# placement estimate comes first, as in the ECO, so that the nets that the
+# cells change can be estimated once the extraction is read.
+estimate_parasitics -placement
+read_parasitics
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+global_route -start_incremental
+remove_fillers
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Pins are sta pin objects: names of the registers hold brackets.
+proc hold_slack {pin} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -to $pin -path_delay min -scenes $corner \
+        -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+    }
+  }
+  return $worst
+}
+proc setup_slack {pin} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -to $pin -path_delay max -scenes slow \
+      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $worst
+}
+
+set margin $::env(HOLD_FIX_MARGIN)
+set endpoints {}
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[lsearch -exact $endpoints $pin] < 0} {
+      lappend endpoints $pin
+    }
+  }
+}
+puts "endpoints under the hold margin: [llength $endpoints]"
+
+set delay_master [$db findMaster $::env(HOLD_FIX_CELL)]
+set added 0
+set edited {}
+foreach pin $endpoints {
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "hold endpoint $name has no pin in the database"
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    puts "hold endpoint $name: a macro pin, left"
+    continue
+  }
+  set start [hold_slack $pin]
+  set setup [setup_slack $pin]
+  set count 0
+  while {[hold_slack $pin] < $margin && $count < 3} {
+    if {[setup_slack $pin] < 1.0} {
+      break
+    }
+    set source [$iterm getNet]
+    set cell [odb::dbInst_create $block $delay_master "hold_fix_$added"]
+    set net [odb::dbNet_create $block "hold_fix_net_$added"]
+    $iterm disconnect
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $net
+    $iterm connect $net
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    foreach changed [list $source $net] {
+      lappend edited $changed
+      est::estimate_parasitic_net [sta::find_net [$changed getName]]
+    }
+    incr added
+    incr count
+  }
+  puts [format "hold endpoint %s: %.3f ns, setup %.3f ns; %d delay cells, now %.3f ns" \
+    $name $start $setup $count [hold_slack $pin]]
+}
+puts "hold delay cells added: $added"
+
+# LEGALIZE
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists before([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$::env(EVICT_FROM_BLOCKAGES)} {
+  evict_from_blockages
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# ROUTE
+set touched {}
+foreach net $edited {
+  dict set touched [$net getName] $net
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again: [dict size $touched]"
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/hold_fix_drc.rpt -or_seed $::env(OR_SEED) \
+  -droute_end_iter 64 -verbose 1
+set antennas [check_antennas -report_file $reports/hold_fix_antennas.txt]
+puts "antenna violations left: $antennas"
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+save_stage 5_6_hold
