@@ -324,8 +324,7 @@ budgets now count from the top's own registers, with the partitions' and
 memories' registers held out while the constraints are read, as sign-off
 reads them as blocks (in run flat-top the reference register lay inside a
 flattened partition and input ports failed hold). On run top-next it fails
-on the reset's recovery into partition 3's registers (setup -0.604 ns) and
-on hold into the accumulator's capture registers (-0.410 ns slow, -0.224 ns
-fast), the registers on which sign-off fails hold too. The kit's own TopMetal2 rule in its
+only on the reset's recovery into partition 3's registers (setup
+-0.602 ns); hold passes (+0.121 ns slow, +0.037 ns fast). The kit's own TopMetal2 rule in its
 DRC deck does not flag two wide lines close together, so ``check_topmetal2``
 is the only check of that case.

@@ -53,7 +53,8 @@ top-next (routed)         4245ddf routed       -0.256    -2.212    +0.015    0  
 top-next-routed           6d82f6f sign-off (4) -0.256    -0.871    met       0          not run      n/a        n/a
 top-next-eco1             none    sign-off     -1.717    -51.99    -0.516    0          0            n/a        n/a
 top-next-200              bca32f5 sign-off (4) -1.737    -20.16    -0.468    0          not run      n/a        n/a
-top-next                  f564bb7 sign-off     -0.530    -2.95     -0.378    0          0            30,445     533,624
+top-next-eco2             f564bb7 sign-off     -0.530    -2.95     -0.378    0          0            30,445     533,624
+top-next                  1013705 sign-off     -0.566    -2.99     +0.070    0          0            30,460     533,869
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The

@@ -15,16 +15,16 @@ irc_band,timed_endpoints,10094
 irc_band,wire_length_um,1.34125e+06
 irc_top,bench_cycles,12076
 irc_top,bench_throughput_mbps,12800
-irc_top,cell_area_um2,533624
+irc_top,cell_area_um2,533869
 irc_top,core_area_um2,7.26367e+06
 irc_top,die_area_um2,7.39793e+06
 irc_top,excepted_endpoints,6874
 irc_top,exceptions,10
-irc_top,hold_slack_ns,-0.377633
+irc_top,hold_slack_ns,0.069866
 irc_top,max_delays_ns,10
 irc_top,period_ns,10
-irc_top,power_mw,94.4095
-irc_top,setup_slack_ns,-0.529671
+irc_top,power_mw,94.4097
+irc_top,setup_slack_ns,-0.566379
 irc_top,synth_cells,23594
 irc_top,timed_endpoints,22288
-irc_top,wire_length_um,2.61753e+06
+irc_top,wire_length_um,2.61766e+06

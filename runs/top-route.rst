@@ -359,7 +359,7 @@ top-next-routed     none (final from the detailed route)    -0.256    met       
 top-next-eco1       first round only, hold in it             -1.717    -0.516    -0.259     42 pins   56
 top-next-200        both, hold in the second, cuts at 200   -1.737    -0.468    -0.298     0         5
 top-next-hold       as above, hold first in func mode       -1.673    -0.466    n/r        n/r       n/r
-top-next            as above, cuts at 600 um                -0.530    -0.378    -0.264     1 pin     14
+top-next-eco2       as above, cuts at 600 um                -0.530    -0.378    -0.264     1 pin     14
 =================== ======================================= ========= ========= ========== ========= =======
 
 (top-next-hold's figures are the flow's final report; "n/r" marks a check
@@ -381,13 +381,26 @@ every 600 um they give -0.530 ns. The eight valid flops of the pin stages,
 0.6 to 1.1 ns early on shallow leaves, got a delay cell each ahead of their
 clock pin, and port-register skew passes.
 
-Run top-next, the top of record, is the last row: the flow of commit
-f564bb7 (``ECO_MAX_WIRE`` given on make's command line for its second round
-before that commit set it in the top's configuration), 8 threads up to the
-first ECO round and 7 for the second round and the final stage.
+Run top-next-eco2 is the last row: the flow of commit f564bb7
+(``ECO_MAX_WIRE`` given on make's command line for its second round before
+that commit set it in the top's configuration), 8 threads up to the first
+ECO round and 7 for the second round and the final stage; its whole
+sign-off run ended ``SIGNOFF OPEN`` with hold -0.378 ns on 10 scan inputs of
+the accumulator's memory capture registers, which the second round's hold
+repair had reported met on its estimates.
+
+Last hold stage. Run top-next adds a scripted stage on that routed database
+(``flow/scripts/hold_fix.tcl``, stage 5_6_hold, commit 1013705, 8 threads):
+on its own extraction, in the functional mode, every endpoint under 0.08 ns
+of hold at the slow or the fast corner, with setup to spare at the pin
+(over 8 ns on all of them), gets ``sg13g2_dlygate4sd3_1`` cells between pin
+and net, placed at the register, and only their nets are routed again. 14
+endpoints took 15 cells, in a stage of six minutes. Hold then passes at
+every corner in both modes; setup moved from -0.530 to -0.566 ns and the
+antenna nets from 14 to 15.
 
 Sign-off of run top-next (``signoff run signoff/irc_top.toml --record``,
-whole run, 28 minutes): ``SIGNOFF OPEN``, 26 checks pass and every miss
+whole run, 36 minutes): ``SIGNOFF OPEN``, 26 checks pass and every miss
 stands in ``signoff/pending``. Excerpt of its summary:
 
 =============== ======================================================
@@ -403,13 +416,13 @@ lvs             11 of 11
 ir              0.097% (1.16 mV)
 power           94.4 mW in the workload (68.1 mW in the memories and
                 partitions' views)
-clocks          port skew 0.477 ns (at most 0.5); clock slew 225 ps at
+clocks          port skew 0.476 ns (at most 0.5); clock slew 225 ps at
                 the typical corner on 8 pins (at most 150)
-slack           setup -0.530 ns (23 endpoints), hold -0.378 ns slow,
-                -0.224 ns fast (10), recovery -0.264 ns (8), det_valid[3]
-                -0.005 ns
+slack           setup -0.566 ns (22 endpoints), recovery -0.262 ns (8),
+                det_valid[3] -0.005 ns; hold +0.070 ns fast, +0.100 ns
+                typical, +0.174 ns slow, in both modes
 electrical      one pin at 301.7 fF (at most 300); slews pass
-antenna         14 nets
+antenna         15 nets
 =============== ======================================================
 
 The project's own checks on the same database: scan shift passes on all
@@ -417,16 +430,16 @@ nine chains (1,257 or 1,258 flops on each ``clk`` chain through its
 partition, 83 on ``reg_clk``); TopMetal2 spacing passes (33 wide parts);
 check-levels gives a utilization of 0.263 and passes the channels (29.76 um)
 and the aspect (2.699:1); flat timing (port budgets from the top's own
-registers) gives setup -0.604 ns, the reset's recovery into partition 3's
-registers, and hold -0.410 ns (slow) and -0.224 ns (fast) on the
-accumulator's capture registers, as sign-off.
+registers) gives setup -0.602 ns, the reset's recovery into partition 3's
+registers, and passes hold (+0.121 ns slow, +0.037 ns fast).
 
 What limits the top now, from these runs: the first ECO round's reroutes
 lengthen nets of long paths (the read path loses 1.4 ns there); the
 memories' early clock branch hangs on the clock port's net, so the memories
 lead the registers by about 2.75 ns instead of 0.7 ns and the port drives
-about 0.8 pF; and the hold repair does not see the accumulator's capture
-registers' scan inputs as the routed top has them. The next build is to
+about 0.8 pF; and the ECO's hold repair, timed on estimates, left the
+accumulator's capture registers' scan inputs to the last stage. The next
+build is to
 take the memories' branch from the tree at the planned lead, put a buffer
 at the clock port, and keep the first round's repairs off routed nets that
 they do not need to change.

@@ -23,25 +23,24 @@ passed the whole sign-off run (run band-rc, `SIGNOFF PASS`: setup
 rebuilt against the partition's signed-off views (run top-next) and its
 whole sign-off run ends `SIGNOFF OPEN`: 26 checks pass, among them DRC (the
 kit's main rules, 0 markers), LVS, equivalence, rtl, crossings, IR drop,
-port-register skew (0.477 ns against 0.5 ns) and the port buffers, and
-every miss stands in `signoff/pending` with its figure: setup -0.530 ns on
-23 endpoints, hold -0.378 ns on the scan inputs of the accumulator's memory
-capture registers, recovery -0.264 ns, one output at -0.005 ns, clock slew
-225 ps at the typical corner on 8 pins, one pin at 301.7 fF and 14 antenna
-nets. The top's DRC leaves out the kit's extra rules, as sign-off's release
+hold at every corner in both modes, port-register skew (0.477 ns against
+0.5 ns) and the port buffers, and every miss stands in `signoff/pending`
+with its figure: setup -0.566 ns on 22 endpoints, recovery -0.262 ns, one
+output at -0.005 ns, clock slew 225 ps at the typical corner on 8 pins, one
+pin at 301.7 fF and 15 antenna nets. The top's DRC leaves out the kit's extra rules, as sign-off's release
 bars do above 10,000 cells: on the earlier top they had run for over five
 hours without finishing. RTL is frozen at commit 8734c68; the one change
 since, at commit 96c8077, ties the partitions' scan inputs to the scan
 pins (reason: the top-final equivalence report). Partition figures come
-from commit 828ea40 and the top's from commit f564bb7; each names its run
+from commit 828ea40 and the top's from commit 1013705; each names its run
 in `runs/runs.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.083 ns; top -0.530 ns on 23 endpoints; both at sign-off | band-rc, top-next | partition met, top open |
-| hold, every corner | 50 ps uncertainty | partition +0.075 ns; top -0.378 ns on 10 scan inputs of the accumulator's capture registers; at sign-off in both modes | band-rc, top-next | partition met, top open |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.083 ns; top -0.566 ns on 22 endpoints; both at sign-off | band-rc, top-next | partition met, top open |
+| hold, every corner | 50 ps uncertainty | partition +0.075 ns, top +0.070 ns, at sign-off in both modes | band-rc, top-next | met |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on RTL | met (RTL) |
 | static IR drop | 1.5% per level | partition passes; top 0.097% (1.16 mV) at sign-off | band-rc, top-next | met |
@@ -79,7 +78,8 @@ Closed:
   300 um; global route without overflow; detailed route without
   violations; two ECO rounds (antenna diodes, the memories' and port
   registers' clock steps, clock fanout and span, then long wires, recovery
-  and hold on the routed clock nets); GDS; and the whole sign-off run, in
+  and hold on the routed clock nets) and a last stage for the remaining
+  hold misses; GDS; and the whole sign-off run, in
   which bench, coverage, mutants, gate-level simulation, equivalence, rtl,
   crossings, grid, routing, power, IR drop, DRC (main rules), LVS and
   port-register skew pass (`SIGNOFF OPEN`);
@@ -99,26 +99,25 @@ Closed:
 
 Open:
 
-- top setup, -0.530 ns on 23 endpoints (run top-next): the accumulator's
+- top setup, -0.566 ns on 22 endpoints (run top-next): the accumulator's
   clear_busy into its memory address registers and error former 2's swap
   flags; the register bridge's read path (-1.204 ns in run top-final) is
   no longer among the 20 worst, but the ECO's first round still lengthens
   its nets once rerouted (-0.256 ns before the ECO, about -1.7 ns after the
   first round);
-- top hold, -0.378 ns on the scan inputs of the accumulator's memory
-  capture registers, and recovery, -0.264 ns on error former 1's registers
-  at the far end of the strip from the reset synchronizer;
+- top recovery, -0.262 ns on error former 1's registers at the far end of
+  the strip from the reset synchronizer;
 - the top's clock slew (225 ps against 150 ps at the typical corner on
   8 pins), one pin at 301.7 fF against 300 fF, one output 5 ps late, and
-  14 antenna nets (72 in run top-final);
+  15 antenna nets (72 in run top-final);
 - the memories' clock at the top leads the registers by 2.75 ns against the
   planned 0.7 ns (first ECO round of run top-next-eco1, the flow's
   extraction): their early branch hangs on the clock port's net, which then
   carries about 0.8 pF to the memories and the tree's root;
-- flat timing across the hierarchy (run top-next): setup -0.604 ns, the
-  reset's recovery into partition 3's registers, and hold -0.410 ns (slow)
-  and -0.224 ns (fast), the same capture registers as sign-off; the port
-  budgets now count from the top's own registers, as sign-off's do;
+- flat timing across the hierarchy (run top-next): setup -0.602 ns, the
+  reset's recovery into partition 3's registers; hold passes (+0.121 ns
+  slow, +0.037 ns fast); the port budgets now count from the top's own
+  registers, as sign-off's do;
 - the top's DRC without the kit's extra rules (latch-up, wells), which ran
   over five hours on the earlier top without finishing; the partition's DRC
   runs them;
