@@ -93,9 +93,8 @@ Closed:
   input;
 - the sky130 reference synthesis of both levels, the kit-element table and
   the list of constraint differences (`doc/integration.rst`);
-- CI (`make ci`): 15 of 15 steps passed in 9 min 1 s on a clean checkout
-  of commit 29311f1 with an empty HOME (8 threads); the later commits change
-  only documents.
+- CI (`make ci`): 15 of 15 steps passed in 8 min 28 s on a clean checkout
+  of commit ad5d69f with an empty HOME (8 threads).
 
 Open:
 
