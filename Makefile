@@ -252,14 +252,18 @@ clean-sky130:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks on the routed results. Every step runs and
-# prints PASS or FAIL; the last line counts them.
+# prints PASS or FAIL; the last line counts them. Once the partition is
+# routed and its views written, its sign-off (on SIGNOFF_BAND_CORES cores)
+# runs beside the top's flow (on NUM_CORES threads); the steps after them
+# run one at a time.
+SIGNOFF_BAND_CORES ?= 6
 .PHONY: signoff-band signoff-top signoff
 signoff-band: route-band abstract-band
-	signoff run signoff/irc_band.toml
+	signoff run signoff/irc_band.toml -j $(SIGNOFF_BAND_CORES)
 signoff-top: route-top
 	signoff run signoff/irc_top.toml
 
-SIGNOFF_STEPS = signoff-band signoff-top check-levels-band check-levels-top check-topmetal2 \
+SIGNOFF_STEPS = check-levels-band check-levels-top check-topmetal2 \
   scan-shift-band scan-shift-top scan-shift-bad flat-timing flat-timing-fast flat-timing-bad \
   reset-xprop loop-latency workload-compare workload-compare-bad handoff handoff-bad
 .PHONY: flat-timing-fast
@@ -268,7 +272,24 @@ flat-timing-fast:
 
 signoff:
 	@mkdir -p build/signoff_steps; passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	echo "signoff: route-band abstract-band"; \
+	if $(MAKE) --no-print-directory route-band abstract-band > build/signoff_steps/route-band.log 2>&1; then \
+	  echo "PASS route-band"; passed=$$((passed+1)); \
+	else \
+	  echo "FAIL route-band"; tail -n 5 build/signoff_steps/route-band.log; failed=$$((failed+1)); \
+	fi; \
+	echo "signoff: signoff-band beside route-top"; \
+	$(MAKE) --no-print-directory signoff-band > build/signoff_steps/signoff-band.log 2>&1 & band=$$!; \
+	$(MAKE) --no-print-directory route-top > build/signoff_steps/route-top.log 2>&1 & top=$$!; \
+	for step in signoff-band route-top; do \
+	  if [ $$step = signoff-band ]; then pid=$$band; else pid=$$top; fi; \
+	  if wait $$pid; then \
+	    echo "PASS $$step"; passed=$$((passed+1)); \
+	  else \
+	    echo "FAIL $$step"; tail -n 5 build/signoff_steps/$$step.log; failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	for step in signoff-top $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step > build/signoff_steps/$$step.log 2>&1; then \
 	    echo "PASS $$step"; passed=$$((passed+1)); \
@@ -278,4 +299,25 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# RELEASE VERDICTS
+# The sign-off command with the release bars on both levels side by side
+# (RELEASE_CORES each), each into a folder of its own, so that the records
+# of the plain runs stay. An item that is open fails here.
+RELEASE_CORES ?= 7
+.PHONY: release-verdicts
+release-verdicts:
+	@mkdir -p build/signoff; failed=0; \
+	for level in band top; do \
+	  signoff run signoff/irc_$$level.toml --release -j $(RELEASE_CORES) \
+	    --out build/signoff/irc_$${level}_release > build/signoff/irc_$${level}_release.log 2>&1 & \
+	  eval pid_$$level=$$!; \
+	done; \
+	for level in band top; do \
+	  eval pid=\$$pid_$$level; \
+	  wait $$pid || failed=$$((failed+1)); \
+	  echo "irc_$$level release: $$(tail -n 1 build/signoff/irc_$${level}_release.log)"; \
+	done; \
+	test $$failed -eq 0
+
 include $(wildcard mk/*.mk)
