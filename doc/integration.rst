@@ -8,12 +8,12 @@ channelizer, returns the corrected streams to the sweep detector six cycles
 later, and is set up and read through a register port. The block runs on a
 single supply and two asynchronous clocks.
 
-The partition is signed off and the top is not. The partition's whole
-sign-off run ends ``SIGNOFF PASS`` (run band-rc). The top's ends
-``SIGNOFF OPEN`` (run top-next), with setup, recovery, one output, clock
-slew, one pin's load and 15 antenna nets still open. The top's views are
-handed off from that database all the same, and the figures of both levels
-are given under Measured figures.
+The partition is signed off and the top is not. In release 1.0 (commit
+79dd55a, runs release-band and release-top, run record *Release 1.0*) the
+partition's whole sign-off run ends ``SIGNOFF PASS``, and the top's ends
+``SIGNOFF OPEN`` with every check passed but its die-area goal, 7,147,058 um2
+against 6,571,000 um2. The views of both levels are handed off from those
+databases, and their figures are given under Measured figures.
 
 Clocks
 ------
@@ -117,9 +117,9 @@ chains     clock       contents
 8          ``reg_clk`` every ``reg_clk`` flip-flop
 ========== =========== ===========================================================
 
-Every flip-flop is on a chain. Chains 0 to 7 hold 1,257 or 1,258 flip-flops
-each, 893 or 894 of them in the partition's chain, and chain 8 holds 83
-(scan shift on runs band-rc and top-next). The memories are not on the
+Every flip-flop is on a chain. Chains 0 to 7 hold 1,261 or 1,262 flip-flops
+each, 829 or 830 of them in the partition's chain, and chain 8 holds 83
+(scan shift on runs release-band and release-top). The memories are not on the
 chains and their BIST ports are tied inactive, so memory test is not
 reachable from the block's pins.
 
@@ -154,38 +154,41 @@ corner, in both modes.
    :widths: 30 35 35
 
    * - figure
-     - ``irc_band`` (run band-rc)
-     - ``irc_top`` (run top-next)
+     - ``irc_band`` (run release-band)
+     - ``irc_top`` (run release-top)
    * - sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF OPEN``
+     - ``SIGNOFF OPEN``, on the die-area goal alone
    * - die
      - 1,064.64 x 1,149.12 um (1.223 mm2)
-     - 4,468.32 x 1,655.64 um (7.398 mm2)
+     - 4,428.00 x 1,614.06 um (7.147 mm2)
    * - placed cells without fill
-     - 26,591
-     - 30,460, partitions not included
+     - 26,572
+     - 29,282, partitions not included
    * - standard-cell area
-     - 363,760 um2
-     - 533,869 um2, partitions not included
+     - 363,610 um2
+     - 506,180 um2, partitions not included
    * - worst setup slack
-     - +0.083 ns
-     - -0.566 ns on 22 endpoints, -2.99 ns in all
+     - +0.114 ns
+     - +1.687 ns (recovery in ``shift``); +2.095 ns setup in ``func``
    * - setup slack in ``func``, typical and fast
-     - +1.617 ns, +2.384 ns
-     - +2.036 ns, +3.162 ns
+     - +1.591 ns, +2.386 ns
+     - +3.855 ns, +4.426 ns
    * - worst hold slack
-     - +0.075 ns (fast)
-     - +0.070 ns (fast)
-   * - mean clock arrival at the registers, slow
-     - 2.136 ns (``clk``)
-     - 5.152 ns (``clk``), 1.052 ns (``reg_clk``)
+     - +0.003 ns (fast, memory input ``A_DIN[61]``)
+     - +0.081 ns (fast)
+   * - mean clock arrival at the port registers, slow
+     - 2.149 ns (``clk``)
+     - 3.778 ns (``clk``), 0.946 ns (``reg_clk``)
+   * - clock slew, typical
+     - 60 ps
+     - 133 ps
    * - power in the workload run
-     - 17.02 mW
-     - 94.41 mW, partitions and memories included
+     - 17.00 mW
+     - 91.55 mW, partitions and memories included
    * - static IR drop
-     - 0.114% (1.37 mV)
-     - 0.097% (1.16 mV)
+     - 0.111% (1.34 mV)
+     - 0.059% (0.71 mV)
    * - DRC
      - 0 markers, main and extra rules
      - 0 markers, main rules only
@@ -193,23 +196,15 @@ corner, in both modes.
      - clean
      - clean
 
-The top's sign-off run leaves these items open, each in the pending list
-with its figure:
+The top's sign-off run leaves one item open, in the pending list with its
+figure: the die-area goal (see README and the run record *Top outline*).
+The partition's worst hold slack, 2.9 ps at the fast corner on a memory
+data input, is thin; flat timing across both levels reads the fast
+corner's hold at +0.022 ns.
 
-- setup -0.566 ns on 22 endpoints, the accumulator's ``clear_busy`` into its
-  memory address registers and error former 2's swap flags into its first
-  window registers
-- recovery -0.262 ns on 8 endpoints, from the ``clk`` reset synchronizer to
-  error former 1's registers at the far end of the strip
-- ``det_valid[3]`` 5 ps late at its output
-- clock slew of 225 ps against 150 ps at the typical corner, on 8 register
-  clock pins
-- one pin at 301.7 fF against 300 fF (``u_error_power0/_4868_/Y``)
-- 15 nets over the antenna ratio
-
-Flat timing across both levels (the project's own check on run top-next)
-gives setup -0.602 ns, the reset's recovery into partition 3's registers,
-and passes hold at the slow and fast corners.
+Flat timing across both levels (the project's own check on run release-top)
+passes at both corners in both modes: setup +0.115 ns and hold +0.157 ns at
+the slow corner in ``func``, hold +0.022 ns at the fast corner.
 
 Hand-off views
 --------------
@@ -320,10 +315,8 @@ Reading the views
 - The top's Liberty and its timing check read the partition's views that the
   top was signed off with (``build/irc_band/abstract``), which rest on the
   flow's own extraction. The partition's hand-off Liberty rests on
-  sign-off's. The two agree at the slow and typical corners. At the fast
-  corner they differ by up to 113.7 ps, because the flow's fast extraction
-  carries 0.786 of the nominal capacitance where sign-off's carries 0.88
-  (hand-off check on run band-rc).
+  sign-off's. In release 1.0 the two agree to 0.0 ps over all 3,298 table
+  values at each of the three corners (hand-off check of the release run).
 - Sign-off times with recovery, removal and clock-gating checks enabled and
   with on-chip variation, which are tool settings rather than constraints.
   The SDC carries the 5% derates.
@@ -342,7 +335,8 @@ reference synthesis* (run sky130-ref). A sustained workload of 24,400 cycles
 on all four bands gave the same ``det_*`` streams on the sky130 netlists and
 on the routed IHP netlists of runs top-next and band-rc, 97,600 samples with
 no mismatch (run record *Sustained workload on both kits*, run
-workload-compare).
+workload-compare), and again on those of release 1.0 (33,888 cycles, 97,600
+samples, no mismatch; run record *Release 1.0*).
 
 Kit elements
 ~~~~~~~~~~~~
@@ -438,11 +432,16 @@ synthesized partition. The sky130 build does not insert scan, and it places
 no antenna, fill or tap cell.
 
 The IHP library has no cells made for clocks, so its trees are built from
-ordinary buffers and inverters. In the routed databases every tree buffer is
-an ``sg13g2_buf_16``: 499 in the partition (run band-rc) and 1,200 in the top
-(run top-next). The partition has 138 dummy loads and 388 hold delay cells.
-The top has 177 dummy loads, eight port register delays and 1,416 hold delay
-cells, 15 of them from its last stage. In the sky130 netlists the clock nets
+ordinary buffers and inverters. In the routed databases of release 1.0
+(runs release-band and release-top) the clock nets are driven by
+``sg13g2_buf_16`` tree buffers (499 in the partition, 1,076 in the top) and
+by the clock gates (25 and 86 ``sg13g2_slgcp_1``). The partition's memory
+clock lead adds three ``sg13g2_buf_8`` and three ``sg13g2_dlygate4sd3_1``;
+the leads of the top's own trunk add 110 ``sg13g2_buf_2`` and 80 delay cells
+(``clock_delay_*``). The partition has 138 dummy loads and 381 hold delay
+cells. The top has 145 dummy loads and 260 hold delay cells, three of them
+from its last stage, and 78 more delay cells whose names are those of
+strip-unit cells. In the sky130 netlists the clock nets
 are driven only by the clock pins and the clock gates, and none of the kit's
 clock cells (``sky130_fd_sc_hd__clkbuf_*``, ``clkinv_*``, ``clkdlybuf4s*``)
 is on them.

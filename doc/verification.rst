@@ -411,3 +411,41 @@ top-rebuild, and the TopMetal2 check the GDS of runs top-close and
 top-rebuild (32 wide polygons). The kit's own TopMetal2 rule in its
 DRC deck does not flag two wide lines close together, so ``check_topmetal2``
 is the only check of that case.
+
+In release 1.0 (commit 79dd55a, runs release-band and release-top), which
+rebuilt the final databases of runs band-next and top-rebuild byte for
+byte, ``make signoff`` ran the checks of the table on the release
+databases, with the bad inputs of the scan shift, flat timing, the stream
+comparison and the hand-off check (the other bad inputs run in CI). Every
+check passed and every bad input failed, but for the top's level check,
+which fails on its utilization of 0.284 (pending): flat timing
+gave setup +0.115 ns and hold +0.157 ns at the slow corner and hold
++0.022 ns at the fast one in ``func``, the scan shift passed both partition
+chains and all nine top chains, the reset simulation 24 of 24 items, the
+stream comparison 97,600 samples with no mismatch, and the hand-off check
+38 items for the partition and 40 for the top.
+
+Antenna ratios read without diodes that a higher metal joins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna deck counts a net's diode at every metal level, even
+where only a higher metal joins it to the gate, and the flow's own antenna
+check and sign-off's read the partition as an abstract without antenna
+values. A stricter reading of the kit's deck, written at run time from the
+installed ``antenna.drc`` so that a diode counts only on the levels where it
+is already joined, was run by hand with KLayout (4 threads) on the GDS of
+runs top-rebuild and band-next. It is a probe, not a check of the project:
+it has no bad input and is not part of ``make signoff``.
+
+========= =========== ======================================================================= ===========
+GDS       time        nets over the ratio of 200 (rule Ant.b)                                 worst ratio
+========= =========== ======================================================================= ===========
+partition 9 min 40 s  one: an input of ``u_bank.holding[77]`` (Metal1 to Metal4)               200.02
+top       28 min 47 s the partition's net above, and the input of ``hold6784``, a delay cell   200.2
+                      on the input port ``chn_data[41]`` (Metal1 to Metal4)
+========= =========== ======================================================================= ===========
+
+Both nets are within a tenth of a percent of the ratio, and no other net of
+either level is over it. They are listed as a weakness in README; the next
+build of either level can give the flow's antenna repair a ratio margin so
+that such nets get a diode joined on Metal1.

@@ -73,6 +73,8 @@ band-next                 3b36c33 sign-off     +0.114    0.000     +0.003    0  
 top-fix                   e01f3f5 sign-off     +1.844    0.000     +0.013    0          0            29,160     504,020
 top-fix-electrical        afa2060 sign-off (1) n/a       n/a       n/a       n/a        n/a          n/a        n/a
 top-rebuild               737ddfa sign-off     +1.687    0.000     +0.081    0          0            29,282     506,180
+release-band              79dd55a sign-off     +0.114    0.000     +0.003    0          0            26,572     363,610
+release-top               79dd55a sign-off     +1.687    0.000     +0.081    0          0            29,282     506,180
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -94,3 +96,4 @@ Records
 - *sky130 reference synthesis* (sky130-synth-abc, sky130-ref)
 - *Sustained workload on both kits* (workload-compare, workload-compare-2)
 - *Top closure build* (top-close, top-antenna-fix, top-fix, top-fix-electrical, top-rebuild)
+- *Release 1.0* (release-band, release-top)

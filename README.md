@@ -12,40 +12,48 @@ synthesized reference.
 
 ![irc_top routed](runs/irc_top_final.png)
 
-The routed `irc_top` with fill (run top-rebuild): the four partitions in a
+The routed `irc_top` with fill (run top-rebuild, whose final database
+release 1.0 rebuilt byte for byte): the four partitions in a
 row, the accumulator memories at the west end of the north strip, and each
 band's error former and error-power unit in the south strip under its
 partition.
 
-**Status: the partition is signed off; the top is not, on its die-area goal
-alone.** Both levels were rebuilt from the current flow and signed off from
-commit 737ddfa: the partition passes the whole sign-off run (run band-next,
-`SIGNOFF PASS`), and the top's whole run ends `SIGNOFF OPEN` with 29 checks
-passed (run top-rebuild). Setup, hold, recovery, the port budgets and skew,
-clock slew, loads, antennas, DRC (the kit's main rules), LVS, equivalence,
-crossings, IR drop, the function checks and the level check pass; the one
-open item is the die-area goal, which three outline attempts missed (see
-Open). Each figure below names its run in `runs/runs.rst`.
+**Status: release 1.0 is commit 79dd55a. The partition is signed off; the
+top is not, on its die-area goal alone.** From a clean clone of 79dd55a,
+`make signoff` rebuilt both levels and ran sign-off and the own checks in
+214 min 40 s (runs release-band and release-top, run record *Release
+1.0*). The partition's run ends `SIGNOFF PASS`, with the
+release bars too. The top's run ends `SIGNOFF OPEN` with 30 checks passed
+(setup, hold, recovery, the port budgets and skew, clock slew, loads,
+antennas, DRC with the kit's main rules, LVS, equivalence, crossings, IR
+drop, the function checks and the level check); its run with the release
+bars ends `SIGNOFF FAIL` on the same single item, the die-area goal, which
+three outline attempts missed (see Open). Of the 19 steps of `make
+signoff`, 18 pass and `check-levels-top` fails on the top's utilization,
+which is pending. Every figure below comes from commit 79dd55a unless its
+row says otherwise, and names its run in the run table; the release
+rebuilt the final databases of runs band-next and top-rebuild byte for
+byte, and its sign-off figures equal theirs.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.114 ns, top +1.687 ns, at sign-off | band-next, top-rebuild | met |
-| hold, every corner | 50 ps uncertainty | partition +0.003 ns, top +0.081 ns, at sign-off in both modes | band-next, top-rebuild | met |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.114 ns, top +1.687 ns, at sign-off | release-band, release-top | met |
+| hold, every corner | 50 ps uncertainty | partition +0.003 ns, top +0.081 ns, at sign-off in both modes | release-band, release-top | met |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition 0.11%, top 0.06%, at sign-off | band-next, top-rebuild | met |
-| power | none given | partition 17.00 mW, top 91.55 mW with its partitions and memories, in the workload | band-next, top-rebuild | recorded |
-| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,223,400 um2, top 7,147,058 um2 | band-next, top-rebuild | partition met, top open |
-| utilization | 52% start | partition 0.675 of the free core; top 0.284 | check-levels on band-rc and top-rebuild | top open (see pending) |
-| channels between partitions | 30 um | 29.76 um, three channels | check-levels on top-rebuild | met |
-| top aspect, long side south | about 2.5:1 | 2.74:1 | check-levels on top-rebuild | met within 10% |
-| cells | about 17,000 per partition and 16,000 top, about 84,000 placed | synthesis 26,944 partition and 23,968 top; placed 26,572 per partition and 29,282 top, 135,570 in all | band-next, top-rebuild | over the estimate (see the plan) |
-| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, 24,400 stream cycles on all four bands | workload-compare-2 | met |
-| functional tests | bench passes | 16 of 16 items on RTL; gate-level runs on both levels' final netlists | top-rebuild, band-next | met |
+| static IR drop | 1.5% per level | partition 0.11%, top 0.06%, at sign-off | release-band, release-top | met |
+| power | none given | partition 17.00 mW, top 91.55 mW with its partitions and memories, in the workload | release-band, release-top | recorded |
+| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,223,400 um2, top 7,147,058 um2 | release-band, release-top | partition met, top open |
+| utilization | 52% start | partition 0.675 of the free core; top 0.284 | check-levels in release 1.0 | top open (see pending) |
+| channels between partitions | 30 um | 29.76 um, three channels | check-levels in release 1.0 | met |
+| top aspect, long side south | about 2.5:1 | 2.74:1 | check-levels in release 1.0 | met within 10% |
+| cells | about 17,000 per partition and 16,000 top, about 84,000 placed | synthesis 26,944 partition and 23,968 top; placed 26,572 per partition and 29,282 top, 135,570 in all | release-band, release-top | over the estimate (see the plan) |
+| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, 24,400 stream cycles on all four bands | workload-compare-2, and again in release 1.0 | met |
+| functional tests | bench passes | 16 of 16 items on RTL; gate-level runs on both levels' final netlists | release-band, release-top | met |
 | coverage | 90% lines and branches | 100% and 100% at both levels | coverage check in CI | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20; survivors below | band-next, CI at commit 1011222 | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20; survivors below | release-band, release-top | met |
 
 ## Closed and open
 
@@ -59,7 +67,7 @@ Closed:
   release stage for each band and for the shared units, one flop for the
   accumulator's memory commands, one swap select per byte in the error
   formers, and the register bridge's answers ORed without an address
-  select (closure findings C-2, C-3 and C-9 in `doc/design_review.rst`);
+  select (closure findings C-2, C-3 and C-9 in the *Lindau-IRC design review*);
 - the self-checking testbench, 100% line and branch coverage, mutants;
 - constraints for both modes at both levels;
 - the partition, rebuilt from the current flow and signed off (run
@@ -78,12 +86,18 @@ Closed:
 - the project's own checks: four-state reset simulation, level geometry,
   TopMetal2 spacing, scan shift, flat timing, loop latency, the stream
   comparison between the kits and the hand-off views, each seen to fail on a
-  bad input (results in `doc/verification.rst`);
+  bad input (results in the *Lindau-IRC verification plan*);
 - hand-off views of both levels (`make handoff`) and the sky130 reference
-  netlists (`make sky130-netlists`), described in `doc/integration.rst`;
+  netlists (`make sky130-netlists`), described in the *Lindau-IRC integration notes*;
+- release 1.0 (commit 79dd55a): `make signoff` from a clean clone rebuilt
+  the final databases of runs band-next and top-rebuild byte for byte, ran
+  both sign-off runs, both runs with the release bars (`make
+  release-verdicts` commands) and the own checks, and built the hand-off
+  views from the release databases (38 and 40 check items pass; the
+  partition's hand-off Liberty equals the view the top was signed off with
+  to 0.0 ps at every corner);
 - CI (`make ci`): 15 of 15 steps passed in 9 min 33 s on a clean checkout
-  of commit 714bda0 with an empty HOME (8 threads); later commits change
-  only documents.
+  of commit 714bda0 with an empty HOME (8 threads).
 
 Open:
 
@@ -91,20 +105,26 @@ Open:
   smaller outlines were tried at global route; with the partition's width
   (the bank memory and the east column that its routing needs), the row of
   four partitions and the aspect bound none meets it (pending list);
-- top utilization 0.283 against the starting figure of 0.52, which the
-  strips' size sets (pending list);
+- top utilization 0.284 against the starting figure of 0.52, which the
+  strips' size sets (pending list); `make signoff` counts its level check as
+  failed;
 - the top's DRC without the kit's extra rules (latch-up, wells), which ran
   over five hours on an earlier top without finishing; the partition's DRC
   runs them;
-- release 1.0: `make signoff` from a clean checkout and the `--release`
-  runs have not been made, and the hand-off views were built and checked
-  on runs top-next and band-rc, not on the final databases;
+- the top's release verdict: `signoff run --release` ends `SIGNOFF FAIL`
+  on the die-area goal above (run release-top);
+- antenna ratios read without diodes that only a higher metal joins (a
+  stricter reading of the kit's deck, run by hand on the GDS of runs
+  band-next and top-rebuild, see the verification plan): one net in the
+  partition at 200.02 and one top input net at 200.2 against 200; the
+  kit's deck and sign-off pass both;
 - thin hold margins: the partition's memory input `A_DIN[61]` holds by
   2.9 ps at the fast corner (run band-next);
 - the items in `signoff/pending`.
 
 Mutant survivors (each needs a better test, not a design change; the reason
-each changes no specified behaviour is in `doc/verification.rst`): in the
+each changes no specified behaviour is in the *Lindau-IRC verification
+plan*): in the
 partition, `u_bank.u_ram_a.access` stuck at 1 (idle reads only); in the top,
 a lost reset of `u_regs.request` and of `u_lms.step_valid`, and a
 memory-pin mutant that only changes idle SRAM inputs. The `reg_clk` reset
@@ -136,7 +156,8 @@ views from its placed database, so they are estimates there.
 | `make place-band`, `make place-top` | each level through placement |
 | `make route-band`, `make route-top` | each level to GDS, through the ECO rounds |
 | `make abstract-band` | the partition's LEF and one Liberty per corner, each in its own session |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (19 steps, 214 min 40 s in release 1.0) |
+| `make release-verdicts` | the sign-off command with the release bars on both levels |
 | `make synth-sky130-band`, `make synth-sky130-top` | the sky130 reference |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels, and their checks on bad inputs |
 | `make sky130-netlists` | the sky130 reference netlists of both levels |
@@ -152,4 +173,4 @@ views from its placed database, so they are estimates there.
 - `doc/verification.rst`: testbench runs, the case format and coverage
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/integration.rst`: notes for chip integration and the sky130 reference
-- `runs/runs.rst`: the run table and a record of each run that decided something
+- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`)
