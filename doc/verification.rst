@@ -208,16 +208,18 @@ fails or hangs. The figures come from ``signoff run signoff/irc_band.toml
 (signoff 1.6d, default seed). The first column is from the sources of commit
 f32ed14, before the partition's tests below, and the second from the
 sign-off runs band-rc and top-next. The third is from commit 0e87d13, which
-adds the check of the first request after ``reg_rst_n``.
+adds the check of the first request after ``reg_rst_n``. The fourth is from
+the whole sign-off runs of release 1.0 (commit 79dd55a, runs release-band
+and release-top).
 
-========= ======== ================== =================== ==================
-level     draw     commit f32ed14     band-rc, top-next   commit 0e87d13
-========= ======== ================== =================== ==================
-irc_band  all      26 of 30 (86.7%)   29 of 30 (96.7%)    29 of 30 (96.7%)
-irc_band  control  19 of 20 (95%)     20 of 20 (100%)     20 of 20 (100%)
-irc_top   all      28 of 30 (93.3%)   28 of 30 (93.3%)    29 of 30 (96.7%)
-irc_top   control  18 of 20 (90%)     18 of 20 (90%)      18 of 20 (90%)
-========= ======== ================== =================== ==================
+========= ======== ================== =================== ================== ==================
+level     draw     commit f32ed14     band-rc, top-next   commit 0e87d13     release 1.0
+========= ======== ================== =================== ================== ==================
+irc_band  all      26 of 30 (86.7%)   29 of 30 (96.7%)    29 of 30 (96.7%)   29 of 30 (96.7%)
+irc_band  control  19 of 20 (95%)     20 of 20 (100%)     20 of 20 (100%)    20 of 20 (100%)
+irc_top   all      28 of 30 (93.3%)   28 of 30 (93.3%)    29 of 30 (96.7%)   29 of 30 (96.7%)
+irc_top   control  18 of 20 (90%)     18 of 20 (90%)      18 of 20 (90%)     18 of 20 (90%)
+========= ======== ================== =================== ================== ==================
 
 In the top's control draw the tool proved one further mutant equivalent
 (``u_error_power1.active`` never reset) and set one aside as a memory pin

@@ -96,8 +96,9 @@ Closed:
   views from the release databases (38 and 40 check items pass; the
   partition's hand-off Liberty equals the view the top was signed off with
   to 0.0 ps at every corner);
-- CI (`make ci`): 15 of 15 steps passed in 9 min 33 s on a clean checkout
-  of commit 714bda0 with an empty HOME (8 threads).
+- CI (`make ci`): 15 of 15 steps passed in 8 min 27 s on a clean clone of
+  commit c1d3912 with an empty HOME (8 threads); later commits change only
+  documents.
 
 Open:
 
