@@ -15,16 +15,16 @@ irc_band,timed_endpoints,10094
 irc_band,wire_length_um,1.40672e+06
 irc_top,bench_cycles,12076
 irc_top,bench_throughput_mbps,12800
-irc_top,cell_area_um2,498470
+irc_top,cell_area_um2,497049
 irc_top,core_area_um2,6.37267e+06
 irc_top,die_area_um2,6.49888e+06
-irc_top,excepted_endpoints,6930
+irc_top,excepted_endpoints,6932
 irc_top,exceptions,10
-irc_top,hold_slack_ns,0.080338
+irc_top,hold_slack_ns,0.080857
 irc_top,max_delays_ns,10
 irc_top,period_ns,10
-irc_top,power_mw,87.4275
-irc_top,setup_slack_ns,1.91913
+irc_top,power_mw,87.0172
+irc_top,setup_slack_ns,2.14377
 irc_top,synth_cells,23968
-irc_top,timed_endpoints,22464
-irc_top,wire_length_um,2.14687e+06
+irc_top,timed_endpoints,22465
+irc_top,wire_length_um,2.15895e+06
