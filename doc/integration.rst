@@ -8,15 +8,14 @@ channelizer, returns the corrected streams to the sweep detector six cycles
 later, and is set up and read through a register port. The block runs on a
 single supply and two asynchronous clocks.
 
-Both levels of the release 1.1 outline are signed off (runs band-11 and
-top-11, run record *Release 1.1 outline*): the top is 4,213.92 x
+Release 1.1 is commit 0b0b9ad. Its ``make signoff`` from a clean clone
+(runs release-11b-band and release-11b-top, run record *Release 1.1*)
+built both levels to GDS and signed both off: the top is 4,213.92 x
 1,542.24 um (6,498,876 um2, within its die-area goal), its partitions
 915.36 x 1,338.12 um, and both sign-off runs end ``SIGNOFF PASS``, with the
-release bars too. Its hand-off views were built from those databases and
-pass their checks. The sections on measured figures, pins and power below
-still give release 1.0's layout (commit 79dd55a, runs release-band and
-release-top), whose top was 7,147,058 um2; they are to be redone from the
-release 1.1 build.
+release bars too. The hand-off views were built from those databases and
+pass their checks. Release 1.0 (commit 79dd55a) had the same pins, clocks,
+resets and supply straps on a top of 7,147,058 um2.
 
 Clocks
 ------
@@ -122,7 +121,8 @@ chains     clock       contents
 
 Every flip-flop is on a chain. Chains 0 to 7 hold 1,261 or 1,262 flip-flops
 each, 829 or 830 of them in the partition's chain, and chain 8 holds 83
-(scan shift on runs release-band and release-top). The memories are not on the
+(scan shift on runs release-11b-band and release-11b-top, as in release
+1.0). The memories are not on the
 chains and their BIST ports are tied inactive, so memory test is not
 reachable from the block's pins.
 
@@ -157,41 +157,42 @@ corner, in both modes.
    :widths: 30 35 35
 
    * - figure
-     - ``irc_band`` (run release-band)
-     - ``irc_top`` (run release-top)
+     - ``irc_band`` (run release-11b-band)
+     - ``irc_top`` (run release-11b-top)
    * - sign-off verdict
-     - ``SIGNOFF PASS``
-     - ``SIGNOFF OPEN``, on the die-area goal alone
+     - ``SIGNOFF PASS``, and with the release bars
+     - ``SIGNOFF PASS``, and with the release bars
    * - die
-     - 1,064.64 x 1,149.12 um (1.223 mm2)
-     - 4,428.00 x 1,614.06 um (7.147 mm2)
+     - 915.36 x 1,338.12 um (1.225 mm2)
+     - 4,213.92 x 1,542.24 um (6.499 mm2)
    * - placed cells without fill
-     - 26,572
-     - 29,282, partitions not included
+     - 26,701
+     - 28,875, partitions not included
    * - standard-cell area
-     - 363,610 um2
-     - 506,180 um2, partitions not included
+     - 363,673 um2
+     - 497,049 um2, partitions not included
    * - worst setup slack
-     - +0.114 ns
-     - +1.687 ns (recovery in ``shift``); +2.095 ns setup in ``func``
+     - +0.005 ns
+     - +2.144 ns (``func``); +2.545 ns in ``shift``
    * - setup slack in ``func``, typical and fast
-     - +1.591 ns, +2.386 ns
-     - +3.855 ns, +4.426 ns
+     - +1.562 ns, +2.333 ns
+     - +3.427 ns, +4.050 ns
    * - worst hold slack
-     - +0.003 ns (fast, memory input ``A_DIN[61]``)
+     - +0.083 ns (fast, register ``u_regs.word_part[2].value[22]``);
+       +0.109 ns at the memories' inputs
      - +0.081 ns (fast)
    * - mean clock arrival at the port registers, slow
-     - 2.149 ns (``clk``)
-     - 3.778 ns (``clk``), 0.946 ns (``reg_clk``)
-   * - clock slew, typical
-     - 60 ps
-     - 133 ps
+     - 1.746 ns (``clk``)
+     - 3.227 ns (``clk``), 0.913 ns (``reg_clk``)
+   * - clock slew, sign-off's figure
+     - 79 ps
+     - 71 ps
    * - power in the workload run
-     - 17.00 mW
-     - 91.55 mW, partitions and memories included
+     - 16.40 mW
+     - 87.02 mW, partitions and memories included
    * - static IR drop
-     - 0.111% (1.34 mV)
-     - 0.059% (0.71 mV)
+     - 0.034% (0.41 mV)
+     - 0.089% (1.07 mV)
    * - DRC
      - 0 markers, main and extra rules
      - 0 markers, main rules only
@@ -199,15 +200,18 @@ corner, in both modes.
      - clean
      - clean
 
-The top's sign-off run leaves one item open, in the pending list with its
-figure: the die-area goal (see README and the run record *Top outline*).
-The partition's worst hold slack, 2.9 ps at the fast corner on a memory
-data input, is thin; flat timing across both levels reads the fast
-corner's hold at +0.022 ns.
+Neither level leaves an item open in its sign-off run. The partition's
+setup margin, +0.005 ns on a tap register's fan-out into the conjugate
+products, is thin. Its worst hold slack at a memory input, +0.109 ns at
+``u_bank.u_ram_b.u_macro/A_DIN[14]`` at the fast corner, was read with
+OpenSTA from sign-off's netlist and fast parasitics
+(``scripts/memory_hold.tcl``, whose worst hold over all endpoints,
++0.0830 ns, equals sign-off's); release 1.0 held ``A_DIN[61]`` by 2.9 ps.
 
-Flat timing across both levels (the project's own check on run release-top)
-passes at both corners in both modes: setup +0.115 ns and hold +0.157 ns at
-the slow corner in ``func``, hold +0.022 ns at the fast corner.
+Flat timing across both levels (the project's own check on the sign-off
+netlists and parasitics of runs release-11b-band and release-11b-top)
+passes at both corners in both modes: setup +0.005 ns and hold +0.112 ns
+at the slow corner in ``func``, hold +0.081 ns at the fast corner.
 
 Hand-off views
 --------------
@@ -318,8 +322,9 @@ Reading the views
 - The top's Liberty and its timing check read the partition's views that the
   top was signed off with (``build/irc_band/abstract``), which rest on the
   flow's own extraction. The partition's hand-off Liberty rests on
-  sign-off's. In release 1.0 the two agree to 0.0 ps over all 3,298 table
-  values at each of the three corners (hand-off check of the release run).
+  sign-off's. In releases 1.0 and 1.1 the two agree to 0.0 ps over all
+  3,298 table values at each of the three corners (hand-off check of each
+  release run).
 - Sign-off times with recovery, removal and clock-gating checks enabled and
   with on-chip variation, which are tool settings rather than constraints.
   The SDC carries the 5% derates.
@@ -338,8 +343,9 @@ reference synthesis* (run sky130-ref). A sustained workload of 24,400 cycles
 on all four bands gave the same ``det_*`` streams on the sky130 netlists and
 on the routed IHP netlists of runs top-next and band-rc, 97,600 samples with
 no mismatch (run record *Sustained workload on both kits*, run
-workload-compare), and again on those of release 1.0 (33,888 cycles, 97,600
-samples, no mismatch; run record *Release 1.0*).
+workload-compare), and again on those of release 1.0 and of release 1.1
+(33,888 cycles, 97,600 samples, no mismatch; run records *Release 1.0* and
+*Release 1.1*).
 
 Kit elements
 ~~~~~~~~~~~~
@@ -435,16 +441,18 @@ synthesized partition. The sky130 build does not insert scan, and it places
 no antenna, fill or tap cell.
 
 The IHP library has no cells made for clocks, so its trees are built from
-ordinary buffers and inverters. In the routed databases of release 1.0
-(runs release-band and release-top) the clock nets are driven by
-``sg13g2_buf_16`` tree buffers (499 in the partition, 1,076 in the top) and
-by the clock gates (25 and 86 ``sg13g2_slgcp_1``). The partition's memory
-clock lead adds three ``sg13g2_buf_8`` and three ``sg13g2_dlygate4sd3_1``;
-the leads of the top's own trunk add 110 ``sg13g2_buf_2`` and 80 delay cells
-(``clock_delay_*``). The partition has 138 dummy loads and 381 hold delay
-cells. The top has 145 dummy loads and 260 hold delay cells, three of them
-from its last stage, and 78 more delay cells whose names are those of
-strip-unit cells. In the sky130 netlists the clock nets
+ordinary buffers and inverters. In the routed databases of release 1.1
+(runs release-11b-band and release-11b-top, counted in each ``6_final.odb``
+by ``scripts/count_cells.tcl``) the clock nets are driven by ``sg13g2_buf_16`` tree
+buffers (500 in the partition, the clock port's buffer included, and 979 in
+the top) and by the clock gates (25 and 86 ``sg13g2_slgcp_1``). The
+partition's memory clock lead adds three ``sg13g2_buf_8`` and three
+``sg13g2_dlygate4sd3_1``; the leads of the top's own trunk add 108
+``sg13g2_buf_2`` and 68 delay cells (``clock_delay_*``, 57
+``sg13g2_dlygate4sd1_1`` and 11 ``sg13g2_dlygate4sd3_1``). The partition
+has 138 dummy loads and 335 hold delay cells. The top has 132 dummy loads
+and 310 hold delay cells, 21 of them with names inside the strip units.
+In the sky130 netlists the clock nets
 are driven only by the clock pins and the clock gates, and none of the kit's
 clock cells (``sky130_fd_sc_hd__clkbuf_*``, ``clkinv_*``, ``clkdlybuf4s*``)
 is on them.

@@ -454,6 +454,21 @@ mismatch in 97,600 samples and failed on its planted sample. The hand-off
 check passed 38 items for the partition and 40 for the top, and caught its
 planted faults.
 
+In release 1.1 (commit 0b0b9ad, runs release-11b-band and release-11b-top)
+``make signoff`` ran the same checks on the release databases: the
+partition's are those of run band-11, byte for byte, and the top was
+rebuilt with their views. Every check passed and every bad input failed,
+but for the top's level check on its utilization (0.445, pending). Flat
+timing gave setup +0.005 ns and hold +0.112 ns in ``func`` and setup
++2.545 ns and hold +0.247 ns in ``shift`` at the slow corner, and hold
++0.081 ns in both modes at the fast one. The TopMetal2 check passed (30
+wide polygons), the scan shift both partition chains (830 and 829
+flip-flops) and all nine top chains, the reset simulation 24 of 24 items,
+the loop latency 11 cycles, the stream comparison 97,600 samples with no
+mismatch, and the hand-off check 38 items for the partition and 40 for the
+top. The mutants of both sign-off runs gave release 1.0's figures: 29 of 30
+and 20 of 20 in the partition, 29 of 30 and 18 of 20 in the top.
+
 The floorplan check reads each outline's orientations, by memory type in
 release 1.1, and fails on the bad facts against the targets of both
 outlines (``make check-floorplan-bad``). The placement check read the same
@@ -503,3 +518,18 @@ turned memory's pin edge, inside the memory, on nets from the bank's and
 the accumulator's registers to memory inputs; the other is in the top's
 south strip near its west end (204.57). They are listed as a weakness in
 README, with the same fix.
+
+On the top's GDS of run release-11-top, whose layout run release-11b-top
+rebuilt (the same DEF; 4 threads, 25 minutes), the reading found six
+gates over the ratio. Five lie at 200.67 to 206.45: two in ``u_band0`` at
+the turned bank memories' input edges and three at accumulator memory A's
+inputs. The sixth reads 354.66, 327.8 of it on Metal4: ``hold3314``, the
+partition's hold delay cell on its input ``cfg_wdata[28]``, in ``u_band1``,
+on the top's net that feeds ``cfg_wdata[28]`` of all four partitions. The
+flow puts a diode beside each partition input; the kit's deck counts it at
+every level, and this reading only where it is joined, so on this net it is
+not joined to the gate below Metal5 (inferred from the reading; the wiring
+was not inspected). It is listed in
+README as a weakness; the next build of the top needs the partition-input
+diodes joined below the pins' layer, or a layer change near the pin on
+nets that fan out to several partitions.

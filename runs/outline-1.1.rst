@@ -216,7 +216,8 @@ modes (slow: setup +0.005 ns, hold +0.194 ns in ``func``; fast: hold
 +0.080 ns).
 
 Layout pictures: ``irc_band_place_1.1.png`` (band-t3's placement),
-``irc_band_final_1.1.png`` and ``irc_top_final_1.1.png``.
+``irc_band_final_1.1.png`` (band-11, whose database release 1.1 rebuilt)
+and ``irc_top_final_1.1.png`` (the top of run release-11b-top).
 
 The stream comparison between the sky130 and the routed IHP netlists found
 0 mismatches in 97,600 samples (33,888 cycles), and failed on its planted
@@ -224,7 +225,8 @@ sample. The hand-off views built from band-11 and top-11 pass 38 and 40
 check items, and the partition's hand-off Liberty equals the view that the
 top was signed off with to 0.0 ps at every corner.
 
-Not run: ``make signoff`` from a clean checkout of a release 1.1 commit,
-which would rebuild the top with band-11's views. The stricter antenna
-reading of the verification plan found eight gates at 200.67 to 206.91
-against 200 on these layouts.
+The stricter antenna reading of the verification plan found eight gates
+at 200.67 to 206.91 against 200 on these layouts. ``make signoff`` from a
+clean clone, which rebuilds the top with band-11's views, is the run
+record *Release 1.1*; its top differs from top-11 (setup +2.144 ns, hold
++0.081 ns, 87.02 mW).

@@ -83,6 +83,10 @@ top-t2                    b487bbd GR trial     +1.046    0.000     n/a       0  
 band-t3-build             f7ce504 sign-off     -0.458    -1.471    -0.035    0          0            n/a        364,450
 band-11                   c721bd2 sign-off     +0.005    0.000     +0.083    0          0            26,701     363,673
 top-11                    b487bbd sign-off     +1.919    0.000     +0.080    0          0            28,859     498,470
+release-11-band           617c831 sign-off     +0.005    0.000     +0.083    0          0            26,701     363,673
+release-11-top            617c831 sign-off     +2.144    0.000     +0.081    0          0            28,875     497,049
+release-11b-band          0b0b9ad sign-off     +0.005    0.000     +0.083    0          0            26,701     363,673
+release-11b-top           0b0b9ad sign-off     +2.144    0.000     +0.081    0          0            28,875     497,049
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -106,3 +110,4 @@ Records
 - *Top closure build* (top-close, top-antenna-fix, top-fix, top-fix-electrical, top-rebuild)
 - *Release 1.0* (release-band, release-top)
 - *Release 1.1 outline* (band-t1 to band-t3, top-t1, top-t2, band-t3-build, band-11, top-11)
+- *Release 1.1* (release-11-band, release-11-top, release-11b-band, release-11b-top)

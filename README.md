@@ -12,44 +12,43 @@ synthesized reference.
 
 ![irc_top routed](runs/irc_top_final_1.1.png)
 
-The routed `irc_top` of release 1.1's outline (run top-11): the two turned
+The routed `irc_top` of release 1.1 (run release-11b-top): the two turned
 accumulator memories facing each other in the west column, the four
 partitions in a row with 12.96 um channels, and the south strip with each
 band's error former and error-power unit under its partition.
 
-**Status: both levels of the release 1.1 outline, with turned memories, are
-signed off from commits c721bd2 (partition) and b487bbd (top), and the top
-now meets its die-area goal: 6,498,876 um2 against 6,571,000 um2.** The
-partition's run ends `SIGNOFF PASS` (run band-11), and so does the top's
-(run top-11, 30 checks, DRC with the kit's main rules, LVS and IR drop
-included); both also pass with the release bars (31 and 30 checks). The
-project's own checks pass on these databases, but for the top's level check
-on its utilization, which is pending. `make signoff` from a clean checkout
-of one release 1.1 commit has no result yet, so release 1.1 is not tagged;
-that run is the next step. Release 1.0 (commit 79dd55a, runs
+**Status: release 1.1 is commit 0b0b9ad. Its `make signoff` from a clean
+clone built both levels to GDS and signed both off (runs release-11b-band
+and release-11b-top), with the top within its die-area goal: 6,498,876 um2
+against 6,571,000 um2.** Both sign-off runs end `SIGNOFF PASS` (30 and 31
+checks, DRC, LVS and IR drop included; the top's DRC with the kit's main
+rules), and so do both runs with the release bars (`make
+release-verdicts`). The project's own checks pass on these databases but
+for the top's level check on its utilization, which is pending. Every
+figure below names its run in the run table; the figures of the release
+runs are those of commit 0b0b9ad. Release 1.0 (commit 79dd55a, runs
 release-band and release-top) signed off the partition and left the top
-8.8% over its die-area goal at 7,147,058 um2. Every figure below names its
-run in the run table.
+8.8% over its die-area goal at 7,147,058 um2.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.005 ns, top +1.919 ns, at sign-off | band-11, top-11 | met |
-| hold, every corner | 50 ps uncertainty | partition +0.083 ns, top +0.080 ns, at sign-off in both modes | band-11, top-11 | met |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.005 ns, top +2.144 ns, at sign-off | release-11b-band, release-11b-top | met |
+| hold, every corner | 50 ps uncertainty | partition +0.083 ns, top +0.081 ns, at sign-off in both modes | release-11b-band, release-11b-top | met |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition 0.03%, top 0.08%, at sign-off | band-11, top-11 | met |
-| power | none given | partition 16.40 mW, top 87.43 mW with its partitions and memories, in the workload | band-11, top-11 | recorded |
-| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | band-11, top-11 | met |
-| utilization | 52% start | partition 0.660 of the free core; top 0.447 | check-levels on band-11 and top-11 | top open (see pending) |
-| channels between partitions | 30 um at most | 12.96 um, three channels | check-levels on top-11 | met |
-| top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels on top-11 | met within 10% |
-| cells | about 17,000 per partition and 16,000 top, about 84,000 placed | synthesis 26,944 partition and 23,968 top; placed 26,701 per partition and 28,859 top, 135,663 in all | check-levels on band-11 and top-11 | over the estimate (see the plan) |
-| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, 33,888 cycles on all four bands | workload-compare on band-11 and top-11 | met |
-| functional tests | bench passes | 16 of 16 items on RTL; gate-level runs on both levels' final netlists | band-11, top-11 | met |
+| static IR drop | 1.5% per level | partition 0.03%, top 0.09%, at sign-off | release-11b-band, release-11b-top | met |
+| power | none given | partition 16.40 mW, top 87.02 mW with its partitions and memories, in the workload | release-11b-band, release-11b-top | recorded |
+| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-11b-band, release-11b-top | met |
+| utilization | 52% start | partition 0.660 of the free core; top 0.445 | check-levels on release-11b-band and release-11b-top | top open (see pending) |
+| channels between partitions | 30 um at most | 12.96 um, three channels | check-levels on release-11b-top | met |
+| top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels on release-11b-top | met within 10% |
+| cells | about 17,000 per partition and 16,000 top, about 84,000 placed | synthesis 26,944 partition and 23,968 top; placed 26,701 per partition and 28,875 top, 135,679 in all | release-11b-band, release-11b-top | over the estimate (see the plan) |
+| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, 33,888 cycles on all four bands | workload-compare on release-11b-band and release-11b-top | met |
+| functional tests | bench passes | 16 of 16 items on RTL; gate-level runs on both levels' final netlists | release-11b-band, release-11b-top | met |
 | coverage | 90% lines and branches | 100% and 100% at both levels | coverage check in CI | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20 (band-11); top 29 of 30 and 18 of 20 (release-top) | band-11, release-top | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-11b-band, release-11b-top | met |
 
 Release 1.0's figures, for comparison: partition +0.114 ns and +0.003 ns,
 17.00 mW; top +1.687 ns and +0.081 ns, 91.55 mW, 7,147,058 um2 (runs
@@ -75,12 +74,15 @@ Closed:
   memories at R90 and MXR90 in its south corners facing the main logic,
   the delay line upright over it, 915.36 x 1,338.12 um; the top's
   accumulator memories facing each other in a 493.44 um west column,
-  channels of 12.96 um, no north strip, 4,213.92 x 1,542.24 um. Both levels
-  built to GDS and signed off: partition `SIGNOFF PASS` with and without
-  the release bars (run band-11, commit c721bd2), top passing every check
-  and its die-area goal (run top-11, commit b487bbd, read with the views of
-  band-11); the top also passes with the release bars;
-- the project's own checks on the 1.1 databases: scan shift through all
+  channels of 12.96 um, no north strip, 4,213.92 x 1,542.24 um;
+- release 1.1 (commit 0b0b9ad, run record *Release 1.1*): `make signoff`
+  from a clean clone rebuilt the partition's databases of run band-11 byte
+  for byte, built the top with its views, and signed both off (`SIGNOFF
+  PASS`, 30 and 31 checks, runs release-11b-band and release-11b-top);
+  both also pass with the release bars (`make release-verdicts`), the top
+  within its die-area goal. The command's only failed step is the top's
+  level check on its pending utilization;
+- the project's own checks on the release 1.1 databases: scan shift through all
   chains, flat timing at both corners in both modes, TopMetal2 spacing,
   four-state reset simulation, loop latency, level geometry (the top fails
   on its pending utilization) and the stream comparison between the kits,
@@ -114,27 +116,24 @@ Closed:
 
 Open:
 
-- release 1.1 itself: `make signoff` from a clean checkout of one commit,
-  which rebuilds both levels in order, has no result yet. The top of run
-  top-11 was built with the partition views of run band-t3-build and
-  signed off with those of band-11, so a clean rebuild can give other
-  figures than the table;
-- top utilization 0.447 against the starting figure of 0.52, which the
+- top utilization 0.445 against the starting figure of 0.52, which the
   south strip's routing height sets (pending list); `make signoff` counts
   its level check as failed;
 - the top's DRC without the kit's extra rules (latch-up, wells), which ran
   over five hours on an earlier top without finishing; the partition's DRC
   runs them;
 - a thin setup margin in the partition: +0.005 ns on a tap register's
-  fan-out into the conjugate products (run band-11);
+  fan-out into the conjugate products (runs band-11 and release-11b-band);
 - the memory pin-access count was not seen to fail on any bad input (see
   the verification plan), so only the routed layouts show the turned
   memories' pins reached;
 - antenna ratios read without diodes that only a higher metal joins (a
   stricter reading of the kit's deck, run by hand on the GDS of runs
-  band-11 and top-11, see the verification plan): eight gates at 200.67 to
-  206.91 against 200, all but one at turned memories' inputs; the kit's
-  deck and sign-off pass them;
+  band-11 and release-11-top, see the verification plan): in the top, one
+  gate at 354.66 against 200, a partition's input hold cell in `u_band1`
+  on a top net that feeds all four partitions, whose diode the reading
+  does not count below Metal5; further gates at 200.67 to 206.91, nearly all at turned
+  memories' inputs. The kit's deck and sign-off pass them all;
 - the items in `signoff/pending`.
 
 Mutant survivors (each needs a better test, not a design change; the reason
@@ -171,7 +170,7 @@ views from its placed database, so they are estimates there.
 | `make place-band`, `make place-top` | each level through placement |
 | `make route-band`, `make route-top` | each level to GDS, through the ECO rounds |
 | `make abstract-band` | the partition's LEF and one Liberty per corner, each in its own session |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (19 steps, 214 min 40 s in release 1.0) |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (19 steps; 214 min 40 s in release 1.0, 194 min 40 s in release 1.1) |
 | `make release-verdicts` | the sign-off command with the release bars on both levels |
 | `make synth-sky130-band`, `make synth-sky130-top` | the sky130 reference |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels, and their checks on bad inputs |
@@ -200,4 +199,4 @@ must pass.
 - `doc/verification.rst`: testbench runs, the case format and coverage
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/integration.rst`: notes for chip integration and the sky130 reference
-- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`)
+- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`, *Release 1.1* `runs/release-1.1.rst`)
