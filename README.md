@@ -22,8 +22,8 @@ clone built both levels to GDS and signed both off (runs release-11b-band
 and release-11b-top), with the top within its die-area goal: 6,498,876 um2
 against 6,571,000 um2.** Both sign-off runs end `SIGNOFF PASS` (30 and 31
 checks, DRC, LVS and IR drop included; the top's DRC with the kit's main
-rules), and so do both runs with the release bars (`make
-release-verdicts`). The project's own checks pass on these databases but
+rules), and so do both runs with the release bars (the commands of `make
+release-verdicts`, one level at a time). The project's own checks pass on these databases but
 for the top's level check on its utilization, which is pending. Every
 figure below names its run in the run table; the figures of the release
 runs are those of commit 0b0b9ad. Release 1.0 (commit 79dd55a, runs
@@ -110,9 +110,10 @@ Closed:
   views from the release databases (38 and 40 check items pass; the
   partition's hand-off Liberty equals the view the top was signed off with
   to 0.0 ps at every corner);
-- CI (`make ci`): 19 of 19 steps passed in 10 min 58 s on a clean clone of
-  commit 0d9837c with an empty HOME (8 threads); later commits change only
-  documents.
+- CI (`make ci`): 19 of 19 steps passed in 11 min 46 s on a clean clone of
+  release commit 0b0b9ad with an empty HOME (8 threads, beside the release
+  run's last steps); later commits change only documents, the reason text
+  of the pending row and a read-only counting script.
 
 Open:
 
