@@ -121,7 +121,7 @@ clean-top:
 NUM_CORES ?= 8
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: cases check-cases model-test bench mutants coverage early-band early-top
+.PHONY: cases check-cases model-test bench eco-bench mutants coverage early-band early-top
 cases:
 	python3 model/gen_cases.py
 
@@ -138,6 +138,10 @@ model-test:
 
 bench:
 	signoff run signoff/irc_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+
+# Release 1.2's patched RTL and bench, in a copy (mk/eco.mk).
+eco-bench: eco-source
+	signoff run signoff/irc_top_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco-bench
 
 mutants:
 	signoff run signoff/irc_top.toml --only mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mutants
@@ -158,7 +162,7 @@ early-top: synth-top
 # counts them.
 CI_STEPS = model-test check-cases bench coverage mutants loop-latency loop-latency-bad early-band check-floorplan-band \
   check-floorplan-band-1.0 check-place-band-1.0 check-floorplan-bad early-top ci-floorplan-top ci-floorplan-top-1.0 reset-xprop reset-xprop-bad \
-  check-levels-bad check-topmetal2-bad
+  check-levels-bad check-topmetal2-bad eco-bench eco-check-cases eco-check-cases-bad eco-model-test eco-model-test-bad
 
 .PHONY: ci
 ci:
@@ -325,6 +329,36 @@ SIGNOFF_STEPS = check-levels-band check-levels-top check-topmetal2 \
 flat-timing-fast:
 	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=fast
 
+# A sequence of steps, each printing PASS or FAIL into build/signoff_steps,
+# with the count of failures as its last line.
+define step_sequence
+	@mkdir -p build/signoff_steps; failed=0; \
+	for step in $(1); do \
+	  echo "signoff: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/signoff_steps/$$step.log 2>&1; then \
+	    echo "PASS $$step ($$(($$(date +%s) - start)) s)"; \
+	  else \
+	    echo "FAIL $$step ($$(($$(date +%s) - start)) s)"; tail -n 5 build/signoff_steps/$$step.log; failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+# Release 1.2's branch: the ECO of the routed top, its sign-off (on
+# SIGNOFF_ECO_CORES cores) and the own checks on it. The partition's hand-off
+# LEF with antenna values is written last, from release 1.1's hand-off.
+SIGNOFF_ECO_CORES ?= 6
+.PHONY: signoff-eco signoff-release-11-steps signoff-release-12-steps
+signoff-eco: eco-top
+	signoff run signoff/irc_top_eco.toml -j $(SIGNOFF_ECO_CORES)
+signoff-release-11-steps:
+	$(call step_sequence,signoff-top $(SIGNOFF_STEPS))
+signoff-release-12-steps:
+	$(call step_sequence,eco-top signoff-eco $(ECO_CHECK_STEPS))
+
+# Once the top is routed, release 1.1's sign-off and checks run beside
+# release 1.2's ECO branch; build/signoff_steps/release-1.1.txt and
+# release-1.2.txt list their steps.
 signoff:
 	@mkdir -p build/signoff_steps; passed=0; failed=0; \
 	echo "signoff: route-band abstract-band"; \
@@ -344,13 +378,19 @@ signoff:
 	    echo "FAIL $$step"; tail -n 5 build/signoff_steps/$$step.log; failed=$$((failed+1)); \
 	  fi; \
 	done; \
-	for step in signoff-top $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step > build/signoff_steps/$$step.log 2>&1; then \
-	    echo "PASS $$step"; passed=$$((passed+1)); \
-	  else \
-	    echo "FAIL $$step"; tail -n 5 build/signoff_steps/$$step.log; failed=$$((failed+1)); \
-	  fi; \
+	echo "signoff: release 1.1's sign-off and checks beside release 1.2's ECO"; \
+	$(MAKE) --no-print-directory signoff-release-11-steps > build/signoff_steps/release-1.1.txt 2>&1 & old=$$!; \
+	$(MAKE) --no-print-directory signoff-release-12-steps > build/signoff_steps/release-1.2.txt 2>&1 & new=$$!; \
+	wait $$old; wait $$new; \
+	if $(MAKE) --no-print-directory partition-antenna-handoff > build/signoff_steps/partition-antenna-handoff.log 2>&1; then \
+	  echo "PASS partition-antenna-handoff"; passed=$$((passed+1)); \
+	else \
+	  echo "FAIL partition-antenna-handoff"; tail -n 5 build/signoff_steps/partition-antenna-handoff.log; failed=$$((failed+1)); \
+	fi; \
+	for list in release-1.1 release-1.2; do \
+	  grep "^PASS \|^FAIL " build/signoff_steps/$$list.txt || { echo "FAIL $$list: no step ran"; failed=$$((failed+1)); }; \
+	  passed=$$((passed + $$(grep -c "^PASS " build/signoff_steps/$$list.txt))); \
+	  failed=$$((failed + $$(grep -c "^FAIL " build/signoff_steps/$$list.txt))); \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -358,7 +398,8 @@ signoff:
 # RELEASE VERDICTS
 # The sign-off command with the release bars on both levels side by side
 # (RELEASE_CORES each), each into a folder of its own, so that the records
-# of the plain runs stay. An item that is open fails here.
+# of the plain runs stay, and then on release 1.2's ECO top. An item that
+# is open fails here.
 RELEASE_CORES ?= 7
 .PHONY: release-verdicts
 release-verdicts:
@@ -373,6 +414,9 @@ release-verdicts:
 	  wait $$pid || failed=$$((failed+1)); \
 	  echo "irc_$$level release: $$(tail -n 1 build/signoff/irc_$${level}_release.log)"; \
 	done; \
+	signoff run signoff/irc_top_eco.toml --release -j $$(($(RELEASE_CORES) * 2)) \
+	  --out build/signoff/irc_top_eco_release > build/signoff/irc_top_eco_release.log 2>&1 || failed=$$((failed+1)); \
+	echo "irc_top_eco release: $$(tail -n 1 build/signoff/irc_top_eco_release.log)"; \
 	test $$failed -eq 0
 
 include $(wildcard mk/*.mk)

@@ -371,3 +371,86 @@ the run record *Release 1.1 outline*.
      - The top aims at 2.73:1, and the partition's main logic lies between
        the two bank memories, 472.5 um wide, with the delay line over it.
      - band-t3 (no overflow at global route)
+
+
+Release 1.2 findings
+--------------------
+
+Findings ER-1 to ER-5 came from a reading of the release 1.2 change, two
+STATUS bits made as an ECO of release 1.1's routed top with antenna values
+on the partition's pins, in its first form: a sticky SWEEP_DONE set on
+entry SEG_COUNT - 1 and on a stop's final update, with the bench locked.
+The bench runs named below are those of the ECO's design file (patched
+bench, cases under build/eco/src), in sign-off's bench check on the patched
+RTL and its gate-level check on the ECO netlist (run eco-12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - ER-1
+     - high
+     - The locked cases read STATUS with a full mask, so the patched RTL
+       fails them (``segments`` reads 0x21 at cycle 1720 where its case
+       holds 0x01), and a bench run from a copy under build/ finds no lock
+       to compare.
+     - The model patch gives the case copies the patched model's STATUS
+       values and keeps every stream file. Six reads change: two in
+       ``segments`` (SWEEP_DONE) and two each in ``registers`` and
+       ``mismatch`` (SEQ_BUSY). The read at 4445 in ``registers`` keeps
+       0x09, since that stop's final boundary ends entry 1 of 3. The bench
+       takes its case folder as ``+cases``, and the ECO configuration names
+       ``eco/design.json`` from the project's root.
+     - eco-check-cases and its bad inputs; the twelve bench runs on the
+       patched RTL and the ECO netlist; ``signoff lock`` in CI
+   * - ER-2
+     - high
+     - No race-free wait for a stop: a host that clears the bit before or
+       after RUN = 0 can read before the final update or poll for ever, and
+       a stop while armed never sets the bit.
+     - SWEEP_DONE marks only the update of entry SEG_COUNT - 1. SEQ_BUSY
+       (armed, running, or an update not yet written) is what a stopping
+       host waits on. It falls in the cycle in which the last write is taken
+       and SWEEP_DONE can rise, so no STATUS read shows both bits at 0
+       after a full sweep.
+     - ``test=status``: stop while armed, stop in mid-sweep, STATUS polled
+       across the final boundary (41 offsets), ACCUM reads after SEQ_BUSY
+   * - ER-3
+     - high
+     - A SEG_COUNT write while running is used from the next start, so a
+       bit keyed to the register sets early or never.
+     - The last entry is SEG_COUNT - 1 as taken at arming, compared in the
+       cycle after the boundary (``u_sequencer.last_update``), so that an
+       arming before the update is written does not change it.
+     - ``test=status``: SEG_COUNT of 4 rewritten to 2 and to 8 in segment
+       1; RUN = 1 written while the final update is in flight
+   * - ER-4
+     - medium
+     - After a stop the bit is 1, and an accepted ACC_CLEAR zeroes the
+       entries while the bit still claims the updates.
+     - An accepted ACC_CLEAR clears SWEEP_DONE. A clear that waited for an
+       update in flight is accepted in the cycle of that update's last
+       write, so there the clear wins over the set. Against a STATUS write
+       of bit 5 the set wins, which the ports cannot show, since they do not
+       tell the cycle in which a write is performed (a design in which the
+       clear wins passes the bench).
+     - ``test=status``: ACC_CLEAR with the bit set, refused and accepted;
+       ``registers``: clear against the last boundary
+   * - ER-5
+     - high
+     - The antenna fallback could put diodes on up to 53 nets and 212
+       partition pins against goals bounded from the patch alone; the flow's
+       ECO rounds split clock leaves over 150 um; TopMetal1 was called
+       unchanged with no layer entry to hold it.
+     - Two scripted steps, each with bounds set before the run by
+       eco/goals.py (patch; diodes and nets from the 52 top nets, 150
+       partition pins, that feed several partitions). New flip-flops take an
+       existing leaf buffer by load and span with the new flop, no clock cell
+       is added and the patch step stops on one. The frozen table holds
+       TopMetal2 only; the record states which layers changed.
+     - ECO sign-off (run eco-12): frozen, goals, clocks; scan-shift-top-eco

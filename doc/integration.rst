@@ -329,6 +329,99 @@ Reading the views
   with on-chip variation, which are tool settings rather than constraints.
   The SDC carries the 5% derates.
 
+Changes after hand-off
+----------------------
+
+The block has no spare cells. Its rows hold the cells of the netlist and
+fill, and nothing else, so a change of function after masks needs new cells
+and with them new base layers. A metal-only change is not possible.
+
+Such a change is made as an ECO of the released routed top. The released
+RTL, scripts and databases stay as they are, so that ``make`` still rebuilds
+them, and the change is a patch in ``eco/`` with scripted stages on the
+routed database. Release 1.2 adds the STATUS bits SWEEP_DONE and SEQ_BUSY
+(interface specification, section "Sweep status") in this way to release
+1.1's top. The partition is release 1.1's.
+
+Rebuilding the ECO
+~~~~~~~~~~~~~~~~~~
+
+``make eco-top`` builds the ECO top in ``build/irc_top_eco``. It starts from
+release 1.1's synthesized and routed top in ``build/irc_top``, which
+``make route-top`` builds. The stages are:
+
+1. ``eco-source`` copies ``rtl``, ``model``, ``tb`` and ``tests/cases`` to
+   ``build/eco/src`` and applies ``eco/rtl.patch``, ``eco/model.patch`` and
+   ``eco/bench.patch`` to the copy. A hunk that does not apply stops the
+   build.
+2. ``eco-synth`` synthesizes the patched top with the top's own flow
+   settings.
+3. ``eco/cone_diff.py`` compares release 1.1's synthesized top with the
+   patched one. Gate and net names differ between two syntheses, so every
+   input of a register, memory or partition and every output port is
+   compared by the structure of its fan-in back to registers, ports,
+   memories and partitions, with buffers left out. Where the structure
+   differs, the function is compared over every pattern of up to 16 inputs,
+   or else over 65,536 random patterns, and an input that the patterns do
+   not tell apart is proved with Z3. The script writes a plan with the new
+   registers, the gates to copy and the register inputs that move to new
+   nets. Where a net of the routed top already has the same fan-in, in
+   structure or in function, the plan takes that net instead of a copy. The
+   script stops if a kept module or an output port changes, or if a changed
+   input is not a register's.
+4. ``eco/patch.tcl`` applies the plan to release 1.1's ``6_final.odb``. It
+   takes out the fill, adds each new register as a scan flip-flop, adds the
+   copied gates, moves the changed register inputs to their new nets and
+   removes the gates that then drive nothing, with their diodes.
+5. Each new flip-flop takes its clock from an existing leaf buffer that
+   already clocks registers of the same clock source, drives only scan
+   flip-flops and has a load to spare. Of those, the leaf whose span with the new flop is least is taken, and it
+   must lie within ``CLOCK_LEAF_SPAN`` (150 um). The flop takes its reset
+   from the nearest register on the same reset and joins the scan chain
+   ahead of the nearest scan flip-flop on its leaf. The script stops if the
+   set of cells that drive clock nets has changed, so no clock cell is
+   added.
+6. The new cells are legalized with every unchanged cell locked. Every net
+   with a new, moved or removed pin loses its wire and is routed again by
+   incremental global and detailed routing.
+7. The antenna step (``eco/antenna.tcl``) reads each partition pin's gate
+   and diffusion areas from a copy of the partition's abstract, which
+   ``eco/partition_antenna.py`` writes from release 1.1's partition
+   database, so that the top's antenna check sees the gates behind the
+   partition's pins. It gives diodes to the nets that break a rule and to
+   every partition pin that only the partition's own wire takes over the
+   ratio, legalizes only the new diodes and routes only their nets again.
+   Release 1.1's abstract is not changed. The partition's hand-off LEF of
+   release 1.2 is release 1.1's with the same antenna values.
+8. ``eco/fill.tcl`` puts each fill cell that the patch took out back under
+   its own name where no new cell covers it, and fills the remaining gaps
+   with new fill cells, so that the base layers differ from release 1.1's
+   only where the ECO added or removed cells.
+9. The flow's final stage writes ``6_final.odb``, the DEF and the netlist,
+   and its GDS step streams out ``6_final.gds`` with release 1.1's partition
+   layout merged in.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/irc_top_eco.toml``.
+It includes the top's limits file, so its limits are release 1.1's, and
+its design file (``eco/design.json``) names the patched RTL, bench and cases
+under ``build/eco/src``. It runs from the project's root, so that ``signoff
+lock`` still compares release 1.1's bench and cases. The patched top's
+synthesized netlist is its ``files.synth``, and sign-off's equivalence check
+holds the ECO layout to it.
+
+Its ``[frozen]`` table takes release 1.1's final top database as the start.
+Sign-off then compares the ECO top with it and counts the cells added,
+removed, resized and moved and the nets routed again. The base layers can't
+be among the items kept, since the ECO adds cells.
+
+The top's DRC with the kit's extra rules runs from a configuration of its
+own (``signoff/irc_top_eco_drc.toml``, with ``--only drc``). The project's
+own checks run on the ECO top with release 1.1's partition, from the make
+targets that end in ``-eco``. The figures of the ECO are in its run record.
+
 sky130 reference
 ----------------
 

@@ -84,6 +84,8 @@ address    name       bits   reset   function
                       2      0       MISMATCH: unequal ``chn_valid`` seen, sticky, write 1 to clear
                       3      0       CMD_ERROR: a command was refused, sticky, write 1 to clear
                       4      0       CLEAR_BUSY: clear in progress, read-only
+                      5      0       SWEEP_DONE: last entry's update written, sticky, write 1 to clear
+                      6      0       SEQ_BUSY: armed, running or update in flight, read-only
 0x002      SEG_LEN    15:0   256     cycles per segment; a write below 64 stores 64
 0x003      SEG_COUNT  9:0    1       segments per sweep; 0 stores 1, above 512 stores 512
 0x004      SEG_INDEX  8:0    0       entry of the current segment, read-only
@@ -91,6 +93,47 @@ address    name       bits   reset   function
 0x400+     BAND       ..     ..      band k register r at 0x400 + 0x100*k + r (table below)
 0x800+     ACCUM      31:0   0       error power of segment s, band k at 0x800 + 4*s + k, read-only
 ========== ========== ====== ======= ==========================================================
+
+STATUS bits 5 and 6 are defined from release 1.2. Release 1.1 and earlier
+read them as 0.
+
+Sweep status
+~~~~~~~~~~~~
+
+A sweep's error power is in the accumulators only after the segment-end
+update of its last entry has been written, which happens after RUNNING has
+fallen at a stop. Two STATUS bits tell the host when that is.
+
+SWEEP_DONE is set when the segment-end update of entry SEG_COUNT - 1 has been
+written into both accumulator memories. SEG_COUNT is the value taken when the
+sequencer armed, so a SEG_COUNT write while running changes neither the last
+entry nor the set. An update is judged by the SEG_COUNT of the run that
+stored it, also when the sequencer is armed again before that update is
+written. The rules that follow from this:
+
+- With SEG_COUNT of 1 every boundary after the first updates entry 0, so the
+  bit is set after every segment.
+- A stop in mid-sweep sets the bit only if its final boundary ends a segment
+  of entry SEG_COUNT - 1. A stop while armed never sets it, because nothing is
+  stored.
+- A band whose segment was shorter than its hold-off leaves its entry
+  unchanged. The entry is still written back, and the update counts as
+  written.
+- The bit is sticky. A STATUS write with bit 5 set clears it, and so does an
+  accepted ACC_CLEAR.
+
+SEQ_BUSY rises with RUNNING when the sequencer arms. It stays 1 while the
+sequencer is armed or running, and after a final boundary until the last
+write of that boundary's segment-end update has been taken by the memories.
+A stop while armed stores nothing, so SEQ_BUSY then falls with RUNNING.
+
+Timing. For a storing boundary decided in cycle P (``seg_start`` high at the
+partition ports in cycle P+2), the update of the ending segment's entry writes
+its last word, band 3, into memory B at edge P+14. SWEEP_DONE reads 1 from
+cycle P+14 when that entry is SEG_COUNT - 1. At a final boundary SEQ_BUSY
+reads 0 from the same cycle P+14, so a STATUS read never shows SEQ_BUSY at 0
+before that update's SWEEP_DONE. Any ACCUM read reaches the memories after
+that write.
 
 Band registers
 ~~~~~~~~~~~~~~
@@ -122,15 +165,20 @@ request                                        outcome
 RUN = 1, sequencer idle, init done, no clear   sequencer arms
 RUN = 1 before init done or during a clear     refused
 RUN = 1 while armed or running                 no effect
-RUN = 0 while armed                            sequencer idle at once, nothing stored
+RUN = 0 while armed                            sequencer idle at once, nothing stored, SEQ_BUSY falls with RUNNING
 RUN = 0 while running                          sweep ends at the next boundary, which stores the last segment
-ACC_CLEAR, sequencer idle, init done, no clear accumulators cleared, 512 cycles
+ACC_CLEAR, sequencer idle, init done, no clear accumulators cleared, 512 cycles, SWEEP_DONE cleared
 ACC_CLEAR otherwise                            refused
 TAP_CMD = 2, sequencer idle and init done      entry written
 TAP_CMD = 2 otherwise (armed, running, init)   refused
 TAP_CMD = 1                                    always performed, waits for the memory
 SEG_LEN, SEG_COUNT write while running         stored, used from the next start
+STATUS write with bit 5 set                    SWEEP_DONE cleared, unless it is set in the same cycle
 ============================================== ==============================================================
+
+An ACC_CLEAR that is accepted while a segment-end update is in flight starts
+its pass once the update has been written. SEQ_BUSY falls as CLEAR_BUSY
+rises.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -148,6 +196,20 @@ another access holds waits, and the handshake waits with it.
   whole update, never between its read and its write. Which one is free.
 - Accumulator read during a clear or the init pass: waits until the pass has
   finished and returns zero.
+- Accumulator read after SWEEP_DONE: a read of any entry that is requested
+  after STATUS was read with SWEEP_DONE = 1 returns a value that includes
+  every update written before the bit was set. Updates of later segments may
+  also be included. Which ones is free.
+- Stop and wait: a host that writes RUN = 0 and then polls STATUS until
+  SEQ_BUSY = 0 can read every entry of the run with all of its updates
+  included. This holds after a stop while armed and a stop in mid-sweep, and
+  needs no SWEEP_DONE clear ordered against the stop.
+- SWEEP_DONE set against a STATUS write with bit 5 set in the same cycle: the
+  set wins, and the bit reads 1 afterwards.
+- SWEEP_DONE against an accepted ACC_CLEAR: the clear is ordered after any
+  segment-end update in flight, so SWEEP_DONE reads 0 after the clear even
+  when that update set it. It reads 0 from the cycle after the clear is
+  accepted.
 - Tap read during the init pass: waits until the pass has finished and
   returns zero.
 - Live tap read (TAP_I, TAP_Q): returns the register in the cycle of the read.
@@ -186,6 +248,9 @@ qualified by the handshake levels only.
   ``clk`` side has finished the old one.
 - A ``rst_n`` reset clears every ADAPT bit, so adaptation stays off until the
   host has set NEGATE and ADAPT again.
+- SWEEP_DONE and SEQ_BUSY are in the ``clk`` domain. ``rst_n`` sets both to 0
+  and drops any segment-end update in flight, and the init pass then zeroes
+  every entry. ``reg_rst_n`` alone changes neither bit.
 - Minimum lengths: 4 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles for
   ``reg_rst_n``. The resets may be asserted and released in any order.
 - A request may be raised in the first ``reg_clk`` cycle after ``reg_rst_n``

@@ -290,11 +290,12 @@ Error power
 Error power unit k sums e_I^2 + e_Q^2 over every error of band k with
 ``err_valid`` set whose newest sample was at S5 in cycles P_j + 1 to
 P_(j+1) of segment j, saturating at 2^32 - 1. At the end of the segment the
-four sums travel to the north strip over one 32-bit link, one band per cycle,
-and each is added, saturating at 32 bits, to the segment's entry in the
-accumulator memories (two 512x64 single-port; band 0 in bits 31:0 and band 1
-in bits 63:32 of memory A, bands 2 and 3 likewise in memory B). The read and
-the write of one entry form one atomic update.
+four sums travel west along the south strip over one 32-bit link, one band
+per cycle, to the accumulator update at the south end of the accumulator
+memories' band. Each is added, saturating at 32 bits, to the segment's entry
+in the accumulator memories (two 512x64 single-port; band 0 in bits 31:0 and
+band 1 in bits 63:32 of memory A, bands 2 and 3 likewise in memory B). The
+read and the write of one entry form one atomic update.
 
 Sequencer
 ---------
@@ -426,124 +427,39 @@ routing takes no wire over a memory, so every memory's pins must face logic
 that is open towards the rest of its level. A halo of 20 um is kept on
 every memory side that faces standard cells.
 
-Release 1.0 used R0 and MX only, which keeps the memories' Metal4 supply
-pins upright under horizontal Metal5 straps. Its outline is described first
-and still builds (``OUTLINE=1.0``). Release 1.1 turns the single-port
-memories to bring the top within its die-area goal, as described under
-*Release 1.1 outline*.
+The single-port memories of the tap bank and the accumulators stand turned,
+at R90 or MXR90, which their views allow (SYMMETRY X Y R90). Turned, a
+512x64 memory is a column of 191.34 x 784.48 um. The delay-line memory and
+the partitions stay at R0. With the bank memories turned the partition is
+tall and narrow, and the accumulator memories stand in a column beside the
+partition row, so the top needs no strip above the row.
+
+A turned memory's Metal4 supply stripes run east-west, so they are joined by
+stacked vias where the TopMetal1 straps (50.4 um pitch) cross them. VDD!
+reaches only 38.8 um from the pin edge on some stripes, so each turned
+memory is placed where a VDD strap crosses that stretch. It is also placed
+so that a Metal2 track runs through the middle of its pins, which can only
+be left along Metal2.
 
 Partition
 ~~~~~~~~~
 
-From north to south the partition holds:
+The partition holds:
 
-- bank memory A at the north edge (R0, pins facing south),
-- the bank band, at least 100 um high, with the bank's address, enable and
-  read capture registers,
-- bank memory B (MX, pins facing up into the band),
-- the delay-line memory back to back under B, 10.08 um below it (R0, pins
-  facing south),
-- the main logic, over the full width south of the memories.
+- the delay-line memory in the north-west corner (R0, pins facing south),
+- a strip of logic under the delay line, into which its pins face,
+- bank memory A at R90 in the south-west corner, with its pins east,
+- bank memory B at MXR90 in the south-east corner, with its pins west, each
+  bit level with A's,
+- the main logic between the two bank memories, 895.2 - 2 x (191.34 + 20) =
+  472.5 um wide, open north into the strip under the delay line.
 
-The three memories sit against the west edge. The column east of them is
-260 um wide including the halo. It holds the bank's write register and
-carries the bank's read data down to the taps, and it widens by 99 um next to
-the narrower delay-line memory.
+The ports are on the south edge between the two bank memories. Placing the
+bank's band between the two memories instead, with the main logic east of
+them, failed at global route, because the band's traffic crossed a memory
+(run record *Release 1.1 outline*).
 
-The width is the bank memory and the column, 784.48 + 260 = 1,044.48 um of
-core (2,176 sites). The memory stack takes 898.13 um of the height:
-
-=================================================== ==========
-item, north to south                                height (um)
-=================================================== ==========
-bank memory A                                       191.34
-bank band (two halos and 60 um of rows)             100.00
-bank memory B                                       191.34
-gap between B and the delay line, no cells          10.08
-delay-line memory                                   385.37
-halo above the main logic                           20.00
-=================================================== ==========
-
-The rest of the height comes from area. Memories and their halos block
-635,100 um2 of the core. We estimate 17,000 cells at 21 um2 on average
-(about 1,600 scan flip-flops at 63.5 um2 and 15,400 other cells at about
-16.6 um2), which is 357,000 um2 of cells. At 52% they need 686,500 um2 of free
-core, so the core is (635,100 + 686,500) / 1,044.48 = 1,265 um high, rounded
-to 335 rows (1,266.3 um). That leaves 368 um of main logic under the stack.
-With die margins of 10.08 um (east and west) and 11.34 um (north and south)
-the partition is about 1,065 x 1,289 um. These are estimates until the first
-synthesis. The floorplan script applies the same formula to the synthesized
-area.
-
-The bank band has 60 um of rows under memory A, 47,100 um2. It holds about
-150 registers (128 capture bits, the address and enables of both memories),
-about 9,500 um2 of flip-flops, so with their clock and hold buffers it is
-filled to about a quarter. The write register (128 bits) is placed in the
-east column, because a 70 um band with all 271 bank registers would have had
-30 um of rows for 17,200 um2 of flip-flops, 73% before any buffer. About 280
-nets run east and west between the column and the bank pins. The band offers
-238 tracks on each of Metal3 and Metal5, and Metal5 over the two bank
-memories is free apart from the grid's straps, so these nets use well under
-two thirds of the tracks.
-
-All 219 partition ports are on the south edge, on Metal4, about 4.8 um apart.
-West to east they are ordered as follows: the reference stream, which heads
-west to the neighbour's error former, the input and output streams, the
-clock, reset and scan pins at the middle for the tree, the error, and the
-segment and configuration signals, which go on to the east column.
-
-Top
-~~~
-
-The top places the four partitions in one row, ``u_band0`` to ``u_band3`` west
-to east, all R0 with their pins facing south and 30 um apart. Around the row:
-
-- a south strip about 180 um high under the partitions, with the pin
-  registers along the edge, error former k and error power unit k under
-  ``u_bandk``, and the registers that carry the streams along the strip. The
-  register port, sequencer, reset synchronizers and clock roots are at its
-  west end.
-- a north strip with the two accumulator memories at its west end (R0, pins
-  facing south, 10.08 um apart) and a band of 69.4 um below them, 49.4 um of
-  rows after the halo. The accumulator update, clear and init logic sits in
-  the band and beside the memories to the east.
-- a west column 60 um wide between the strips. It carries the links from
-  the south strip to the north strip and holds only their repeaters.
-
-The width is 60 + 4 x 1,064.6 + 3 x 30 = 4,408 um, 4,428 um with the top's
-own margins. The height is 181.4 + 1,149.1 + 191.3 + 69.4 um, rounded up to
-whole rows and with margins 1,614 um. The ratio is 2.74:1 with the long side
-south, close to the bound of 2.75 that the floorplan check allows, and the
-die is 7.15 mm2.
-
-The die-area goal of the top is 6,571,000 um2. Three smaller outlines were
-tried at global route and none of them meets it together with the aspect and
-the partition's own routing (see the run record of the top's outline). With
-the partition's width fixed by the bank memory and its east column, the row
-of four partitions sets the width, and the aspect bound then sets the height.
-
-The top is estimated at 16,000 cells of 24.5 um2 on average (about 2,700
-scan flip-flops, most of them stream and window registers). The south strip
-holds all but the accumulator logic, about 14,500 cells, and at 52% it would
-need 153 um over the top's width. The busiest cut of the strip needs more
-(see below), so the strip is 48 rows (181.44 um) and its cells fill about 45%
-of it. The north strip's height is set by the accumulator memories.
-
-Release 1.1 outline
-~~~~~~~~~~~~~~~~~~~
-
-The single-port memory turned (R90 or MXR90) is a column of
-191.34 x 784.48 um. Its Metal4 supply stripes then run east-west, so they
-are joined by stacked vias where the partition's TopMetal1 straps (50.4 um
-pitch) cross them. VDD! reaches only 38.8 um from the pin edge on some
-stripes, so each turned memory is placed where a VDD strap crosses that
-stretch, and so that a Metal2 track runs through the middle of its pins,
-which can only be left along Metal2.
-
-The top's height is the partition, 48 rows of south strip (181.44 um) and
-the margins. Its width is four partitions, a west column for the
-accumulator memories, three channels and the margins, and the aspect bound
-of 2.75 limits it. The partition's height is what its memories need:
+The partition's height is what its memories need:
 
 =================================================== ==========
 partition, north to south                           height (um)
@@ -555,33 +471,54 @@ halo                                                20.00
 bank memories (turned)                              784.48
 =================================================== ==========
 
-That is 1,315.44 um of core (348 rows) and 1,338.12 um of die. The top is
-then 1,542.24 um high and at most 2.75 x 1,542.24 = 4,241.2 um wide. The
-west column is two turned memories, a band of 100 um between them and
-10.08 um to ``u_band0`` (493.44 um on whole sites), and the channels carry
-no links and take 12.96 um. Four partitions may then be up to 922 um wide;
-we take 915.36 um (895.2 um of core), which gives a top of
-4,213.92 x 1,542.24 um, 6,498,876 um2 (1.1% under the goal) at 2.73:1.
+That is 1,315.44 um of core (348 rows) and, with margins of 11.34 um,
+1,338.12 um of die. The width of 895.2 um of core, 915.36 um of die with
+margins of 10.08 um, follows from the top (see below). The memories and
+their halos leave 551,560 um2 of free core, which the synthesized cells
+(279,670 um2) fill to 0.507. The routed cells fill 0.660 of it (level
+check on run release-11b-band).
 
-In the partition, bank memory A stands at R90 in the south-west corner with
-its pins east, and bank memory B at MXR90 in the south-east corner with its
-pins west, each bit level with A's. The main logic lies between them,
-895.2 - 2 x (191.34 + 20) = 472.5 um wide, and opens north into the strip
-under the delay line, whose pins face it. The ports are on the south edge
-between the two memories. The memories and their halos leave 551,560 um2
-of free core, which the synthesized cells (279,670 um2) fill to 0.507.
-Placing the bank's band between the two memories instead, with the main
-logic east of them, failed at global route, because the band's traffic
-crossed a memory (run record *Release 1.1 outline*).
+Top
+~~~
 
-In the top, accumulator memory A stands at R90 and B at MXR90 in the west
-column, just above the south strip, facing each other across the 100 um
-band. The band holds their capture registers, level with their pins, the
-output buffers and the tie cells, and the accumulator's update and clear
-logic sits at its south end beside the register port and the sequencer.
-The column above the memories is kept empty. The top's own cells fill about
-0.42 of its free core (RR-2), since the south strip's 48 rows are set by
-its routing.
+The top places the four partitions in one row, ``u_band0`` to ``u_band3``
+west to east, all R0 with their pins facing south and 12.96 um apart.
+Around the row:
+
+- a south strip of 48 rows (181.44 um) under the row and the column, with
+  the pin registers along the edge, error former k and error-power unit k
+  under ``u_bandk``, and the registers that carry the streams along the
+  strip. The register port, sequencer, reset synchronizers and clock roots
+  are at its west end.
+- a west column of 493.44 um beside ``u_band0``. Accumulator memory A
+  stands in it at R90 and memory B at MXR90, just above the south strip,
+  facing each other across a band of 100 um. The band holds their capture
+  registers, level with their pins, the output buffers and the tie cells.
+  The accumulator's update and clear logic sits at the band's south end,
+  beside the register port and the sequencer. The column above the
+  memories is kept free of cells.
+
+The channels carry no links, so they take 12.96 um (13 um rounded down to
+whole sites) of the 30 um allowed.
+
+The top's height is the partition, the south strip and the margins:
+1,338.12 + 181.44 + 2 x 11.34 = 1,542.24 um. The aspect bound of 2.75 then
+allows a die at most 4,241.2 um wide, and the die-area goal of 6,571,000 um2
+allows 4,260.7 um. The west column is two turned memories, the band of
+100 um between them and 10.08 um from memory B to ``u_band0``. Each memory
+also moves east by up to one Metal2 pitch to put its pin column on a track
+(0.31 and 0.06 um). That is 493.13 um, 493.44 um on whole sites. Four
+partitions may then be up to 922 um wide, and we take 915.36 um. This gives
+a top of 4,213.92 x 1,542.24 um, 6,498,876 um2 (1.1% under the goal) at
+2.73:1.
+
+The south strip's height is set by its routing, not by its cells. Its busiest
+cut needs about 166 um (see *Routing budget*), and global routing put 57% of
+the Metal3 and Metal5 tracks on that cut in trial top-t2 (run record
+*Release 1.1 outline*), so the strip keeps the 48 rows of release 1.0's
+outline. The top's own cells therefore fill only 0.445 of its free core
+(level check on run release-11b-top), under the starting figure of 0.52.
+That item stays open (RR-2).
 
 Measured size
 ~~~~~~~~~~~~~
@@ -590,9 +527,18 @@ The estimates of 17,000 cells for the partition and 16,000 for the top hold
 for the sky130 reference, whose synthesis gives 17,290 and 17,737 standard
 cells. On IHP the same RTL gives 26,944 and 23,968 cells at synthesis,
 because ABC's delay script (``ABC_AREA = 1``, which the 10 ns clock needs
-here) maps the logic into smaller cells and adds buffers; the partition's
-count holds 4,678 such buffers, which the floorplan removes. The placed and
-routed databases then count these cells (runs band-next and top-rebuild):
+here) maps the logic into smaller cells and adds buffers. The partition's
+count holds 4,678 such buffers, which the floorplan removes.
+
+The routed databases of release 1.1 hold 26,701 cells per partition and
+28,875 in the top, fill not counted (runs release-11b-band and
+release-11b-top). The block thus places 4 x 26,701 + 28,875 = 135,679 cells
+against the estimate of about 84,000. Nothing was added to reach a size.
+The areas that the floorplans are built from are the measured cell areas,
+not the estimate.
+
+The breakdown below was counted on release 1.0's databases (runs band-next
+and top-rebuild), which were built from the same synthesized netlists.
 
 ======================================= ========= =======
 cells                                   partition top
@@ -607,18 +553,15 @@ antenna diodes                          171       1,131
 total                                   26,572    29,282
 ======================================= ========= =======
 
-The block places 4 x 26,572 + 29,282 = 135,570 cells against the estimate of
-about 84,000. Nothing was added to reach a size. The areas that the
-floorplans are built from are the measured cell areas, not the estimate.
-
 Pins
 ~~~~
 
 The 264 stream pins are on the south edge of the top, spread evenly under the
-partition row (about 16.5 um apart). West to east the eight valids come first,
-then ``chn_data[j]`` and ``det_data[j]`` alternate for j = 0 to 127. This is the
-channelizer's bit-interleaved order, so each band's 32 bits are spread over
-the whole width, and each bit has its pin register at the pin.
+partition row (3,700.32 um, so about 14 um apart). West to east the eight
+valids come first, then ``chn_data[j]`` and ``det_data[j]`` alternate for
+j = 0 to 127. This is the channelizer's bit-interleaved order, so each
+band's 32 bits are spread over the whole width, and each bit has its pin
+register at the pin.
 
 The 103 pins of the register port, clocks, resets and scan are on the west
 edge within the south strip's height, 1.68 um apart (four Metal3 tracks), from
@@ -626,15 +569,24 @@ south to north: ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``,
 ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_en``,
 ``scan_mode``, ``scan_in``, ``scan_out``. They take 173 um.
 
+All 219 partition ports are on the partition's south edge, on Metal4,
+spread over the 472.5 um between the bank memories' halos (about 2.2 um
+apart). West to east they are ordered as follows: the reference stream,
+which heads west to the neighbour's error former, the input and output
+streams, the clock, reset and scan pins at the middle for the tree, the
+error, and the segment and configuration signals, which go north to the
+bank logic.
+
 Routing budget
 ~~~~~~~~~~~~~~
 
 No top-level signal crosses a partition. The streams are sorted in the
-south strip on the horizontal layers Metal3 and Metal5, and the links to the
-north strip go up the west column. We count tracks at the tech LEF pitches
-(0.42 um for the horizontal Metal1, Metal3 and Metal5, 0.48 um for the
-vertical Metal2 and Metal4, 2.28 um for TopMetal1) and take only part of each
-layer as usable. Every cut must stay under two thirds of its usable tracks.
+south strip on the horizontal layers Metal3 and Metal5, and the error-power
+link runs west along the strip to the accumulators. We count tracks at the
+tech LEF pitches (0.42 um for the horizontal Metal1, Metal3 and Metal5,
+0.48 um for the vertical Metal2 and Metal4, 2.28 um for TopMetal1) and take
+only part of each layer as usable. Every cut must stay under two thirds of
+its usable tracks.
 
 Across the south strip, 180 um gives 428 tracks on each of Metal3 and Metal5.
 We count half of Metal3 as usable, because the strip's own cells need the
@@ -658,7 +610,7 @@ the pin order and the block diagram:
    * - configuration bus (write fields, read return, two requests and two
        acknowledges, one strobe for the formers' own registers)
      - 78
-   * - error-power link to the west column
+   * - error-power link west to the accumulators
      - 33
    * - segment signals and the formers' boundary strobe
      - 12
@@ -673,31 +625,38 @@ That is 61% of the usable tracks. The other two cuts carry about 303
 (``u_band0`` to ``u_band1``) and 291 (``u_band2`` to ``u_band3``). The cut alone
 would need a strip of 166 um, so 180 um leaves about 8% on the count.
 
-The west column gives 125 tracks on each of Metal2 and Metal4. With 80% of
-Metal2 and 90% of Metal4 usable after repeaters and via stacks it has 212,
-and TopMetal1 is left to the grid. It carries about 94 nets:
+The west column and the channels carry no links. The accumulator memories'
+signal pins face the band between them, where the capture registers stand
+level with their pins. In trial top-t2 the worst memory output carried
+10.2 fF against its limit of 64 fF, every tie cell sat in the band, and
+global routing of the whole top ended with no overflow (run record
+*Release 1.1 outline*).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 80 10
+Release 1.0 outline
+~~~~~~~~~~~~~~~~~~~
 
-   * - nets in the west column
-     - count
-   * - error-power link, data and valid
-     - 33
-   * - segment index and end strobe for the accumulator update
-     - 10
-   * - accumulator register read (address, request, data, acknowledge)
-     - 45
-   * - clear and init control and status
-     - 2
-   * - reset, scan enable, one scan chain in and out
-     - 4
-   * - total
-     - 94
+Release 1.0 kept every memory at R0 or MX, so that the memories' Metal4
+supply pins stood upright under horizontal Metal5 straps. The partition
+stacked bank memory A, a bank band of 100 um, bank memory B and the
+delay-line memory against its west edge, with a column of 260 um east of
+them for the bank's write register and read data, and the main logic south
+of the stack. The upright bank memory (784.48 um) and that column set its
+width, 1,064.64 x 1,149.12 um in all. The top added a north strip over the
+partition row, with the accumulator memories at its west end and their
+update logic in a band of 69.4 um under them, joined to the south strip by
+a west column of 60 um that held only the links' repeaters. With channels
+of 30 um the top came to 4,428.00 x 1,614.06 um (7,147,058 um2, 2.74:1,
+run release-top), 8.8% over its die-area goal, and its own cells filled
+0.284 of its free core. The excess was the north strip, nearly empty rows
+east of the accumulator memories.
 
-That is 44% of the usable tracks. Global routing of the top measures the real
-figures.
+Because the row of four partitions set the width and the aspect bound the
+height, smaller outlines with upright memories either broke the aspect bound
+or overflowed at the partition's own global route (run record *Top
+outline*). Turning the single-port memories removed the north strip and
+narrowed the partition. Release 1.0's outline still builds with
+``OUTLINE=1.0``, from the scripts and settings in
+``flow/irc_band/outline-1.0`` and ``flow/irc_top/outline-1.0``.
 
 Power
 -----
@@ -705,18 +664,22 @@ Power
 Partitions carry their grid on Metal5 and TopMetal1 and route signals up to
 Metal5. Metal1 rails follow the rows. TopMetal1 straps run north and south
 over the whole partition, memories included, and are the partition's supply
-pins. Over each memory, Metal5 straps cross its Metal4 supply pins and are
-tied down to them and up to the TopMetal1 straps. The memories' VDD! pins only
-reach 38.8 um (single-port) and 47.0 um (two-port) in from the pin edge, and
-VDDARRAY! covers the rest, so the Metal5 pitch must put at least one VDD strap
-inside that first stretch, which a pair every 20.16 um does. Both pins are
-on VDD.
+pins. Over the upright delay-line memory, Metal5 straps cross its Metal4
+supply pins and are tied down to them and up to the TopMetal1 straps. Its
+VDD! pins only reach 47.0 um in from the pin edge, and VDDARRAY! covers the
+rest, so the Metal5 pitch must put at least one VDD strap inside that first
+stretch, which a pair every 20.16 um does. Both pins are on VDD. The turned
+bank memories get no Metal5 straps. Their Metal4 stripes run east-west under
+the TopMetal1 straps and are joined to them by stacked vias where they
+cross, and each memory is placed so that a VDD strap crosses the 38.8 um of
+its VDD! stripes (see *Floorplan*).
 
 The top routes signals up to TopMetal1. Its TopMetal2 straps run east and west
 over the whole top, reach the partitions' TopMetal1 straps at every crossing,
-and are the top's supply pins. The top's strips have their own Metal1 rails
-and TopMetal1 straps, and Metal5 straps over the accumulator memories, as in
-the partitions.
+and are the top's supply pins. The top's strip and column have their own
+Metal1 rails and TopMetal1 straps, as in the partitions. Its turned accumulator memories are
+joined to the TopMetal1 straps by stacked vias in the same way, and the grid
+stage stops on any memory supply shape left without a via.
 
 The static drop is shared out as 1.5% of the supply in the partitions and
 1.5% in the top, 16.2 mV each at 1.08 V. TopMetal2 lines wider than 5 um keep
@@ -757,8 +720,8 @@ gives the activity.
 With this current, static drop does not set the partition's grid. We use
 TopMetal1 straps 2.2 um wide with VDD and VSS 2.6 um apart and a pair every
 50.4 um (a whole number of sites), which feeds every rail every 50 um, and
-Metal5 straps 2.0 um wide with a pair every 20.16 um over the memories. The
-worst cases, each taken alone, are:
+Metal5 straps 2.0 um wide with a pair every 20.16 um over the delay-line
+memory. The worst cases, each taken alone, are:
 
 =========================================================================== ========
 path in the partition                                                       drop (mV)
@@ -780,6 +743,14 @@ between neighbours it holds with a wide margin. The straps cover 20% of the
 top, so the fill step must bring TopMetal2 up to the kit's minimum density of
 25%. The drop over both levels is then about 8 mV of the 32 mV allowed, again
 an estimate.
+
+These estimates were made on the planned outline, with a partition core
+1,266 um high, TopMetal2 straps 4,470 um long and 18 VDD straps. Release
+1.1's partition core is 1,315.44 um high, and its top is 4,213.92 um wide
+with 15 VDD straps. Sign-off of release 1.1 measured a static drop of
+0.41 mV (0.034%) in the partition and 1.07 mV (0.089%) in the top, and the
+workload run 16.40 mW per partition and 87.02 mW for the block, partitions
+and memories included (runs release-11b-band and release-11b-top).
 
 Timing budgets
 --------------

@@ -4,8 +4,7 @@ Release 1.1 outline
 Release 1.0's top was 8.8% over its die-area goal because the upright bank
 memory (784.48 um) set the partition's width. Release 1.1 turns the
 single-port memories, whose views allow R90, at both levels. The outline is
-derived in the design specification (section *Floorplan*, *Release 1.1
-outline*). All trials and builds below ran with the same synthesized
+derived in the design specification (section *Floorplan*). All trials and builds below ran with the same synthesized
 netlists as release 1.0, the partition with eight threads and the top's
 trials with four.
 

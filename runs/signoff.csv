@@ -28,3 +28,18 @@ irc_top,setup_slack_ns,2.14377
 irc_top,synth_cells,23968
 irc_top,timed_endpoints,22465
 irc_top,wire_length_um,2.15895e+06
+irc_top_eco,bench_cycles,12076
+irc_top_eco,bench_throughput_mbps,12800
+irc_top_eco,cell_area_um2,497481
+irc_top_eco,core_area_um2,6.37267e+06
+irc_top_eco,die_area_um2,6.49888e+06
+irc_top_eco,excepted_endpoints,6936
+irc_top_eco,exceptions,10
+irc_top_eco,hold_slack_ns,0.082124
+irc_top_eco,max_delays_ns,10
+irc_top_eco,period_ns,10
+irc_top_eco,power_mw,87.0333
+irc_top_eco,setup_slack_ns,2.15385
+irc_top_eco,synth_cells,23999
+irc_top_eco,timed_endpoints,22477
+irc_top_eco,wire_length_um,2.16566e+06

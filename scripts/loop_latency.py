@@ -15,11 +15,12 @@ BANDS = 4
 parser = argparse.ArgumentParser()
 parser.add_argument('--limit', type=int, default=12, help='cycles allowed from S4 to the second tap')
 parser.add_argument('--out', default=os.path.join(ROOT, 'build', 'loop_latency'))
+parser.add_argument('--design', default='design.json', help="the top's design file, which names its RTL")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
 # SOURCES
-with open(os.path.join(ROOT, 'design.json')) as handle:
+with open(os.path.join(ROOT, args.design)) as handle:
     design = json.load(handle)
 memories = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref', 'sg13g2_sram', 'verilog')
 sources = [os.path.join(memories, name) for name in (

@@ -16,6 +16,7 @@ MEMORIES = [os.path.join(KIT, 'sg13g2_sram', 'verilog', name) for name in (
 
 TOP_SIGNALS = ['det_valid', 'reg_ack', 'reg_rdata', 'reg_rdata_acknowledged', 'scan_out']
 BAND_SIGNALS = ['out_valid', 'ref_valid', 'cfg_ack', 'cfg_rdata_acknowledged', 'scan_out']
+RUNS = ('top_rtl', 'band_rtl', 'band_gate', 'top_gate')
 
 # The kit's cell models carry specify blocks that Icarus only reports on.
 # Delays are not simulated, so these lines are expected.
@@ -26,8 +27,15 @@ parser.add_argument('--netlist', default=os.path.join(ROOT, 'build', 'irc_band',
 parser.add_argument('--top-netlist', default=os.path.join(ROOT, 'build', 'irc_top', '1_synth.v'),
                     help='the top, whose partitions are filled in from --netlist')
 parser.add_argument('--out', default=os.path.join(ROOT, 'build', 'checks', 'reset_xprop'))
+parser.add_argument('--design', default='design.json', help="the top's design file, which names its RTL")
+parser.add_argument('--runs', nargs='+', choices=RUNS, default=list(RUNS),
+                    help='the runs made, or with --bad their bad copies (band_rtl has none)')
+parser.add_argument('--data-outputs', nargs='+', default=[], metavar='SIGNAL',
+                    help='outputs that carry flop data in the netlists given; counted, but not judged')
 parser.add_argument('--bad', action='store_true',
                     help='run the copies in which one control register has lost its reset')
+parser.add_argument('--bad-top', metavar='REGISTER',
+                    help='with --bad, the copy of --top-netlist whose flop REGISTER has lost its reset')
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -64,14 +72,18 @@ def drop_mismatch_reset(source, target):
     return None
 
 
-def tie_init_reset(source, target):
+# A routed netlist names its reset nets after buffers, so the top's flop is
+# found by its register name alone.
+def tie_reset(source, target, register, reset=None):
     with open(source) as handle:
         statements = handle.read().split(';')
+    pin = r'\.RESET_B\(%s\)' % (re.escape(reset) if reset else r'[^()]+')
     found = [index for index, statement in enumerate(statements)
-             if re.search(r'\\u_bank\.init_done\S* *\(', statement) and '.RESET_B(rst_n)' in statement]
+             if re.search(r'\\%s\S* *\(' % re.escape(register), statement) and re.search(pin, statement)]
     if len(found) != 1:
-        return 'the flop of u_bank.init_done with RESET_B on rst_n was found %d times in %s' % (len(found), source)
-    statements[found[0]] = statements[found[0]].replace('.RESET_B(rst_n)', ".RESET_B(1'b1)")
+        return 'the flop of %s with RESET_B on %s was found %d times in %s' % (
+            register, reset or 'any net', len(found), source)
+    statements[found[0]] = re.sub(pin, ".RESET_B(1'b1)", statements[found[0]])
     with open(target, 'w') as handle:
         handle.write(';'.join(statements))
     return None
@@ -154,6 +166,9 @@ def simulate(name, top, sources, signals):
         detail = '%d samples after reset, %d unknown' % (samples, unknown)
         if unknown:
             detail += ', first at %.3f ns' % (first.get(signal, 0) / 1000.0)
+        if signal in args.data_outputs:
+            print('NOT JUDGED %s %s: %s, named a data output of this netlist' % (name, signal, detail))
+            continue
         judge('%s %s' % (name, signal), samples > 0 and unknown == 0, detail)
     if transfers is None:
         judge('%s readback' % name, False, 'no transfer summary from the bench')
@@ -166,35 +181,57 @@ def simulate(name, top, sources, signals):
 
 top_tb = os.path.join(BENCH, 'reset_xprop_top_tb.sv')
 band_tb = os.path.join(BENCH, 'reset_xprop_band_tb.sv')
-top_rtl = design_files('design.json')
+top_rtl = design_files(args.design)
 band_rtl = design_files(os.path.join('designs', 'irc_band.json'))
 models = CELLS + MEMORIES
 
 if not args.bad:
-    simulate('top_rtl', 'reset_xprop_top_tb', models + top_rtl + [top_tb], TOP_SIGNALS)
-    simulate('band_rtl', 'reset_xprop_band_tb', models + band_rtl + [band_tb], BAND_SIGNALS)
+    if 'top_rtl' in args.runs:
+        simulate('top_rtl', 'reset_xprop_top_tb', models + top_rtl + [top_tb], TOP_SIGNALS)
+    if 'band_rtl' in args.runs:
+        simulate('band_rtl', 'reset_xprop_band_tb', models + band_rtl + [band_tb], BAND_SIGNALS)
     for netlist in (args.netlist, args.top_netlist):
-        if os.path.isfile(netlist):
+        if os.path.isfile(netlist) and {'band_gate', 'top_gate'} & set(args.runs):
             print('reset_xprop: gate netlist %s' % os.path.relpath(netlist, ROOT))
-    simulate('band_gate', 'reset_xprop_band_tb', models + [args.netlist, band_tb], BAND_SIGNALS)
-    simulate('top_gate', 'reset_xprop_top_tb', models + [args.top_netlist, args.netlist, top_tb], TOP_SIGNALS)
+    if 'band_gate' in args.runs:
+        simulate('band_gate', 'reset_xprop_band_tb', models + [args.netlist, band_tb], BAND_SIGNALS)
+    if 'top_gate' in args.runs:
+        simulate('top_gate', 'reset_xprop_top_tb', models + [args.top_netlist, args.netlist, top_tb], TOP_SIGNALS)
 else:
-    bridge = os.path.join(ROOT, 'rtl', 'core', 'irc_reg_bridge.v')
+    bridges = [path for path in top_rtl if os.path.basename(path) == 'irc_reg_bridge.v']
     bad_bridge = os.path.join(args.out, 'irc_reg_bridge_bad.v')
-    problem = drop_mismatch_reset(bridge, bad_bridge)
-    if problem:
-        judge('top_rtl_bad', False, 'bad input not made: %s' % problem)
-    else:
-        sources = [bad_bridge if path == bridge else path for path in top_rtl]
-        simulate('top_rtl_bad', 'reset_xprop_top_tb', models + sources + [top_tb], TOP_SIGNALS)
+    if 'top_rtl' in args.runs:
+        if len(bridges) == 1:
+            problem = drop_mismatch_reset(bridges[0], bad_bridge)
+        else:
+            problem = '%s names irc_reg_bridge.v %d times' % (args.design, len(bridges))
+        if problem:
+            judge('top_rtl_bad', False, 'bad input not made: %s' % problem)
+        else:
+            sources = [bad_bridge if path == bridges[0] else path for path in top_rtl]
+            simulate('top_rtl_bad', 'reset_xprop_top_tb', models + sources + [top_tb], TOP_SIGNALS)
 
     bad_netlist = os.path.join(args.out, 'irc_band_bad.v')
-    problem = tie_init_reset(args.netlist, bad_netlist) if os.path.isfile(args.netlist) else \
-        'missing netlist %s' % args.netlist
-    if problem:
-        judge('band_gate_bad', False, 'bad input not made: %s' % problem)
-    else:
-        simulate('band_gate_bad', 'reset_xprop_band_tb', models + [bad_netlist, band_tb], BAND_SIGNALS)
+    if 'band_gate' in args.runs:
+        if os.path.isfile(args.netlist):
+            problem = tie_reset(args.netlist, bad_netlist, 'u_bank.init_done', 'rst_n')
+        else:
+            problem = 'missing netlist %s' % args.netlist
+        if problem:
+            judge('band_gate_bad', False, 'bad input not made: %s' % problem)
+        else:
+            simulate('band_gate_bad', 'reset_xprop_band_tb', models + [bad_netlist, band_tb], BAND_SIGNALS)
+
+    if args.bad_top and 'top_gate' in args.runs:
+        bad_top = os.path.join(args.out, 'irc_top_bad.v')
+        if os.path.isfile(args.top_netlist):
+            problem = tie_reset(args.top_netlist, bad_top, args.bad_top)
+        else:
+            problem = 'missing netlist %s' % args.top_netlist
+        if problem:
+            judge('top_gate_bad', False, 'bad input not made: %s' % problem)
+        else:
+            simulate('top_gate_bad', 'reset_xprop_top_tb', models + [bad_top, args.netlist, top_tb], TOP_SIGNALS)
 
 failed = results.count(False)
 print('reset_xprop: %d passed, %d failed' % (len(results) - failed, failed))

@@ -4,7 +4,13 @@ import os
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-sys.path.insert(0, os.path.join(ROOT, 'model'))
+
+# The model is imported before the other options are read, so its folder is
+# taken from the command line first.
+MODEL_OPTION = argparse.ArgumentParser(add_help=False)
+MODEL_OPTION.add_argument('--model', default=os.path.join(ROOT, 'model'),
+                          help='folder of the model and its case generator')
+sys.path.insert(0, MODEL_OPTION.parse_known_args()[0].model)
 
 import gen_cases
 from gen_cases import (NEGATE, SEG_INDEX, STATUS, TAP_CMD, TAP_INDEX, TAP_WORD, Case, Scene, accum_address,
@@ -89,7 +95,7 @@ def write_bench_table(case, result, path):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(parents=[MODEL_OPTION])
     parser.add_argument('--out', required=True, help='folder that receives tests/cases/sustained')
     parser.add_argument('--cycles', type=int, default=24400)
     parser.add_argument('--seg-len', type=int, default=4000)

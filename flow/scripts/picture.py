@@ -23,7 +23,7 @@ def write_png(path, pixels):
 
 
 def main(boxes_path, png_path, scale=1.0):
-    boxes = {"cell": [], "macro": [], "blockage": []}
+    boxes = {"cell": [], "macro": [], "blockage": [], "mark": []}
     for line in open(boxes_path):
         kind, *values = line.split()
         if kind == "die":
@@ -51,6 +51,10 @@ def main(boxes_path, png_path, scale=1.0):
                 pixels[r0:r1, c0:c1] = numpy.minimum(pixels[r0:r1, c0:c1], color)
             else:
                 pixels[r0:r1, c0:c1] = color
+    # Marked cells, such as an ECO's, as red squares of at least 9 pixels.
+    for x0, y0, x1, y1 in boxes["mark"]:
+        column, row = int((x0 + x1) / 2 / scale), int((y0 + y1) / 2 / scale)
+        pixels[max(row - 4, 0):row + 5, max(column - 4, 0):column + 5] = (220, 30, 30)
     write_png(png_path, numpy.ascontiguousarray(pixels[::-1]))
 
 

@@ -13,6 +13,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set kind macro
   }
+  # PICTURE_MARK, where set, names cells to show in red
+  if {[info exists ::env(PICTURE_MARK)]} {
+    foreach pattern $::env(PICTURE_MARK) {
+      if {[string match $pattern [$inst getName]]} {
+        set kind mark
+      }
+    }
+  }
   puts $out "$kind [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
 }
 foreach blockage [$block getBlockages] {

@@ -1,7 +1,9 @@
 include flow/sky130/kit.mk
 
 export DESIGN_NAME = irc_top
-export VERILOG_FILES = $(sort $(wildcard rtl/core/*.v)) $(sort $(wildcard rtl/sky130/*.v))
+# SKY130_RTL names another copy of the RTL, such as a patched one.
+SKY130_RTL ?= rtl
+export VERILOG_FILES = $(sort $(wildcard $(SKY130_RTL)/core/*.v)) $(sort $(wildcard $(SKY130_RTL)/sky130/*.v))
 
 # CONSTRAINTS
 export SDC_FILE = constraints/sky130/irc_top.sdc

@@ -1,7 +1,9 @@
 LEVEL ?= irc_band
 include flow/sky130/$(LEVEL).mk
 
-export RUN_DIR = build/sky130/$(LEVEL)
+# Both levels of one reference share a build folder.
+SKY130_BUILD ?= build/sky130
+export RUN_DIR = $(SKY130_BUILD)/$(LEVEL)
 ORFS_WORK = $(abspath $(RUN_DIR)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -9,7 +11,7 @@ ORFS_REPORTS = $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 # The top is timed with the partition's netlist linked in.
 TIMING_NETLISTS = $(RUN_DIR)/1_synth.v
 ifeq ($(LEVEL),irc_top)
-TIMING_NETLISTS = build/sky130/irc_band/1_synth.v $(RUN_DIR)/1_synth.v
+TIMING_NETLISTS = $(SKY130_BUILD)/irc_band/1_synth.v $(RUN_DIR)/1_synth.v
 endif
 
 .DELETE_ON_ERROR:

@@ -1,0 +1,136 @@
+import os
+import re
+import sys
+
+import odb
+
+PARTITION_DB = os.environ.get("PARTITION_DB", "build/irc_band/6_final.odb")
+PARTITION_LEF = os.environ.get("PARTITION_LEF", "build/irc_band/abstract/irc_band.lef")
+ANTENNA_LEF = os.environ["ANTENNA_LEF"]
+TECH_LEF = os.path.join(os.environ["PLATFORM_DIR"], "lef", "sg13g2_tech.lef")
+
+
+def fail(message):
+    print("partition antennas: " + message, file=sys.stderr)
+    sys.exit(1)
+
+
+def total(entries):
+    return sum(area for area, _ in entries)
+
+
+# AREAS OF THE PARTITION'S PIN NETS
+# Gate area is that of every cell input on the pin's net, memory inputs
+# included; the search stops there. Diffusion is that of the diodes and
+# drivers on the net. The metal is the routed segments' area by layer, via
+# pads left out.
+def wire_areas(net, microns):
+    areas = {}
+    wire = net.getWire()
+    if wire is None:
+        return areas
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                continue
+            layer = box.getTechLayer()
+            area = (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / microns**2
+            areas[layer.getName()] = areas.get(layer.getName(), 0.0) + area
+    return areas
+
+
+db = odb.dbDatabase.create()
+if odb.read_db(db, PARTITION_DB) is None:
+    fail("cannot read " + PARTITION_DB)
+block = db.getChip().getBlock()
+microns = block.getDbUnitsPerMicron()
+levels = {layer.getName(): layer.getRoutingLevel() for layer in db.getTech().getLayers()}
+
+values = {}
+for bterm in block.getBTerms():
+    if bterm.getSigType() not in ("SIGNAL", "CLOCK"):
+        continue
+    net = bterm.getNet()
+    if net is None:
+        fail("pin %s has no net" % bterm.getName())
+    gate = 0.0
+    diffusion = 0.0
+    for iterm in net.getITerms():
+        mterm = iterm.getMTerm()
+        if iterm.isInputSignal() and mterm.hasDefaultAntennaModel():
+            gate += total(mterm.getDefaultAntennaModel().getGateArea())
+        diffusion += total(mterm.getDiffArea())
+    if bterm.getIoType() == "INPUT" and gate == 0.0:
+        fail("input pin %s reaches no gate with an antenna value" % bterm.getName())
+    values[bterm.getName()] = (gate, diffusion, wire_areas(net, microns))
+
+# ABSTRACT WITH ANTENNA VALUES
+# The lines go after each signal pin's USE statement. Every signal pin of
+# the abstract must be a pin of the database, and the reverse.
+def antenna_lines(name):
+    gate, diffusion, metal = values[name]
+    lines = []
+    if gate > 0:
+        lines.append("    ANTENNAGATEAREA %.4f ;" % gate)
+    if diffusion > 0:
+        lines.append("    ANTENNADIFFAREA %.4f ;" % diffusion)
+    for layer in sorted(metal, key=levels.get):
+        lines.append("    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" % (metal[layer], layer))
+    return lines
+
+
+text = open(PARTITION_LEF).read().split("\n")
+output = []
+pin = None
+written = set()
+for line in text:
+    match = re.match(r"\s*PIN (\S+)\s*$", line)
+    if match:
+        pin = match.group(1)
+    if "ANTENNA" in line:
+        fail("the abstract already carries antenna values: " + line.strip())
+    output.append(line)
+    if pin is not None and re.match(r"\s*USE (SIGNAL|CLOCK) ;", line):
+        if pin not in values:
+            fail("abstract pin %s is no signal pin of the database" % pin)
+        output.extend(antenna_lines(pin))
+        written.add(pin)
+    if pin is not None and re.match(r"\s*END %s\s*$" % re.escape(pin), line):
+        pin = None
+missing = sorted(set(values) - written)
+if missing:
+    fail("database pins without a signal pin in the abstract: " + " ".join(missing))
+
+os.makedirs(os.path.dirname(ANTENNA_LEF) or ".", exist_ok=True)
+with open(ANTENNA_LEF, "w") as out:
+    out.write("\n".join(output))
+
+# READ BACK
+# The new abstract is read into an empty database with the kit's
+# technology, and every value must come back as written.
+check = odb.dbDatabase.create()
+odb.read_lef(check, TECH_LEF)
+library = odb.read_lef(check, ANTENNA_LEF)
+if library is None:
+    fail("cannot read back " + ANTENNA_LEF)
+master = check.findMaster("irc_band")
+for name, (gate, diffusion, metal) in values.items():
+    mterm = master.findMTerm(name)
+    read_gate = total(mterm.getDefaultAntennaModel().getGateArea()) if mterm.hasDefaultAntennaModel() else 0.0
+    read_diffusion = total(mterm.getDiffArea())
+    if abs(read_gate - gate) > 1e-4 or abs(read_diffusion - diffusion) > 1e-4:
+        fail("pin %s reads back gate %.4f diffusion %.4f" % (name, read_gate, read_diffusion))
+
+inputs = [name for name in values if values[name][0] > 0]
+print("partition pins with antenna values: %d" % len(values))
+print("pins that reach a gate: %d, largest gate area %.4f um2" % (
+    len(inputs), max(values[name][0] for name in inputs)))
+print("pins with diffusion: %d" % sum(1 for name in values if values[name][1] > 0))
+worst = max(values, key=lambda name: sum(values[name][2].values()))
+print("largest partition metal: %s, %.1f um2" % (worst, sum(values[worst][2].values())))
+print("written: " + ANTENNA_LEF)

@@ -1,0 +1,105 @@
+# PARTITION ANTENNA VALUES
+# Release 1.1's abstract of the partition carries no antenna values, so no
+# check of the top sees a gate behind a partition pin. A copy of the
+# abstract with each pin's gate and diffusion areas and the partition's own
+# wire on the pin's net is written from the routed partition. Release 1.1's
+# abstract and hand-off LEF stay as they are.
+ANTENNA_BAND_DB ?= build/irc_band
+ANTENNA_ABSTRACT ?= build/eco/antenna-abstract/irc_band.lef
+ANTENNA_HANDOFF_SOURCE ?= build/handoff/irc_band/irc_band.lef
+ANTENNA_HANDOFF_LEF ?= build/eco/antenna-handoff/irc_band/irc_band.lef
+ANTENNA_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# partition_antenna SOURCE_LEF TARGET_LEF
+define partition_antenna
+	mkdir -p $(dir $(2))
+	PARTITION_DB=$(ANTENNA_BAND_DB)/6_final.odb PARTITION_LEF=$(1) ANTENNA_LEF=$(2) \
+	  PLATFORM_DIR=$(ANTENNA_PLATFORM_DIR) openroad -python -no_init -exit eco/partition_antenna.py \
+	  > $(2).log 2>&1 || (rm -f $(2); tail -n 20 $(2).log; false)
+	tail -n 5 $(2).log
+endef
+
+$(ANTENNA_ABSTRACT): $(ANTENNA_BAND_DB)/6_final.odb $(ANTENNA_BAND_DB)/abstract/irc_band.lef eco/partition_antenna.py
+	$(call partition_antenna,$(ANTENNA_BAND_DB)/abstract/irc_band.lef,$@)
+
+# The partition's hand-off LEF of release 1.2 is release 1.1's with the
+# same values.
+$(ANTENNA_HANDOFF_LEF): $(ANTENNA_HANDOFF_SOURCE) $(ANTENNA_BAND_DB)/6_final.odb eco/partition_antenna.py
+	$(call partition_antenna,$(ANTENNA_HANDOFF_SOURCE),$@)
+
+.PHONY: partition-antenna-abstract partition-antenna-handoff
+partition-antenna-abstract: $(ANTENNA_ABSTRACT)
+partition-antenna-handoff: $(ANTENNA_HANDOFF_LEF)
+
+# ANTENNA STEP TRIAL
+# The ECO's antenna step on a copy of release 1.1's routed top, then the
+# flow's final stage and stream-out of its result in the same folder.
+ANTENNA_TRIAL ?= build/eco/antenna-trial
+ANTENNA_TRIAL_SOURCE ?= build/irc_top/6_final.odb
+ANTENNA_THREADS ?= 4
+ANTENNA_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=irc_top NUM_CORES=$(ANTENNA_THREADS) RUN_DIR=$(ANTENNA_TRIAL)
+
+.PHONY: antenna-trial antenna-trial-gds
+antenna-trial: $(ANTENNA_ABSTRACT) eco/antenna.tcl
+	mkdir -p $(ANTENNA_TRIAL)/logs
+	cp $(ANTENNA_TRIAL_SOURCE) $(ANTENNA_TRIAL)/7_0_release.odb
+	$(ANTENNA_FLOW) query SCRIPT=eco/antenna.tcl ANTENNA_ECO_INPUT=7_0_release ANTENNA_ECO_OUTPUT=7_1_antenna \
+	  PARTITION_ANTENNA_LEF=$(ANTENNA_ABSTRACT) > $(ANTENNA_TRIAL)/logs/7_1_antenna.log 2>&1 \
+	  || (tail -n 20 $(ANTENNA_TRIAL)/logs/7_1_antenna.log; false)
+	grep -E "^(nets to|round|antenna violations|partition pins over|cells added|nets routed again|antenna step time)" \
+	  $(ANTENNA_TRIAL)/logs/7_1_antenna.log
+
+antenna-trial-gds:
+	$(ANTENNA_FLOW) FINAL_ECO_STAGE=7_1_antenna gds
+
+# STRICTER ANTENNA READING
+# A probe, not a check: the kit's antenna deck with a diode counted only on
+# the levels where it is already joined to the gate, run on STRICT_GDS into
+# STRICT_OUT. The deck is written from the installed kit's at run time, and
+# each of its edits must apply to exactly one line. The listing gives one
+# line a gate shape: its cell and first corner, the first rule over, the
+# final cumulative ratio and the layer that adds most to it.
+STRICT_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_TOP ?= irc_top
+STRICT_THREADS ?= 4
+STRICT_LIMIT ?= 200
+
+.PHONY: strict-antenna
+strict-antenna:
+	test -n "$(STRICT_GDS)" -a -n "$(STRICT_OUT)" || { echo "strict-antenna needs STRICT_GDS and STRICT_OUT"; false; }
+	test -f $(STRICT_GDS)
+	mkdir -p $(STRICT_OUT)
+	sed -e "s|^ *script_dir = .*|script_dir = '$(STRICT_DECK_DIR)'|" \
+	  -e 's/{ var => eval/{ "d" => diode, var => eval/' \
+	  -e 's/area(#{var}) \/ area/area(d) > 0.16 ? 0 : area(#{var}) \/ area/' \
+	  -e "s/put('has_diode', area(d) > 0.16 ? 1 : 0)/put('has_diode', 0)/" \
+	  $(STRICT_DECK_DIR)/antenna.drc > $(STRICT_OUT)/strict.drc
+	test "$$(grep -c "^script_dir = '$(STRICT_DECK_DIR)'$$" $(STRICT_OUT)/strict.drc)" = 1
+	test "$$(grep -c '{ "d" => diode, var => eval' $(STRICT_OUT)/strict.drc)" = 1
+	test "$$(grep -c 'area(d) > 0.16 ? 0 : area(#{var}) / area' $(STRICT_OUT)/strict.drc)" = 1
+	test "$$(grep -c "put('has_diode', 0)" $(STRICT_OUT)/strict.drc)" = 1
+	test "$$(diff $(STRICT_DECK_DIR)/antenna.drc $(STRICT_OUT)/strict.drc | grep -c '^>')" = 4
+	rm -f $(STRICT_OUT)/antenna.lyrdb
+	start=$$(date +%s); \
+	klayout -b -r $(STRICT_OUT)/strict.drc -rd input=$(abspath $(STRICT_GDS)) -rd topcell=$(STRICT_TOP) \
+	  -rd report=$(abspath $(STRICT_OUT))/antenna.lyrdb -rd threads=$(STRICT_THREADS) > $(STRICT_OUT)/strict.log 2>&1 \
+	  || { tail -n 20 $(STRICT_OUT)/strict.log; exit 1; }; \
+	echo "stricter antenna reading of $(STRICT_GDS): $$(( $$(date +%s) - start )) s" | tee $(STRICT_OUT)/time.txt
+	grep -q "<categories>" $(STRICT_OUT)/antenna.lyrdb
+	awk -v limit=$(STRICT_LIMIT) ' \
+	  /<item>/ { rule = ""; cell = ""; gate = ""; delete values } \
+	  /<category>/ { gsub(/.*<category>.?|.?<\/category>.*/, ""); rule = $$0 } \
+	  /<cell>/ { gsub(/.*<cell>|<\/cell>.*/, ""); cell = $$0 } \
+	  /polygon: / { sub(/.*polygon: \(/, ""); sub(/;.*/, ""); gate = $$0 } \
+	  /\[#[a-z0-9_]+\] float: / { name = $$0; sub(/.*\[#/, "", name); sub(/\].*/, "", name); values[name] = $$NF } \
+	  /<\/item>/ { key = cell " " gate; \
+	    if (!(key in first)) { first[key] = rule; order[++count] = key } \
+	    for (name in values) { \
+	      if ((name ~ /^sum_m1_/ || name == "m1_ratio") && values[name] + 0 > total[key] + 0) total[key] = values[name]; \
+	      if (name ~ /^(m[1-5]|tm[12])_ratio$$/ && values[name] + 0 > layer_ratio[key] + 0) { layer_ratio[key] = values[name]; layer[key] = name } } } \
+	  END { over = 0; \
+	    for (i = 1; i <= count; i++) { key = order[i]; \
+	      if (total[key] + 0 >= limit) over++; \
+	      printf "%-40s %-16s ratio %8.2f  largest %-9s %8.2f\n", key, first[key], total[key], layer[key], layer_ratio[key] } \
+	    printf "gate shapes over %d: %d\n", limit, over }' \
+	  $(STRICT_OUT)/antenna.lyrdb | tee $(STRICT_OUT)/gates.txt
