@@ -345,8 +345,8 @@ define step_sequence
 endef
 
 # Release 1.2's branch: the ECO of the routed top, its sign-off (on
-# SIGNOFF_ECO_CORES cores) and the own checks on it. The partition's hand-off
-# LEF with antenna values is written last, from release 1.1's hand-off.
+# SIGNOFF_ECO_CORES cores) and the own checks on it, the hand-off views with
+# the partition's LEF with antenna values among them.
 SIGNOFF_ECO_CORES ?= 6
 .PHONY: signoff-eco signoff-release-11-steps signoff-release-12-steps
 signoff-eco: eco-top
@@ -382,11 +382,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release-11-steps > build/signoff_steps/release-1.1.txt 2>&1 & old=$$!; \
 	$(MAKE) --no-print-directory signoff-release-12-steps > build/signoff_steps/release-1.2.txt 2>&1 & new=$$!; \
 	wait $$old; wait $$new; \
-	if $(MAKE) --no-print-directory partition-antenna-handoff > build/signoff_steps/partition-antenna-handoff.log 2>&1; then \
-	  echo "PASS partition-antenna-handoff"; passed=$$((passed+1)); \
-	else \
-	  echo "FAIL partition-antenna-handoff"; tail -n 5 build/signoff_steps/partition-antenna-handoff.log; failed=$$((failed+1)); \
-	fi; \
 	for list in release-1.1 release-1.2; do \
 	  grep "^PASS \|^FAIL " build/signoff_steps/$$list.txt || { echo "FAIL $$list: no step ran"; failed=$$((failed+1)); }; \
 	  passed=$$((passed + $$(grep -c "^PASS " build/signoff_steps/$$list.txt))); \

@@ -188,10 +188,30 @@ ECO_HANDOFF_MAKE = $(MAKE) --no-print-directory HANDOFF=$(ECO_HANDOFF) \
   HANDOFF_TOP_DB=$(ECO_TOP_DB) HANDOFF_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) \
   HANDOFF_BAND_DB=$(ECO_BAND_DB) HANDOFF_BAND_SIGNOFF=$(ECO_BAND_SIGNOFF)
 
-.PHONY: handoff-eco handoff-bad-eco
-handoff-eco:
+# The partition's views are release 1.1's, but for its LEF, which carries
+# the pins' antenna values in the views that the ECO top's sign-off read
+# and in the hand-off (mk/antenna.mk).
+ECO_PARTITION_VIEWS = build/eco/partition-views
+ECO_HANDOFF_MAKE += HANDOFF_PARTITION_VIEWS=$(ECO_PARTITION_VIEWS)
+ECO_HANDOFF_LEF = $(ECO_HANDOFF)/irc_band/irc_band.lef
+
+.PHONY: handoff-eco handoff-bad-eco eco-partition-views
+eco-partition-views: $(ANTENNA_ABSTRACT)
+	rm -rf $(ECO_PARTITION_VIEWS) && mkdir -p $(ECO_PARTITION_VIEWS)
+	cp $(ECO_BAND_DB)/abstract/irc_band_slow.lib $(ECO_BAND_DB)/abstract/irc_band_typ.lib \
+	  $(ECO_BAND_DB)/abstract/irc_band_fast.lib $(ECO_PARTITION_VIEWS)/
+	cp $(ANTENNA_ABSTRACT) $(ECO_PARTITION_VIEWS)/irc_band.lef
+
+handoff-eco: eco-partition-views
+	$(ECO_HANDOFF_MAKE) $(ECO_HANDOFF_LEF)
+	if ! grep -q ANTENNAGATEAREA $(ECO_HANDOFF_LEF); then \
+	  $(MAKE) --no-print-directory partition-antenna-handoff ANTENNA_HANDOFF_SOURCE=$(ECO_HANDOFF_LEF) \
+	    ANTENNA_HANDOFF_LEF=$(ECO_HANDOFF)/irc_band/antenna/irc_band.lef && \
+	  cp $(ECO_HANDOFF)/irc_band/antenna/irc_band.lef $(ECO_HANDOFF_LEF); \
+	fi
+	grep -q ANTENNAGATEAREA $(ECO_HANDOFF_LEF)
 	$(ECO_HANDOFF_MAKE) handoff
-handoff-bad-eco:
+handoff-bad-eco: eco-partition-views
 	$(ECO_HANDOFF_MAKE) handoff-bad
 
 # ALL OWN CHECKS

@@ -7,6 +7,7 @@ HANDOFF_BAND_DB ?= build/irc_band
 HANDOFF_TOP_DB ?= build/irc_top
 HANDOFF_BAND_SIGNOFF ?= build/signoff/irc_band
 HANDOFF_TOP_SIGNOFF ?= build/signoff/irc_top
+HANDOFF_PARTITION_VIEWS ?= $(HANDOFF_BAND_DB)/abstract
 HANDOFF_THREADS ?= 3
 PYTHON_EXE ?= python3
 
@@ -82,7 +83,7 @@ endef
 # The top is timed against the partition's views that its sign-off read.
 $(eval $(call handoff_level,irc_band,$(HANDOFF_BAND_DB),$(HANDOFF_BAND_SIGNOFF),,--abstract $(HANDOFF_BAND_DB)/abstract))
 $(eval $(call handoff_level,irc_top,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_BAND_DB)/abstract/irc_band_%.lib,\
-  --lef $(HANDOFF)/irc_band/irc_band.lef --partition $(HANDOFF)/irc_band --partition-views $(HANDOFF_BAND_DB)/abstract))
+  --lef $(HANDOFF)/irc_band/irc_band.lef --partition $(HANDOFF)/irc_band --partition-views $(HANDOFF_PARTITION_VIEWS)))
 $(HANDOFF)/irc_top/checks/views.txt: $(HANDOFF)/irc_band/irc_band.lef $(HANDOFF)/irc_band/irc_band.gds
 
 .PHONY: handoff handoff-band handoff-top handoff-bad
@@ -109,7 +110,7 @@ handoff-bad: $(HANDOFF)/irc_band/checks/views.txt $(HANDOFF)/irc_top/checks/view
 	  grep -q "^FAIL $$item:" $(HANDOFF_BAD)/$$fault.txt || { echo "not caught as $$item: $$fault"; exit 1; }; \
 	done < $(HANDOFF_BAD)/expected.txt
 	mkdir -p $(HANDOFF_BAD)/partition_views
-	cp $(HANDOFF_BAND_DB)/abstract/irc_band* $(HANDOFF_BAD)/partition_views/
+	cp $(HANDOFF_PARTITION_VIEWS)/irc_band* $(HANDOFF_BAD)/partition_views/
 	echo "/* stray */" >> $(HANDOFF_BAD)/partition_views/irc_band_fast.lib
 	! $(HANDOFF_CHECK) --lef $(HANDOFF)/irc_band/irc_band.lef --partition $(HANDOFF_BAD)/gds_instance/irc_band \
 	  --partition-views $(HANDOFF_BAD)/partition_views --level irc_top --views $(HANDOFF)/irc_top \

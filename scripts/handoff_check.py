@@ -389,16 +389,24 @@ def main():
         inputs = signoff["inputs"]
         report.note("provenance/verdict", f"sign-off {signoff['name']} ended SIGNOFF {signoff['verdict']}")
 
-        def same_database():
+        # An ECO's sign-off also reads the database it started from, so
+        # the final database is the one in the level's own folder.
+        def final_keys():
             keys = [k for k in inputs if k.endswith("/6_final.odb")]
+            if len(keys) > 1:
+                keys = [k for k in keys if os.path.normpath(os.path.dirname(k)) == os.path.normpath(arguments.database)]
+            return keys
+
+        def same_database():
+            keys = final_keys()
             if len(keys) != 1:
-                return False, f"the sign-off report names {len(keys)} final databases"
+                return False, f"the sign-off report names {len(keys)} final databases in {arguments.database}"
             good = inputs[keys[0]] == digest(os.path.join(arguments.database, "6_final.odb"))
             return good, f"{arguments.database}/6_final.odb {'is' if good else 'is not'} the database that sign-off read as {keys[0]}"
         report.run("provenance/database", same_database)
 
         def same_gds():
-            keys = [k for k in inputs if k.endswith("/6_final.odb")]
+            keys = final_keys()
             key = keys[0][:-len(".odb")] + ".gds" if len(keys) == 1 else None
             if key not in inputs:
                 return False, "the sign-off report names no GDS beside its database"
