@@ -452,5 +452,5 @@ RTL and its gate-level check on the ECO netlist (run eco-12).
        partition pins, that feed several partitions). New flip-flops take an
        existing leaf buffer by load and span with the new flop, no clock cell
        is added and the patch step stops on one. The frozen table holds
-       TopMetal2 only; the record states which layers changed.
+       the wires on TopMetal1 and TopMetal2.
      - ECO sign-off (run eco-12): frozen, goals, clocks; scan-shift-top-eco

@@ -533,3 +533,128 @@ was not inspected). It is listed in
 README as a weakness; the next build of the top needs the partition-input
 diodes joined below the pins' layer, or a layer change near the pin on
 nets that fan out to several partitions.
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS bits 5 and 6 as an ECO of release 1.1's top
+(interface specification, *Sweep status*; run record *Release 1.2 ECO*).
+Release 1.1's bench, cases and model stay as they are and locked; the
+patched bench, model and case copies live in ``eco/`` as patches that
+``make eco-source`` applies to a copy under ``build/eco/src``, and the
+ECO's design file (``eco/design.json``) names that copy.
+
+Bench and cases
+~~~~~~~~~~~~~~~
+
+The patched bench takes its case folder as ``+cases``. Six expected STATUS
+reads of the case copies change, and every stream file stays release 1.1's:
+
+========= ====== ======== ======== =============================================================
+case      cycle  1.1      1.2      why
+========= ====== ======== ======== =============================================================
+mismatch  741    0x07     0x47     running, so SEQ_BUSY is 1
+mismatch  991    0x03     0x43     an update in flight
+registers 495    0x0b     0x4b     SEQ_BUSY
+registers 995    0x0b     0x4b     SEQ_BUSY
+segments  1720   0x01     0x21     entry 1 (SEG_COUNT 2) updated after the boundary at 800
+segments  6397   0x01     0x21     a SEG_COUNT 1 sweep, stopped at 6357
+========= ====== ======== ======== =============================================================
+
+``make eco-check-cases`` holds the copies to what the patched model writes
+and to release 1.1's files, where only STATUS read values may differ, and
+``make eco-check-cases-bad`` shows each rule failing on a broken copy (a
+STATUS value put back, one stream sample changed, an ACCUM value changed).
+``make eco-model-test`` runs the patched model's 17 tests, and
+``make eco-model-test-bad`` fails them with a SEQ_BUSY that ignores the
+update in flight. All four run in CI.
+
+The twelve runs of the design file keep every release 1.1 check. The last
+one, ``+test=status +case=negate``, plays the negate case and then the
+status tests, written from the specification:
+
+- full sweeps with SEG_COUNT of 1, 2 and 512 at SEG_LEN 64, with ACCUM reads
+  raised right after SWEEP_DONE is seen returning the updated entry;
+- SEG_COUNT of 4 rewritten to 2 and to 8 in segment 1;
+- segments shorter than the hold-off of two bands, whose entries stay 0
+  while the bit still sets;
+- a stop while armed (bit 0 and bit 1) and a stop in mid-sweep, each
+  followed by a wait on SEQ_BUSY = 0 and ACCUM reads;
+- STATUS polled across the final boundary from 41 offsets: RUNNING falls,
+  then SEQ_BUSY falls in the cycle in which SWEEP_DONE rises, and no read
+  shows both bits at 0;
+- RUN = 1 written while the final update is in flight;
+- a write of 1 to bit 5 against the set, from 29 offsets;
+- STATUS writes of read-only bits, and ACC_CLEAR with the bit set, refused
+  and accepted;
+- each reset alone with the bit set, and a STATUS read in the first cycle
+  after each (``reg_rst_n`` alone keeps the bit, ``rst_n`` clears it).
+
+The ``registers`` run now also waits on SEQ_BUSY in its clear against the
+last boundary and holds SWEEP_DONE to the outcome. All runs take 6.7 s
+together. On the patched RTL the bench passes 16 of 16 items, coverage is
+891 of 891 lines and 393 of 393 branches, and mutants 29 of 30 and 18 of 20
+in control logic (default draw; with ``--seed 2``, 27 of 30 and 19 of 20,
+where both mutants on SEQ_BUSY were caught by ``reset_reg``). The default
+draw puts no mutant in the changed logic; its three survivors are release
+1.1's own, explained under *Survivors*. Of the second draw's survivors, the
+MU_SHIFT bound turned from 25 to 24 is a gap of the bench (MU_SHIFT 25 is
+never used) that no test closes yet. Sign-off's gate-level check runs the
+twelve runs on the ECO's synthesized and routed netlists (run eco-12).
+
+Twelve faults made by hand in scratch copies of the patched RTL, one for
+each new check (SWEEP_DONE keyed to entry 0 or to the live SEG_COUNT, no set
+on a zero sum, the clear on bit 6, ACC_CLEAR not clearing, SEQ_BUSY equal to
+RUNNING or only while an update is pending, either reset wrong, an update
+judged again at re-arming, the set at the start of the update, band 3
+written one entry off), each failed the bench. A clearing write that wins
+over the set in the same cycle passes it: the ports do not show the cycle in
+which a write is performed, so the rule that the set wins is not tested.
+The ordering checks assume that the cycle in which a request is sampled
+grows with the time it is raised, which the synchronizers give in
+simulation but the specification does not state.
+
+Checks on the ECO top
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-checks`` runs the project's own checks on the ECO top with
+release 1.1's partition, each with its bad input, from the ECO's sign-off
+run: level geometry (utilization pending, as for release 1.1), TopMetal2
+spacing, scan shift through every chain (chains 0 and 1 of ``clk`` one
+flop longer each, 1,263 flops), flat timing at both corners in both modes, four-state reset
+simulation of the patched RTL and of the ECO's synthesized and routed
+netlists, loop latency of the patched RTL, the stream comparison against a
+sky130 reference synthesized from the patched RTL, and the ECO top's
+hand-off views. On run eco-12 every check passed but the hand-off views'
+GDS provenance (39 of 40 items), which failed only because the GDS had been
+streamed again from the same DEF after sign-off read it; the release run
+of release 1.2 repeats them all (run record *Release 1.2 ECO*).
+
+=========================== ==================================================================
+check                       eco-12
+=========================== ==================================================================
+level geometry              every item but utilization (0.446, pending)
+TopMetal2 spacing           pass
+scan shift                  9 chains; 1,263 flops in chains 0 and 1, 1,261 or 1,262 in the
+                            others of ``clk``, 83 on ``reg_clk``; bad inputs caught
+flat timing, slow           func setup +0.005 ns, hold +0.121 ns; shift +2.521 ns, +0.249 ns
+flat timing, fast           func hold +0.082 ns; shift hold +0.082 ns; clocks of 2 ns fail
+four-state reset            patched RTL, synthesized and routed ECO netlists pass; bad copies
+                            fail
+loop latency                11 cycles; a limit of 10 fails
+sky130 stream comparison    97,600 samples, 0 mismatches, 33,888 cycles; bad input fails
+=========================== ==================================================================
+
+In the routed tops of both releases ``scan_out[0]`` and ``scan_out[8]``
+stay unknown after reset in functional mode, because chains 0 and 8 end on
+the register crossing's holding registers, which have no reset (DR-8). The
+four-state check counts ``scan_out`` of the routed netlists as data and
+names it in its output; this is listed in README.
+
+The ECO top of release 1.2 reads the partition's abstract with its pins'
+antenna values, and its antenna step gave ``net6066`` a diode (run record
+*Release 1.2 ECO*). ``make strict-antenna`` now writes the stricter deck at
+run time and lists the gates over the ratio, still as a probe. On the GDS of
+run eco-12 (4 threads, 25 min 39 s) it lists five gates at 200.67 to
+206.45, all inside the partition's own cell, and no longer ``hold3314``.
+The five stay listed in README, since the partition is frozen.

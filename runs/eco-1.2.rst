@@ -104,8 +104,10 @@ metal takes over the ratio. On the patched top it found::
     round 1: antenna violations 0, partition pins over with their own metal 0
 
 ``repair_antennas`` placed the diode of ``net6066`` (``cfg_wdata[28]`` of all
-four partitions) beside ``u_band1``'s pin, joined through Metal3 and Metal4
-below the pin layer. 370 top nets reach partition inputs; 52 of them feed
+four partitions) beside ``u_band1``'s pin; the antenna check then requires a
+ratio of over 40,000 at that pin, that is, it counts the diode as joined at
+Metal4. (In the step's trial on release 1.1's top the diode's route ran
+through Metal3 and Metal4 to the pin, with no Metal5.) 370 top nets reach partition inputs; 52 of them feed
 several partitions, with 150 partition input pins. ``eco/fill.tcl`` then
 puts back 85,913 of the fill cells under their own names; 173 lay under new
 cells, and 64 new fill cells close the gaps.
@@ -122,18 +124,37 @@ top nets that reach partition inputs. They were written after run eco-12a
 and before run eco-12, from inputs that eco-12a did not change, and its
 figures did not enter them.
 
-=============== ============================================================ ========= =========
-figure          bound, and how it is derived                                  bound     eco-12
-=============== ============================================================ ========= =========
-cells_added     45 new cells, one buffer for each of the 58 routed nets they   1,716     47
-                read, one diode for each of the 150 shared partition pins and
-                each net of the patch, fill by sites freed
-cells_removed   16 gates that only the changed inputs read and a buffer on     2,390     16
-                each of their nets, fill under every new cell
-cells_moved     every unchanged cell is locked                                 0         0
-cells_resized   only new cells are sized                                       0         0
-nets_rerouted   nets of the patch (263 at most), the 52 shared nets            578       182
-=============== ============================================================ ========= =========
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 14 14
+
+   * - figure
+     - bound, and how it is derived
+     - bound
+     - eco-12
+   * - cells_added
+     - 45 new cells, one buffer for each of the 58 routed nets they read,
+       one diode for each of the 150 shared partition pins and each net of
+       the patch, fill by sites freed
+     - 1,716
+     - 47
+   * - cells_removed
+     - 16 gates that only the changed inputs read and a buffer on each of
+       their nets, fill under every new cell
+     - 2,390
+     - 16
+   * - cells_moved
+     - every unchanged cell is locked
+     - 0
+     - 0
+   * - cells_resized
+     - only new cells are sized
+     - 0
+     - 0
+   * - nets_rerouted
+     - nets of the patch (263 at most), the 52 shared nets
+     - 578
+     - 182
 
 Sign-off counts neither fill cells nor diodes among the cells added and
 removed.
@@ -170,7 +191,55 @@ The ECO top of run eco-12, each ECO cell a red square: the patch at the
 west end of the south strip by the register bridge and the sequencer, and
 the OR of the bands' answers further east.
 
+The stricter antenna reading
+----------------------------
+
+``make strict-antenna`` writes the stricter reading of the kit's antenna
+deck at run time (a diode counts only on the levels where it is already
+joined) and lists every gate shape over the ratio. It is a probe, not a
+check. On the top's GDS of run eco-12 (4 threads, 25 min 39 s beside other
+runs)::
+
+    irc_band 709.5,832.2        Ant.b_Metal4  ratio 200.67  largest m3_ratio  72.25
+    irc_band 198.02,773.355     Ant.b_Metal4  ratio 200.82  largest m4_ratio 192.69
+    irc_band 193.855,590.435    Ant.b_Metal4  ratio 205.74  largest m4_ratio 110.71
+    irc_band 198.02,290.665     Ant.b_Metal4  ratio 202.81  largest m4_ratio 190.88
+    irc_band 756.755,407.085    Ant.b_Metal4  ratio 206.45  largest m4_ratio  92.24
+    gate shapes over 200: 10
+
+(two shapes each). The five gates lie in the partition's own cell, at
+200.67 to 206.45; the partition is frozen, so they stay. ``hold3314`` on
+``cfg_wdata[28]`` in ``u_band1``, 354.66 in release 1.1's top (run
+release-11-top), is no longer over the ratio.
+
+DRC with the kit's extra rules
+------------------------------
+
+The top's sign-off DRC runs the kit's main rules, as the release bars do for
+a design of over 10,000 cells. The extra rules (latch-up, wells and the
+rest) run on their own, from ``signoff/irc_top_eco_drc.toml``, with
+``--only drc`` into a folder of their own. On the top's GDS of run
+release-11b-top, from a copy of the top's configuration with the extra
+rules on (run drc-11-extra, 4 threads, beside other runs)::
+
+    PASS  drc          3 of 3 items passed, 5591 s
+
+so the extra rules pass on release 1.1's top in 93 min, where an earlier
+top had run over five hours without finishing (run top-final). On the ECO
+top's GDS of run eco-12a, whose DEF run eco-12 rebuilt, with the ECO's own
+configuration (run eco-12-drc, 4 threads, beside other runs)::
+
+    signoff run signoff/irc_top_eco_drc.toml --only drc -j 4 -D top=build/irc_top_eco_run1 --out build/eco/drc-extra/out
+    PASS  drc          3 of 3 items passed, 5354 s
+            note: black boxes, not checked inside: irc_band (passed in build/signoff/irc_band/report.json)
+
+The extra rules pass on the ECO top in 89 min, so no rule needed a fix in
+the ECO. The partition inside is judged by its own sign-off, whose DRC runs
+the extra rules.
+
 What was not run or is open
 ---------------------------
 
-Recorded in the sections below as they complete.
+- The rule that SWEEP_DONE's set wins over a clearing STATUS write in the
+  same cycle is not tested at the ports (verification plan, *Release 1.2*).
+- The top's utilization stays 0.446 (pending row).

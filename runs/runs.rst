@@ -12,7 +12,9 @@ made on files that were changed before they were committed, and which cannot
 be repeated from the history, and "HEAD" the commit that adds the row.
 "sign-off (1)" is a run of the electrical check alone. "GR trial" is the outline trial, a global route of the placement with
 ideal clocks. "sign-off (7)" is a run of seven of sign-off's checks (``--only``), "sign-off (4)"
-of four (slack, clocks, electrical, antenna).
+of four (slack, clocks, electrical, antenna). "DRC extra" is sign-off's DRC
+check alone (``--only drc``) with the kit's extra rules: drc-11-extra on the
+top's GDS of run release-11b-top, eco-12-drc on that of run eco-12a.
 
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 run                       commit  stage        WNS (ns)  TNS (ns)  hold (ns) overflow   DRC          cells      std-cell area (um2)
@@ -89,7 +91,8 @@ release-11b-band          0b0b9ad sign-off     +0.005    0.000     +0.083    0  
 release-11b-top           0b0b9ad sign-off     +2.144    0.000     +0.081    0          0            28,875     497,049
 eco-12a                   none    sign-off     +2.154    0.000     +0.082    0          0            28,908     497,481
 eco-12                    none    sign-off     +2.154    0.000     +0.082    0          0            28,908     497,481
-eco-12-drc                none    DRC extra    n/a       n/a       n/a       n/a        pending      n/a        n/a
+drc-11-extra              0b0b9ad DRC extra    n/a       n/a       n/a       n/a        0            n/a        n/a
+eco-12-drc                0324dad DRC extra    n/a       n/a       n/a       n/a        0            n/a        n/a
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The

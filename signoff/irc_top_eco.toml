@@ -20,11 +20,10 @@ odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
 # DRC
-# The kit's extra rules (latch-up, wells and the rest) had run for over five
-# hours on the top's 8 mm2 without finishing (run top-final), so the top's
-# DRC runs the main rules, as sign-off's release bars do for a design of
-# over 10,000 cells. The partition's own DRC runs the extra rules and
-# passes (run band-rc); the top adds only its strips' cells to them.
+# The kit's extra rules take about 90 minutes on the top at four threads,
+# so they run from signoff/irc_top_eco_drc.toml on their own (run
+# eco-12-drc passed them), and this configuration runs the main rules, as
+# sign-off's release bars do for a design of over 10,000 cells.
 [decks]
 extra_rules = false
 

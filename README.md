@@ -10,47 +10,51 @@ of one hardened partition, `irc_band`, with 14 SRAM macros in all. It is
 ported from sky130 to IHP SG13G2 and closed at 100 MHz. The sky130 build is a
 synthesized reference.
 
-![irc_top routed](runs/irc_top_final_1.1.png)
+![irc_top routed](runs/irc_top_eco_1.2.png)
 
-The routed `irc_top` of release 1.1 (run release-11b-top): the two turned
+The routed `irc_top` of release 1.2 (run eco-12): the two turned
 accumulator memories facing each other in the west column, the four
 partitions in a row with 12.96 um channels, and the south strip with each
-band's error former and error-power unit under its partition.
+band's error former and error-power unit under its partition. The cells
+of the release 1.2 ECO are marked in red.
 
-**Status: release 1.1 is commit 0b0b9ad. Its `make signoff` from a clean
-clone built both levels to GDS and signed both off (runs release-11b-band
-and release-11b-top), with the top within its die-area goal: 6,498,876 um2
-against 6,571,000 um2.** Both sign-off runs end `SIGNOFF PASS` (30 and 31
-checks, DRC, LVS and IR drop included; the top's DRC with the kit's main
-rules), and so do both runs with the release bars (the commands of `make
-release-verdicts`, one level at a time). The project's own checks pass on these databases but
-for the top's level check on its utilization, which is pending. Every
-figure below names its run in the run table; the figures of the release
-runs are those of commit 0b0b9ad. Release 1.0 (commit 79dd55a, runs
-release-band and release-top) signed off the partition and left the top
-8.8% over its die-area goal at 7,147,058 um2.
+**Status: release 1.2 adds STATUS bits SWEEP_DONE and SEQ_BUSY as an ECO of
+release 1.1's routed top (run record *Release 1.2 ECO*). The ECO top ends
+`SIGNOFF PASS` with its own configuration (31 checks, a frozen table
+against release 1.1's top and goals set before the run, run eco-12), and
+so does its run with the release bars. The partition is release 1.1's.**
+The figures of run eco-12 come from the files of commit c753087 (the
+databases rebuild byte for byte). `make signoff` from a clean clone of
+commit c753087, release 1.1's build and the ECO included, is release 1.2's
+release run; until its result is recorded in the run record *Release 1.2
+ECO*, release 1.2 is not a signed-off release. Release 1.1 (commit 0b0b9ad,
+runs release-11b-band and release-11b-top) signed off both levels, the top
+within its die-area goal at 6,498,876 um2; `make` still rebuilds its
+databases, and the ECO starts from them. Every figure below names its run
+in the run table.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.005 ns, top +2.144 ns, at sign-off | release-11b-band, release-11b-top | met |
-| hold, every corner | 50 ps uncertainty | partition +0.083 ns, top +0.081 ns, at sign-off in both modes | release-11b-band, release-11b-top | met |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.005 ns, top +2.154 ns, at sign-off | release-11b-band, eco-12 | met |
+| hold, every corner | 50 ps uncertainty | partition +0.083 ns, top +0.082 ns, at sign-off in both modes | release-11b-band, eco-12 | met |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
-| loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition 0.03%, top 0.09%, at sign-off | release-11b-band, release-11b-top | met |
-| power | none given | partition 16.40 mW, top 87.02 mW with its partitions and memories, in the workload | release-11b-band, release-11b-top | recorded |
-| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-11b-band, release-11b-top | met |
-| utilization | 52% start | partition 0.660 of the free core; top 0.445 | check-levels on release-11b-band and release-11b-top | top open (see pending) |
-| channels between partitions | 30 um at most | 12.96 um, three channels | check-levels on release-11b-top | met |
-| top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels on release-11b-top | met within 10% |
-| cells | about 17,000 per partition and 16,000 top, about 84,000 placed | synthesis 26,944 partition and 23,968 top; placed 26,701 per partition and 28,875 top, 135,679 in all | release-11b-band, release-11b-top | over the estimate (see the plan) |
-| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, 33,888 cycles on all four bands | workload-compare on release-11b-band and release-11b-top | met |
-| functional tests | bench passes | 16 of 16 items on RTL; gate-level runs on both levels' final netlists | release-11b-band, release-11b-top | met |
-| coverage | 90% lines and branches | 100% and 100% at both levels | coverage check in CI | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-11b-band, release-11b-top | met |
+| loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on the patched RTL | met (RTL) |
+| static IR drop | 1.5% per level | partition 0.03%, top 0.09%, at sign-off | release-11b-band, eco-12 | met |
+| power | none given | partition 16.40 mW, top 87.03 mW with its partitions and memories, in the workload | release-11b-band, eco-12 | recorded |
+| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-11b-band, eco-12 | met |
+| utilization | 52% start | partition 0.660 of the free core; top 0.446 | check-levels on release-11b-band and eco-12 | top open (see pending) |
+| channels between partitions | 30 um at most | 12.96 um, three channels | check-levels on eco-12 | met |
+| top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels on eco-12 | met within 10% |
+| cells | about 17,000 per partition and 16,000 top, about 84,000 placed | synthesis 26,944 partition and 23,999 top; placed 26,701 per partition and 28,908 top, 135,712 in all | release-11b-band, eco-12 | over the estimate (see the plan) |
+| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, 33,888 cycles on all four bands, against a sky130 reference synthesized from the patched RTL | workload-compare-eco on eco-12 | met |
+| functional tests | bench passes | 16 of 16 items on the patched RTL; gate-level runs on the ECO's synthesized and routed netlists | eco-12 | met |
+| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches (patched RTL); partition 100% and 100% | ECO coverage run, release-11b-band | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 (patched RTL) | release-11b-band, eco-12 | met |
 
-Release 1.0's figures, for comparison: partition +0.114 ns and +0.003 ns,
+Release 1.1's top (run release-11b-top), for comparison: +2.144 ns, +0.081 ns,
+87.02 mW, 28,875 placed cells. Release 1.0's figures: partition +0.114 ns and +0.003 ns,
 17.00 mW; top +1.687 ns and +0.081 ns, 91.55 mW, 7,147,058 um2 (runs
 release-band and release-top).
 
@@ -58,6 +62,45 @@ release-band and release-top).
 
 Closed:
 
+- release 1.2's change of function, STATUS bits 5 (SWEEP_DONE) and 6
+  (SEQ_BUSY), specified in the interface specification (*Sweep status*,
+  the command table, *Where requests meet*, *Reset rules*) and reviewed
+  (findings ER-1 to ER-5 in the *Lindau-IRC design review*);
+- release 1.2's patches in `eco/` (RTL, model with the case copies, bench
+  with its status tests), applied by `make eco-source` to a copy; release
+  1.1's RTL, bench and cases are unchanged and locked. On the patched RTL
+  the bench passes 16 of 16 items, coverage is 100% of lines and branches,
+  mutants 29 of 30 and 18 of 20, and the case copies and the patched model
+  are checked in CI with their bad inputs;
+- the ECO of release 1.1's routed top (`make eco-top`, run record *Release
+  1.2 ECO*): the changed registers' fan-in cones found by comparing the
+  synthesized netlists and copied into the routed database (43 gates, two
+  flip-flops, two buffers; 16 dead cells removed), the new flops on
+  existing clock leaves and in scan chains 0 and 1, incremental placement
+  with every other cell locked and incremental routing, an antenna step
+  that reads the partition pins' antenna values, fill put back; rebuilt
+  byte for byte from an empty folder (runs eco-12a and eco-12);
+- the ECO top's sign-off (`signoff/irc_top_eco.toml`): `SIGNOFF PASS`, 31
+  checks, with frozen ports, pins, outline, placement, clock tree and
+  TopMetal1 and TopMetal2 wires against release 1.1's top and every goal
+  met, and `SIGNOFF PASS` with the release bars (run eco-12);
+- the partition pins' antenna values: the top's antenna step counts the
+  partitions' input gates, and the net to `cfg_wdata[28]` of all four
+  partitions (354.66 against 200 in release 1.1's stricter reading) got its
+  diode, which the stricter reading of the ECO top's GDS counts (run
+  eco-12); the partition's hand-off LEF of release 1.2 carries the values;
+- the project's own checks on the ECO top (`make eco-checks`, run eco-12):
+  level geometry (but the pending utilization), TopMetal2 spacing, scan
+  shift through every chain, flat timing at both corners in both modes,
+  four-state reset simulation, loop latency (11) and the stream comparison
+  against a sky130 reference synthesized from the patched RTL (97,600
+  samples, 0 mismatches), each with its bad input, and the ECO top's
+  hand-off views (39 of 40 items on eco-12, the GDS provenance item failing
+  because the local GDS had been streamed again after sign-off; see the
+  verification plan);
+- the design specification describes release 1.1's floorplan as the
+  current one, with release 1.0's as history, and the integration notes
+  say how a change after hand-off is made and how the ECO is rebuilt;
 - the specification, review table, verification plan, reference model and
   generated cases;
 - the RTL of both levels with per-kit wrappers (NUM_TAPS = 3), frozen at
@@ -110,31 +153,43 @@ Closed:
   views from the release databases (38 and 40 check items pass; the
   partition's hand-off Liberty equals the view the top was signed off with
   to 0.0 ps at every corner);
-- CI (`make ci`): 19 of 19 steps passed in 11 min 46 s on a clean clone of
-  release commit 0b0b9ad with an empty HOME (8 threads, beside the release
-  run's last steps); later commits change only documents, the reason text
-  of the pending row and a read-only counting script.
+- CI (`make ci`): 24 of 24 steps passed in 16 min 38 s on a clean clone of
+  commit c753087 with an empty HOME (8 threads, beside the release run of
+  release 1.2), the ECO's bench, case and model checks among them.
 
 Open:
 
 - top utilization 0.445 against the starting figure of 0.52, which the
   south strip's routing height sets (pending list); `make signoff` counts
   its level check as failed;
-- the top's DRC without the kit's extra rules (latch-up, wells), which ran
-  over five hours on an earlier top without finishing; the partition's DRC
-  runs them;
+- the top's sign-off DRC runs without the kit's extra rules (latch-up,
+  wells), as the release bars do for a design of this size. Run on its own
+  (`signoff/irc_top_eco_drc.toml`, `--only drc`, 4 threads), the extra rules
+  passed on release 1.1's top GDS in 93 min (run drc-11-extra) and on the
+  ECO top's GDS in 89 min (run eco-12-drc, 4 threads), so the item is open
+  only in that `make signoff` leaves them out for their run time;
 - a thin setup margin in the partition: +0.005 ns on a tap register's
-  fan-out into the conjugate products (runs band-11 and release-11b-band);
+  fan-out into the conjugate products (runs band-11 and release-11b-band),
+  also the worst path of the flat timing of the ECO top;
 - the memory pin-access count was not seen to fail on any bad input (see
   the verification plan), so only the routed layouts show the turned
   memories' pins reached;
 - antenna ratios read without diodes that only a higher metal joins (a
-  stricter reading of the kit's deck, run by hand on the GDS of runs
-  band-11 and release-11-top, see the verification plan): in the top, one
-  gate at 354.66 against 200, a partition's input hold cell in `u_band1`
-  on a top net that feeds all four partitions, whose diode the reading
-  does not count below Metal5; further gates at 200.67 to 206.91, nearly all at turned
-  memories' inputs. The kit's deck and sign-off pass them all;
+  stricter reading of the kit's deck, a probe run by `make strict-antenna`,
+  see the verification plan): the partition's own gates at 200.67 to
+  206.91, at turned memories' inputs, stay, since the partition is frozen;
+  the kit's deck and sign-off pass them;
+- the rule that SWEEP_DONE's set wins over a clearing STATUS write in the
+  same cycle is not tested, since the ports do not show the cycle of a
+  write; a clear that wins passes the bench. An accepted ACC_CLEAR wins over
+  a set in the same cycle, as the interface specification states, so that
+  SWEEP_DONE never claims updates that the clear then erases;
+- `scan_out[0]` and `scan_out[8]` of the routed tops (release 1.1 and 1.2)
+  stay unknown after reset in functional mode, since chains 0 and 8 end on
+  the register crossing's holding registers, which have no reset; the
+  four-state check counts `scan_out` of the routed netlists as data;
+- the bench never sets MU_SHIFT to 25, so a mutant of that bound survives
+  a second draw of the patched top's mutants;
 - the items in `signoff/pending`.
 
 Mutant survivors (each needs a better test, not a design change; the reason
@@ -161,8 +216,11 @@ and mutants on `irc_top`, the loop-latency script and its bad input, the
 partition through placement with its placement check and early sign-off, both
 floorplan checks and the bad input, the top's early sign-off on its
 synthesized netlist, the four-state reset simulation and its bad inputs, and
-the bad inputs of the level and TopMetal2 checks. CI takes the partition's
-views from its placed database, so they are estimates there.
+the bad inputs of the level and TopMetal2 checks, and release 1.2's
+`signoff run --only lock,design,bench` of the ECO configuration on the
+patched copy with the patched model's and cases' checks and their bad
+inputs. CI takes the partition's views from its placed database, so they
+are estimates there.
 
 | target | what it builds |
 | --- | --- |
@@ -171,8 +229,13 @@ views from its placed database, so they are estimates there.
 | `make place-band`, `make place-top` | each level through placement |
 | `make route-band`, `make route-top` | each level to GDS, through the ECO rounds |
 | `make abstract-band` | the partition's LEF and one Liberty per corner, each in its own session |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks (19 steps; 214 min 40 s in release 1.0, 194 min 40 s in release 1.1) |
-| `make release-verdicts` | the sign-off command with the release bars on both levels |
+| `make signoff` | both levels to GDS, the sign-off command on each and the own checks, and release 1.2's ECO branch beside release 1.1's sign-off and checks (214 min 40 s in release 1.0, 194 min 40 s in release 1.1) |
+| `make release-verdicts` | the sign-off command with the release bars on both levels and on the ECO top |
+| `make eco-source` | release 1.2's patched RTL, model, cases and bench in `build/eco/src` |
+| `make eco-top` | the ECO of release 1.1's routed top, to GDS, in `build/irc_top_eco` |
+| `make eco-bench`, `make eco-check-cases`, `make eco-model-test` | sign-off's lock, design and bench checks on the patched copy, and the patched model's checks |
+| `make eco-checks` | the own checks on the ECO top, each with its bad input |
+| `make strict-antenna STRICT_GDS=... STRICT_OUT=...` | the stricter antenna reading of a GDS, a probe |
 | `make synth-sky130-band`, `make synth-sky130-top` | the sky130 reference |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels, and their checks on bad inputs |
 | `make sky130-netlists` | the sky130 reference netlists of both levels |
@@ -200,4 +263,5 @@ must pass.
 - `doc/verification.rst`: testbench runs, the case format and coverage
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/integration.rst`: notes for chip integration and the sky130 reference
-- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`, *Release 1.1* `runs/release-1.1.rst`)
+- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`, *Release 1.1* `runs/release-1.1.rst`, *Release 1.2 ECO* `runs/eco-1.2.rst`)
+- `eco/`: release 1.2's patches and ECO scripts; `signoff/irc_top_eco.toml` is the ECO top's sign-off configuration
