@@ -372,7 +372,12 @@ release 1.1's synthesized and routed top in ``build/irc_top``, which
 4. ``eco/patch.tcl`` applies the plan to release 1.1's ``6_final.odb``. It
    takes out the fill, adds each new register as a scan flip-flop, adds the
    copied gates, moves the changed register inputs to their new nets and
-   removes the gates that then drive nothing, with their diodes.
+   removes the gates that then drive nothing, with their diodes. Each input
+   of a new cell joins the nearest net of its signal (the signal's own net
+   or one behind its repair buffers) that is under the fanout limit of 8.
+   Where every net of a signal is full, a new buffer takes over the nearest
+   load of the nearest net and drives the new cell too. A new gate whose
+   output net spans more than 500 um takes the next drive strength.
 5. Each new flip-flop takes its clock from an existing leaf buffer that
    already clocks registers of the same clock source, drives only scan
    flip-flops and has a load to spare. Of those, the leaf whose span with the new flop is least is taken, and it
@@ -392,7 +397,8 @@ release 1.1's synthesized and routed top in ``build/irc_top``, which
    every partition pin that only the partition's own wire takes over the
    ratio, legalizes only the new diodes and routes only their nets again.
    Release 1.1's abstract is not changed. The partition's hand-off LEF of
-   release 1.2 is release 1.1's with the same antenna values.
+   release 1.2 (``make handoff-eco``, in ``build/handoff/eco``) is release
+   1.1's with the same antenna values.
 8. ``eco/fill.tcl`` puts each fill cell that the patch took out back under
    its own name where no new cell covers it, and fills the remaining gaps
    with new fill cells, so that the base layers differ from release 1.1's
@@ -412,10 +418,14 @@ lock`` still compares release 1.1's bench and cases. The patched top's
 synthesized netlist is its ``files.synth``, and sign-off's equivalence check
 holds the ECO layout to it.
 
-Its ``[frozen]`` table takes release 1.1's final top database as the start.
-Sign-off then compares the ECO top with it and counts the cells added,
-removed, resized and moved and the nets routed again. The base layers can't
-be among the items kept, since the ECO adds cells.
+Its ``[frozen]`` table takes release 1.1's final top database as the start
+and keeps the ports, the pins and their order, the outline, the place of
+every start cell, the clock tree and the wires on TopMetal1 and TopMetal2.
+The cells that the patch removes and the new flip-flops, which are new
+clock sinks, are named as exceptions with their reason. Sign-off counts the
+cells added, removed, resized and moved and the nets routed again, and the
+configuration's goals bound each, from ``eco/goals.py``. The base layers
+can't be among the items kept, since the ECO adds cells.
 
 The top's DRC with the kit's extra rules runs from a configuration of its
 own (``signoff/irc_top_eco_drc.toml``, with ``--only drc``). The project's
