@@ -627,8 +627,9 @@ netlists, loop latency of the patched RTL, the stream comparison against a
 sky130 reference synthesized from the patched RTL, and the ECO top's
 hand-off views. On run eco-12 every check passed but the hand-off views'
 GDS provenance (39 of 40 items), which failed only because the GDS had been
-streamed again from the same DEF after sign-off read it; the release run
-of release 1.2 repeats them all (run record *Release 1.2 ECO*).
+streamed again from the same DEF after sign-off read it. The release run of
+release 1.2 (run release-12-eco) repeated them all, and all passed, the
+hand-off views with 38 and 40 items (run record *Release 1.2 ECO*).
 
 =========================== ==================================================================
 check                       eco-12

@@ -237,6 +237,53 @@ The extra rules pass on the ECO top in 89 min, so no rule needed a fix in
 the ECO. The partition inside is judged by its own sign-off, whose DRC runs
 the extra rules.
 
+The release run
+---------------
+
+Release 1.2 is commit c753087. Runs release-12-band, release-12-top and
+release-12-eco are its ``make signoff`` on a fresh clone of that commit
+with ``build/`` empty at the start, eight threads for every OpenROAD stage,
+six cores for the partition's sign-off beside the top's flow and six for
+the ECO's sign-off. Once the top was routed, release 1.1's sign-off and own
+checks ran beside release 1.2's branch (``make eco-top``, the ECO's
+sign-off and ``make eco-checks``). The command took 3 h 35 min 48 s and
+ended with 37 steps passed and one failed, ``check-levels-top`` on release
+1.1's top utilization, which is in ``signoff/pending``::
+
+    PASS route-band
+    PASS signoff-band
+    PASS route-top
+    release 1.1: signoff-top, check-levels-band, (FAIL) check-levels-top,
+      check-topmetal2, scan-shift-band, scan-shift-top, scan-shift-bad,
+      flat-timing, flat-timing-fast, flat-timing-bad, reset-xprop,
+      loop-latency, workload-compare, workload-compare-bad, handoff,
+      handoff-bad
+    release 1.2: eco-top (1000 s), signoff-eco (1613 s), check-levels-top-eco,
+      check-topmetal2-eco, scan-shift-top-eco, scan-shift-bad-eco,
+      flat-timing-eco, flat-timing-fast-eco, flat-timing-bad-eco,
+      reset-xprop-eco, reset-xprop-bad-eco, loop-latency-eco,
+      loop-latency-bad-eco, workload-compare-eco, workload-compare-bad-eco,
+      handoff-eco (38 and 40 items), handoff-bad-eco
+    signoff: 37 passed, 1 failed
+
+The partition's databases, its three timing views and LEF, and the top's
+synthesized netlist and final DEF are identical (``cmp``) to those of runs
+release-11b-band and release-11b-top, so ``make`` still rebuilds release
+1.1. The ECO's synthesized netlist, plan, final DEF and netlist are
+identical to run eco-12's; its ``.odb`` files differ in internal bytes only,
+as the top's did between the two release 1.1 runs. The ECO's sign-off ended
+``SIGNOFF PASS irc_top_eco: 32 passed`` with every figure of run eco-12 and
+its record. The release bars, with the commands of ``make
+release-verdicts`` run one level at a time on the same build::
+
+    SIGNOFF PASS irc_band: 30 passed; not applicable: frozen, rebuilt, levels, faults     (14 min 53 s, 4 cores)
+    SIGNOFF PASS irc_top: 31 passed; not applicable: frozen, rebuilt, faults              (23 min 27 s, 4 cores)
+    SIGNOFF PASS irc_top_eco: 32 passed; not applicable: rebuilt, faults                  (27 min 59 s, 5 cores)
+
+The ECO top's hand-off views pass 40 items and the partition's 38, the GDS
+provenance item among them, which failed on run eco-12 only because its
+GDS had been streamed again after sign-off.
+
 What was not run or is open
 ---------------------------
 

@@ -92,7 +92,10 @@ release-11b-top           0b0b9ad sign-off     +2.144    0.000     +0.081    0  
 eco-12a                   none    sign-off     +2.154    0.000     +0.082    0          0            28,908     497,481
 eco-12                    none    sign-off     +2.154    0.000     +0.082    0          0            28,908     497,481
 drc-11-extra              0b0b9ad DRC extra    n/a       n/a       n/a       n/a        0            n/a        n/a
-eco-12-drc                0324dad DRC extra    n/a       n/a       n/a       n/a        0            n/a        n/a
+release-12-band           c753087 sign-off     +0.005    0.000     +0.083    0          0            26,701     363,673
+release-12-top            c753087 sign-off     +2.144    0.000     +0.081    0          0            28,875     497,049
+release-12-eco            c753087 sign-off     +2.154    0.000     +0.082    0          0            28,908     497,481
+eco-12-drc                none    DRC extra    n/a       n/a       n/a       n/a        0            n/a        n/a
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -117,4 +120,4 @@ Records
 - *Release 1.0* (release-band, release-top)
 - *Release 1.1 outline* (band-t1 to band-t3, top-t1, top-t2, band-t3-build, band-11, top-11)
 - *Release 1.1* (release-11-band, release-11-top, release-11b-band, release-11b-top)
-- *Release 1.2 ECO* (eco-12a, eco-12, eco-12-drc, drc-11-extra)
+- *Release 1.2 ECO* (eco-12a, eco-12, eco-12-drc, drc-11-extra, release-12-band, release-12-top, release-12-eco)

@@ -12,46 +12,46 @@ synthesized reference.
 
 ![irc_top routed](runs/irc_top_eco_1.2.png)
 
-The routed `irc_top` of release 1.2 (run eco-12): the two turned
+The routed `irc_top` of release 1.2 (run eco-12, whose DEF run release-12-eco rebuilt): the two turned
 accumulator memories facing each other in the west column, the four
 partitions in a row with 12.96 um channels, and the south strip with each
 band's error former and error-power unit under its partition. The cells
 of the release 1.2 ECO are marked in red.
 
-**Status: release 1.2 adds STATUS bits SWEEP_DONE and SEQ_BUSY as an ECO of
-release 1.1's routed top (run record *Release 1.2 ECO*). The ECO top ends
-`SIGNOFF PASS` with its own configuration (31 checks, a frozen table
-against release 1.1's top and goals set before the run, run eco-12), and
-so does its run with the release bars. The partition is release 1.1's.**
-The figures of run eco-12 come from the files of commit c753087 (the
-databases rebuild byte for byte). `make signoff` from a clean clone of
-commit c753087, release 1.1's build and the ECO included, is release 1.2's
-release run; until its result is recorded in the run record *Release 1.2
-ECO*, release 1.2 is not a signed-off release. Release 1.1 (commit 0b0b9ad,
-runs release-11b-band and release-11b-top) signed off both levels, the top
-within its die-area goal at 6,498,876 um2; `make` still rebuilds its
-databases, and the ECO starts from them. Every figure below names its run
-in the run table.
+**Status: release 1.2 is commit c753087. It adds STATUS bits SWEEP_DONE and
+SEQ_BUSY as an ECO of release 1.1's routed top (run record *Release 1.2
+ECO*), and its `make signoff` from a clean clone rebuilt release 1.1's
+databases unchanged, built the ECO top and signed it off (runs
+release-12-band, release-12-top and release-12-eco).** The ECO top ends
+`SIGNOFF PASS` with its own configuration (32 checks, a frozen table against
+release 1.1's top and goals set before the run), and so do all three levels
+with the release bars (30, 31 and 32 checks). The partition is release
+1.1's. The command's only failed step of 38 is release 1.1's top level check
+on its pending utilization. Release 1.1 (commit 0b0b9ad, runs
+release-11b-band and release-11b-top) signed off both levels, the top within
+its die-area goal at 6,498,876 um2. Every figure below names its run in the
+run table; the figures of the runs release-12 are those of commit c753087,
+and run eco-12 gave the same.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.005 ns, top +2.154 ns, at sign-off | release-11b-band, eco-12 | met |
-| hold, every corner | 50 ps uncertainty | partition +0.083 ns, top +0.082 ns, at sign-off in both modes | release-11b-band, eco-12 | met |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.005 ns, top +2.154 ns, at sign-off | release-12-band, release-12-eco | met |
+| hold, every corner | 50 ps uncertainty | partition +0.083 ns, top +0.082 ns, at sign-off in both modes | release-12-band, release-12-eco | met |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on the patched RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition 0.03%, top 0.09%, at sign-off | release-11b-band, eco-12 | met |
-| power | none given | partition 16.40 mW, top 87.03 mW with its partitions and memories, in the workload | release-11b-band, eco-12 | recorded |
-| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-11b-band, eco-12 | met |
-| utilization | 52% start | partition 0.660 of the free core; top 0.446 | check-levels on release-11b-band and eco-12 | top open (see pending) |
-| channels between partitions | 30 um at most | 12.96 um, three channels | check-levels on eco-12 | met |
-| top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels on eco-12 | met within 10% |
-| cells | about 17,000 per partition and 16,000 top, about 84,000 placed | synthesis 26,944 partition and 23,999 top; placed 26,701 per partition and 28,908 top, 135,712 in all | release-11b-band, eco-12 | over the estimate (see the plan) |
-| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, 33,888 cycles on all four bands, against a sky130 reference synthesized from the patched RTL | workload-compare-eco on eco-12 | met |
-| functional tests | bench passes | 16 of 16 items on the patched RTL; gate-level runs on the ECO's synthesized and routed netlists | eco-12 | met |
-| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches (patched RTL); partition 100% and 100% | ECO coverage run, release-11b-band | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 (patched RTL) | release-11b-band, eco-12 | met |
+| static IR drop | 1.5% per level | partition 0.03%, top 0.09%, at sign-off | release-12-band, release-12-eco | met |
+| power | none given | partition 16.40 mW, top 87.03 mW with its partitions and memories, in the workload | release-12-band, release-12-eco | recorded |
+| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-12-band, release-12-eco | met |
+| utilization | 52% start | partition 0.660 of the free core; top 0.446 | check-levels on release-12-band and release-12-eco | top open (see pending) |
+| channels between partitions | 30 um at most | 12.96 um, three channels | check-levels on release-12-eco | met |
+| top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels on release-12-eco | met within 10% |
+| cells | about 17,000 per partition and 16,000 top, about 84,000 placed | synthesis 26,944 partition and 23,999 top; placed 26,701 per partition and 28,908 top, 135,712 in all | release-12-band, release-12-eco | over the estimate (see the plan) |
+| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, 33,888 cycles on all four bands, against a sky130 reference synthesized from the patched RTL | workload-compare-eco on release-12-eco | met |
+| functional tests | bench passes | 16 of 16 items on the patched RTL; gate-level runs on the ECO's synthesized and routed netlists | release-12-eco | met |
+| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches (patched RTL); partition 100% and 100% | ECO coverage run, release-12-band | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 (patched RTL) | release-12-band, release-12-eco | met |
 
 Release 1.1's top (run release-11b-top), for comparison: +2.144 ns, +0.081 ns,
 87.02 mW, 28,875 placed cells. Release 1.0's figures: partition +0.114 ns and +0.003 ns,
@@ -83,21 +83,22 @@ Closed:
 - the ECO top's sign-off (`signoff/irc_top_eco.toml`): `SIGNOFF PASS`, 31
   checks, with frozen ports, pins, outline, placement, clock tree and
   TopMetal1 and TopMetal2 wires against release 1.1's top and every goal
-  met, and `SIGNOFF PASS` with the release bars (run eco-12);
+  met, and `SIGNOFF PASS` with the release bars (runs eco-12 and
+  release-12-eco);
 - the partition pins' antenna values: the top's antenna step counts the
   partitions' input gates, and the net to `cfg_wdata[28]` of all four
   partitions (354.66 against 200 in release 1.1's stricter reading) got its
   diode, which the stricter reading of the ECO top's GDS counts (run
   eco-12); the partition's hand-off LEF of release 1.2 carries the values;
-- the project's own checks on the ECO top (`make eco-checks`, run eco-12):
+- the project's own checks on the ECO top (`make eco-checks`, runs eco-12
+  and release-12-eco):
   level geometry (but the pending utilization), TopMetal2 spacing, scan
   shift through every chain, flat timing at both corners in both modes,
   four-state reset simulation, loop latency (11) and the stream comparison
   against a sky130 reference synthesized from the patched RTL (97,600
-  samples, 0 mismatches), each with its bad input, and the ECO top's
-  hand-off views (39 of 40 items on eco-12, the GDS provenance item failing
-  because the local GDS had been streamed again after sign-off; see the
-  verification plan);
+  samples, 0 mismatches), each with its bad input, and the hand-off views
+  of release 1.2 (38 and 40 items in run release-12-eco, the partition's LEF
+  with its pins' antenna values);
 - the design specification describes release 1.1's floorplan as the
   current one, with release 1.0's as history, and the integration notes
   say how a change after hand-off is made and how the ECO is rebuilt;
@@ -188,6 +189,9 @@ Open:
   stay unknown after reset in functional mode, since chains 0 and 8 end on
   the register crossing's holding registers, which have no reset; the
   four-state check counts `scan_out` of the routed netlists as data;
+- the ECO's two steps (patch and antenna repair) have their bounds derived
+  one by one (`eco/goals.py`), but sign-off measures the ECO as a whole, so
+  its goals bound the sums of the two steps' cells and nets;
 - the bench never sets MU_SHIFT to 25, so a mutant of that bound survives
   a second draw of the patched top's mutants;
 - the items in `signoff/pending`.
@@ -229,7 +233,7 @@ are estimates there.
 | `make place-band`, `make place-top` | each level through placement |
 | `make route-band`, `make route-top` | each level to GDS, through the ECO rounds |
 | `make abstract-band` | the partition's LEF and one Liberty per corner, each in its own session |
-| `make signoff` | both levels to GDS, the sign-off command on each and the own checks, and release 1.2's ECO branch beside release 1.1's sign-off and checks (214 min 40 s in release 1.0, 194 min 40 s in release 1.1) |
+| `make signoff` | both levels to GDS, the sign-off command on each and the own checks, and release 1.2's ECO branch beside release 1.1's sign-off and checks (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s and 38 steps in release 1.2) |
 | `make release-verdicts` | the sign-off command with the release bars on both levels and on the ECO top |
 | `make eco-source` | release 1.2's patched RTL, model, cases and bench in `build/eco/src` |
 | `make eco-top` | the ECO of release 1.1's routed top, to GDS, in `build/irc_top_eco` |
