@@ -81,7 +81,8 @@ Closed:
   that reads the partition pins' antenna values, fill put back; rebuilt
   byte for byte from an empty folder (runs eco-12a and eco-12);
 - the ECO top's sign-off (`signoff/irc_top_eco.toml`): `SIGNOFF PASS`, 31
-  checks, with frozen ports, pins, outline, placement, clock tree and
+  checks in run eco-12, which wrote its record, and 32 in run
+  release-12-eco, with frozen ports, pins, outline, placement, clock tree and
   TopMetal1 and TopMetal2 wires against release 1.1's top and every goal
   met, and `SIGNOFF PASS` with the release bars (runs eco-12 and
   release-12-eco);
@@ -154,13 +155,15 @@ Closed:
   views from the release databases (38 and 40 check items pass; the
   partition's hand-off Liberty equals the view the top was signed off with
   to 0.0 ps at every corner);
-- CI (`make ci`): 24 of 24 steps passed in 16 min 38 s on a clean clone of
-  commit c753087 with an empty HOME (8 threads, beside the release run of
-  release 1.2), the ECO's bench, case and model checks among them.
+- CI (`make ci`): 24 of 24 steps passed on clean clones with an empty HOME,
+  in 16 min 38 s on commit c753087 (8 threads, beside the release run of
+  release 1.2) and in 11 min 55 s on commit 7121412, the ECO's bench,
+  case and model checks among them; the last commit changes README alone.
 
 Open:
 
-- top utilization 0.445 against the starting figure of 0.52, which the
+- top utilization 0.445 in release 1.1 and 0.446 in release 1.2 against
+  the starting figure of 0.52, which the
   south strip's routing height sets (pending list); `make signoff` counts
   its level check as failed;
 - the top's sign-off DRC runs without the kit's extra rules (latch-up,
