@@ -298,13 +298,18 @@ def check_quiet(case, result):
                                    % (case.name, boundary, op.start))
 
 
+def recorded(case, result):
+    ops = case.pre + case.mid + case.post
+    return [value & op.mask for op, value in zip(ops, result.reads) if op.kind == 'R']
+
+
 def simulate(case):
     # Transfers are timed early and late to show that no result hangs on their timing
     result = run(case, 40, False)
     check_quiet(case, result)
     for transfer, late in ((150, True), (90, False)):
         other = run(case, transfer, late)
-        if other.det != result.det or other.reads != result.reads:
+        if other.det != result.det or recorded(case, other) != recorded(case, result):
             raise RuntimeError('%s: result depends on transfer timing' % case.name)
     return result
 

@@ -4,6 +4,7 @@ TAP_WIDTH = 18
 BANK_ENTRIES = 512
 INIT_CYCLES = 512
 CLEAR_CYCLES = 512
+UPDATE_CYCLES = 14       # boundary to the update's last write, band 3 into memory B
 WINDOW = 7
 HALF_BAND = (-1, 0, 9, 16, 9, 0, -1)
 WORD_MASK = 0xFFFFFFFF
@@ -425,6 +426,7 @@ class Boundary:
         self.start_entry = None if final else segment % seg_count
         self.next_entry = (segment + 1) % seg_count
         self.ending_entry = self.store_entry
+        self.sweep_end = self.store_entry == seg_count - 1
 
 
 class Sequencer:
@@ -494,6 +496,8 @@ class IrcTop:
         self.mismatch = False
         self.cmd_error = False
         self.clear_until = 0
+        self.clear_waiting = False
+        self.sweep_done = False
         self.delays = [1] * BANDS       # top copy for the hold-off
 
         # ERROR POWER
@@ -509,7 +513,16 @@ class IrcTop:
 
     @property
     def clear_busy(self):
-        return self.cycle < self.clear_until
+        return self.clear_waiting or self.cycle < self.clear_until
+
+    def update_within(self, cycles):
+        return any(b.ending is not None and b.cycle + cycles > self.cycle for b in self.recent)
+
+    # SEQ_BUSY falls when the update's last write has been taken by the
+    # memories, in the cycle in which SWEEP_DONE can be set.
+    @property
+    def seq_busy(self):
+        return self.sequencer.state != Sequencer.IDLE or self.update_within(UPDATE_CYCLES)
 
     # CLOCK
 
@@ -528,11 +541,14 @@ class IrcTop:
         for boundary in self.recent:
             if boundary.cycle + 1 == previous:
                 strobe = True
-            if boundary.cycle + 3 == edge and boundary.ending is not None:
+            if boundary.cycle + UPDATE_CYCLES == edge and boundary.ending is not None:
                 self.accumulate(boundary)
             if boundary.cycle + 4 == edge:
                 swap = (boundary.store_entry, boundary.start_entry, boundary.next_entry)
-        self.recent = [b for b in self.recent if b.cycle + 4 > edge]
+        self.recent = [b for b in self.recent if b.cycle + UPDATE_CYCLES > edge]
+        if self.clear_waiting and not self.update_within(UPDATE_CYCLES):
+            self.clear_waiting = False
+            self.clear_accumulators(edge)
         segment = self.sequencer.active
         mismatch = self.mismatch
         init_done = self.init_done
@@ -580,6 +596,13 @@ class IrcTop:
         entry = self.accumulators[boundary.ending_entry]
         for k in range(BANDS):
             entry[k] = min(entry[k] + sums[k], WORD_MASK)
+        if boundary.sweep_end:
+            self.sweep_done = True
+
+    def clear_accumulators(self, cycle):
+        self.accumulators = [[0] * BANDS for _ in range(BANK_ENTRIES)]
+        self.clear_until = cycle + CLEAR_CYCLES
+        self.sweep_done = False
 
     # REGISTER PORT
 
@@ -604,8 +627,13 @@ class IrcTop:
                     sequencer.stop = True
             if data & 2:
                 if sequencer.state == Sequencer.IDLE and self.init_done and not self.clear_busy:
-                    self.accumulators = [[0] * BANDS for _ in range(BANK_ENTRIES)]
-                    self.clear_until = self.cycle + CLEAR_CYCLES
+                    # A clear behind the final boundary starts once that
+                    # update is written, so the update cannot set SWEEP_DONE
+                    # again over cleared entries.
+                    if self.update_within(UPDATE_CYCLES):
+                        self.clear_waiting = True
+                    else:
+                        self.clear_accumulators(self.cycle)
                 else:
                     self.cmd_error = True
         elif address == STATUS:
@@ -613,6 +641,8 @@ class IrcTop:
                 self.mismatch = False
             if data & 8:
                 self.cmd_error = False
+            if data & 0x20:
+                self.sweep_done = False
         elif address == SEG_LEN:
             sequencer.seg_len_register = max(data & 0xFFFF, 64)
         elif address == SEG_COUNT:
@@ -646,7 +676,9 @@ class IrcTop:
                     | int(sequencer.state != Sequencer.IDLE) << 1
                     | int(self.mismatch) << 2
                     | int(self.cmd_error) << 3
-                    | int(self.clear_busy) << 4)
+                    | int(self.clear_busy) << 4
+                    | int(self.sweep_done) << 5
+                    | int(self.seq_busy) << 6)
         if address == SEG_LEN:
             return sequencer.seg_len_register
         if address == SEG_COUNT:

@@ -6,8 +6,14 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from irc_model import (BANDS, ErrorFormer, IrcTop, Statistics, join_sample, pack_taps,
-                       rotate_plus_j, signed, unpack_taps)
+from irc_model import (BANDS, CTRL, DELAY, INIT_CYCLES, SEG_COUNT, SEG_LEN, STATUS, UPDATE_CYCLES,
+                       ErrorFormer, IrcTop, Statistics, accum_address, band_address, join_sample,
+                       pack_taps, rotate_plus_j, signed, unpack_taps)
+
+RUNNING = 0x02
+CLEAR_BUSY = 0x10
+SWEEP_DONE = 0x20
+SEQ_BUSY = 0x40
 
 
 def feed_window(differences):
@@ -70,6 +76,160 @@ def check_tap_word():
             and loaded_q == [w & ~3 for w in w_q])
 
 
+# SWEEP_DONE AND SEQ_BUSY
+
+class Sweep:
+    """A top after init with random samples on every band and a STATUS trace."""
+
+    def __init__(self, seg_len, seg_count, seed=1):
+        self.top = IrcTop()
+        self.random = random.Random(seed)
+        self.trace = {}
+        self.idle(INIT_CYCLES + 4)
+        self.top.write(SEG_LEN, seg_len)
+        self.top.write(SEG_COUNT, seg_count)
+
+    def status(self):
+        return self.top.read(STATUS)
+
+    def idle(self, count):
+        for _ in range(count):
+            self.top.clock()
+            self.trace[self.top.cycle] = self.status()
+
+    def traffic(self, count):
+        for _ in range(count):
+            self.top.clock(0xF, [self.random.getrandbits(32) for _ in range(BANDS)])
+            self.trace[self.top.cycle] = self.status()
+
+    def first_set(self, bit, since=0):
+        return min((cycle for cycle, value in self.trace.items() if cycle >= since and value & bit),
+                   default=None)
+
+    def boundary(self, number):
+        return self.top.boundaries[number].cycle
+
+    def entry(self, entry):
+        return [self.top.read(accum_address(entry, k)) for k in range(BANDS)]
+
+
+def check_full_sweep(seg_count, seg_len=64):
+    # Boundary n ends segment n - 1, so boundary SEG_COUNT writes the last entry
+    sweep = Sweep(seg_len, seg_count)
+    sweep.top.write(CTRL, 1)
+    sweep.traffic(seg_len * seg_count + 40)
+    done_at = sweep.boundary(seg_count) + UPDATE_CYCLES
+    if sweep.first_set(SWEEP_DONE) != done_at:
+        return False
+    if any(not value & SEQ_BUSY for cycle, value in sweep.trace.items() if cycle > sweep.boundary(0)):
+        return False
+
+    # The last entry must hold its update once the bit reads 1, and not before
+    before = Sweep(seg_len, seg_count)
+    before.top.write(CTRL, 1)
+    before.traffic(done_at - 1 - before.top.cycle)
+    last = before.entry(seg_count - 1)
+    before.traffic(1)
+    return before.status() & SWEEP_DONE and before.entry(seg_count - 1) != last
+
+
+def check_count_written_while_running(written):
+    # SEG_COUNT as taken at arming decides the last entry
+    sweep = Sweep(100, 4)
+    sweep.top.write(CTRL, 1)
+    sweep.traffic(150)
+    sweep.top.write(SEG_COUNT, written)
+    sweep.traffic(4 * 100 + 40 - 150)
+    return sweep.first_set(SWEEP_DONE) == sweep.boundary(4) + UPDATE_CYCLES
+
+
+def check_short_segment():
+    # Band 1's DELAY of 1024 puts error former 0 in hold-off for the whole segment
+    sweep = Sweep(64, 1)
+    sweep.top.write(band_address(1, DELAY), 1024)
+    sweep.top.write(CTRL, 1)
+    sweep.traffic(64 + 40)
+    entry = sweep.entry(0)
+    return entry[0] == 0 and entry[2] != 0 and sweep.first_set(SWEEP_DONE) == sweep.boundary(1) + UPDATE_CYCLES
+
+
+def check_stop_while_armed():
+    sweep = Sweep(64, 2)
+    sweep.top.write(CTRL, 1)
+    sweep.idle(20)
+    armed = sweep.status()
+    sweep.top.write(CTRL, 0)
+    stopped = sweep.status()
+    sweep.traffic(200)
+    return (armed & (RUNNING | SEQ_BUSY) == RUNNING | SEQ_BUSY
+            and stopped & (RUNNING | SEQ_BUSY | SWEEP_DONE) == 0
+            and sweep.first_set(SEQ_BUSY | SWEEP_DONE, since=sweep.top.cycle - 199) is None)
+
+
+def check_stop_in_mid_sweep():
+    # The final boundary writes entry 0 of three, so SWEEP_DONE stays 0
+    sweep = Sweep(200, 3)
+    sweep.top.write(CTRL, 1)
+    sweep.traffic(100)
+    sweep.top.write(CTRL, 0)
+    sweep.traffic(150)
+    final = sweep.boundary(1)
+    written = final + UPDATE_CYCLES
+    for cycle in range(final - 5, written + 5):
+        value = sweep.trace[cycle]
+        if bool(value & SEQ_BUSY) != (cycle < written) or value & SWEEP_DONE:
+            return False
+        if bool(value & RUNNING) != (cycle <= final):
+            return False
+    entry = sweep.entry(0)
+    sweep.idle(600)
+    return entry == sweep.entry(0) and entry != [0] * BANDS
+
+
+def check_set_against_clear(clear_before):
+    # A write of 1 to bit 5 in the cycle of the set leaves the bit set
+    sweep = Sweep(64, 1)
+    sweep.top.write(CTRL, 1)
+    sweep.traffic(20)
+    done_at = sweep.boundary(0) + 64 + UPDATE_CYCLES
+    sweep.traffic(done_at - clear_before - sweep.top.cycle)
+    sweep.top.write(STATUS, SWEEP_DONE)
+    sweep.traffic(1)
+    return bool(sweep.status() & SWEEP_DONE) == (clear_before == 1)
+
+
+def check_acc_clear():
+    # Bit set, sequencer stopped, then an accepted ACC_CLEAR
+    sweep = Sweep(64, 1)
+    sweep.top.write(CTRL, 1)
+    sweep.traffic(100)
+    sweep.top.write(CTRL, 0)
+    sweep.traffic(100)
+    if not sweep.status() & SWEEP_DONE:
+        return False
+    sweep.top.write(CTRL, 2)
+    return sweep.status() & (SWEEP_DONE | CLEAR_BUSY) == CLEAR_BUSY
+
+
+def check_acc_clear_behind_update(after):
+    # A clear written before the final update is written waits for it and
+    # starts in the cycle of its last write, so the entry reads zero and
+    # SWEEP_DONE, set by the update, reads 0 from then on
+    sweep = Sweep(64, 1)
+    sweep.top.write(CTRL, 1)
+    sweep.traffic(100)
+    sweep.top.write(CTRL, 0)
+    final = sweep.boundary(0) + 2 * 64
+    sweep.traffic(final + after - sweep.top.cycle)
+    if sweep.status() & RUNNING or bool(sweep.status() & SEQ_BUSY) != (after < UPDATE_CYCLES):
+        return False
+    sweep.top.write(CTRL, 2)
+    sweep.idle(max(after, UPDATE_CYCLES - 1) + 1 - after)
+    cleared = sweep.status() & SWEEP_DONE == 0
+    sweep.idle(600)
+    return cleared and sweep.status() & (SWEEP_DONE | CLEAR_BUSY | SEQ_BUSY) == 0 and sweep.entry(0) == [0] * BANDS
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--expect-error', type=int, default=146,
@@ -79,7 +239,20 @@ def main():
     checks = [('FIR pass-through with zero taps', check_pass_through),
               ('hand-computed error former output', lambda: check_error_former(arguments.expect_error)),
               ('half-band unity DC gain', check_half_band_gain),
-              ('tap word packing', check_tap_word)]
+              ('tap word packing', check_tap_word),
+              ('SWEEP_DONE after a sweep of 1', lambda: check_full_sweep(1)),
+              ('SWEEP_DONE after a sweep of 2', lambda: check_full_sweep(2)),
+              ('SWEEP_DONE after a sweep of 512', lambda: check_full_sweep(512)),
+              ('SEG_COUNT of 4 written to 2 while running', lambda: check_count_written_while_running(2)),
+              ('SEG_COUNT of 4 written to 8 while running', lambda: check_count_written_while_running(8)),
+              ('last segment shorter than a hold-off', check_short_segment),
+              ('stop while armed', check_stop_while_armed),
+              ('stop in mid-sweep, SEQ_BUSY until the update', check_stop_in_mid_sweep),
+              ('SWEEP_DONE cleared in the cycle of its set', lambda: check_set_against_clear(1)),
+              ('SWEEP_DONE cleared after its set', lambda: check_set_against_clear(0)),
+              ('ACC_CLEAR with SWEEP_DONE set', check_acc_clear),
+              ('ACC_CLEAR behind the final update', lambda: check_acc_clear_behind_update(1)),
+              ('ACC_CLEAR with SEQ_BUSY just fallen', lambda: check_acc_clear_behind_update(UPDATE_CYCLES - 1))]
     failed = 0
     for name, check in checks:
         ok = check()

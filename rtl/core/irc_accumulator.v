@@ -11,6 +11,7 @@ module irc_accumulator (
   output reg        init_done,
   output reg        clear_busy,
   output            busy,          // boundary update in progress
+  output            final_write,   // band 3's write of an update at the memories
   input             read_request,
   input      [8:0]  read_entry,
   input      [1:0]  read_band,
@@ -190,6 +191,10 @@ module irc_accumulator (
   end
 
   assign busy = update_north || updating;
+
+  // Band 3's write is the only write to memory B that leaves the lower half
+  // unchanged. The memories take it at the next edge.
+  assign final_write = ram_enable_b && ram_write && !ram_mask_low;
 
   // The word in the arrival register is the one after the word in the north
   // register.

@@ -15,6 +15,8 @@ module irc_reg_bridge (
   input              init_done,
   input              clear_busy,
   input              update_pending,  // a boundary update of the accumulators in flight
+  input              sweep_end,       // the last entry's update written
+  input              update_writing,  // an update's last write at the memories
   output             clear_start,
 
   input              seq_idle,
@@ -55,6 +57,7 @@ module irc_reg_bridge (
   reg  [31:0]  capture_wdata;
   reg  [15:0]  seg_len_code;    // SEG_LEN with bit 8 inverted
   reg          cmd_error;
+  reg          sweep_done;
   reg  [3:0]   band_ack;
   wire [127:0] band_rdata;
   reg  [31:0]  top_value;
@@ -216,10 +219,12 @@ module irc_reg_bridge (
   end
 
   // READ DATA
+  wire seq_busy = !seq_idle || update_pending || update_writing;
+
   always @(*) begin
     case (capture_addr[2:0])
       3'd0: top_value = {31'd0, run_enable};
-      3'd1: top_value = {27'd0, clear_busy, cmd_error, mismatch, !seq_idle, init_done};
+      3'd1: top_value = {25'd0, seq_busy, sweep_done, clear_busy, cmd_error, mismatch, !seq_idle, init_done};
       3'd2: top_value = {16'd0, seg_len};
       3'd3: top_value = {22'd0, {1'b0, seg_last_entry} + 10'd1};
       3'd4: top_value = {23'd0, seg_entry};
@@ -285,6 +290,20 @@ module irc_reg_bridge (
       cmd_error <= 1'b1;
     end else if (status_write && capture_wdata[3]) begin
       cmd_error <= 1'b0;
+    end
+  end
+
+  // An accepted clear wins over a set in the same cycle, because its pass
+  // starts after that update and zeroes the entry again.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_done <= 1'b0;
+    end else if (clear_start) begin
+      sweep_done <= 1'b0;
+    end else if (sweep_end) begin
+      sweep_done <= 1'b1;
+    end else if (status_write && capture_wdata[5]) begin
+      sweep_done <= 1'b0;
     end
   end
 

@@ -21,7 +21,8 @@ module irc_sequencer (
   output reg        power_boundary,  // P+4, error power
   output reg        power_store,
   output reg        power_active,
-  output            update_pending
+  output            update_pending,
+  output reg        last_update      // the update in flight is of entry last_entry
 );
 
   reg  [15:0] count;
@@ -197,6 +198,17 @@ module irc_sequencer (
   end
 
   assign update_pending = store_1 || update;
+
+  // The entry is compared in the cycle after the boundary, because an arming
+  // from the next cycle on can change last_entry while the update is still
+  // on its way to the memories.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_update <= 1'b0;
+    end else if (store_1) begin
+      last_update <= (store_entry == last_entry);
+    end
+  end
 
   // PARTITION PORTS
   always @(posedge clk or negedge rst_n) begin

@@ -61,6 +61,7 @@ module irc_top (
   wire         clear_busy;
   wire         clear_start;
   wire         accum_busy;
+  wire         final_write;
   wire         accum_read;
   wire [8:0]   accum_entry;
   wire [1:0]   accum_band;
@@ -85,6 +86,7 @@ module irc_top (
   wire         power_store;
   wire         power_active;
   wire         update_pending;
+  wire         last_update;
 
   wire [3:0]   negate;
   wire [39:0]  delay_minus_one;
@@ -557,6 +559,7 @@ module irc_top (
     .init_done    (init_done),
     .clear_busy   (clear_busy),
     .busy         (accum_busy),
+    .final_write  (final_write),
     .read_request (accum_read),
     .read_entry   (accum_entry),
     .read_band    (accum_band),
@@ -587,7 +590,8 @@ module irc_top (
     .power_boundary (power_boundary),
     .power_store    (power_store),
     .power_active   (power_active),
-    .update_pending (update_pending)
+    .update_pending (update_pending),
+    .last_update    (last_update)
   );
 
   // REGISTER PORT
@@ -624,6 +628,8 @@ module irc_top (
     .init_done       (init_done),
     .clear_busy      (clear_busy),
     .update_pending  (update_pending || accum_busy),
+    .sweep_end       (last_update && final_write),
+    .update_writing  (final_write),
     .clear_start     (clear_start),
     .seq_idle        (!armed && !running),
     .run_enable      (run_enable),
