@@ -65,8 +65,13 @@ $(RUN_DIR)/2_4_scan.odb: $(RUN_DIR)/2_3_pins.odb flow/scripts/scan_replace.tcl
 $(RUN_DIR)/2_5_pdn.odb: $(RUN_DIR)/2_4_scan.odb $(call level_file,pdn.tcl)
 	$(call stage,2_5_pdn,$(call level_file,pdn.tcl))
 
+# SPARE CELLS
+# Spare groups are fixed on the level's grid before global placement.
+$(RUN_DIR)/2_6_spares.odb: $(RUN_DIR)/2_5_pdn.odb flow/scripts/spares.tcl flow/$(LEVEL)/config.mk
+	$(call stage,2_6_spares,flow/scripts/spares.tcl)
+
 # PLACEMENT
-$(RUN_DIR)/3_1_global.odb: $(RUN_DIR)/2_5_pdn.odb flow/scripts/global_place.tcl $(foreach f,units.tcl units_after.tcl,$(wildcard $(call level_file,$(f))))
+$(RUN_DIR)/3_1_global.odb: $(RUN_DIR)/2_6_spares.odb flow/scripts/global_place.tcl $(foreach f,units.tcl units_after.tcl,$(wildcard $(call level_file,$(f))))
 	$(call stage,3_1_global,flow/scripts/global_place.tcl)
 
 $(RUN_DIR)/3_2_chains.odb: $(RUN_DIR)/3_1_global.odb flow/scripts/scan_chains.tcl

@@ -53,6 +53,17 @@ export MAX_ROUTING_LAYER = Metal5
 # SCAN
 export SCAN_CHAINS = 2
 
+# SPARE CELLS
+# Boxes in um with columns and rows of groups (plan, *Spare cells*): the
+# centre column, the strip under the delay line, the column east of it, and
+# a second, offset grid over the configuration registers. Groups are added
+# wherever a row lies further than SPARE_REACH from one.
+export SPARE_GRID = {221.73 11.34 693.63 815.82 4 6} {10.08 815.82 905.28 921.22 8 1} \
+  {715.57 921.22 905.28 1326.78 2 3} {398.7 78.4 634.7 346.6 2 2}
+export SPARE_ROW_WIDTH = 40
+export SPARE_REACH = 145
+export SPARE_CLOCK = clk
+
 # CLOCK TREE
 export CLOCK_PORT_BUF = sg13g2_buf_16
 
@@ -61,7 +72,17 @@ export CLOCK_PORT_BUF = sg13g2_buf_16
 # about 68% of the free core. The placer raises a lower target to that.
 export PLACE_DENSITY = 0.68
 export PORT_BUFFER = sg13g2_buf_4
-export SETUP_MARGIN = 0.1
+
+# The tap registers' fan-out into the conjugate products limits the level.
+# Placed by wire length alone, with a 0.1 ns repair margin, a tap register
+# reached its products through a string of sg13g2_buf_1 fan-out buffers,
+# one of them driving 236 fF (1.1 ns), and the level read -0.408 ns at
+# global route (run band-13-t1). Timing-driven placement draws the
+# registers to their products, and the larger margin sizes their trees
+# before the clock tree takes its share: +0.003 ns at global route with
+# no overflow and 0.4% more wire than release 1.2 (run band-13-t2).
+export GPL_TIMING_DRIVEN = 1
+export SETUP_MARGIN = 0.3
 
 # WIRE RC
 # Layer resistance and capacitance fitted to this level's routed extraction
@@ -76,6 +97,11 @@ export LAYER_RC = flow/irc_band/layer_rc.tcl
 # slower than the repair had estimated (-1.282 ns, run band-t3-build), as
 # at the top (run top-next).
 export ECO_LOCK_FIRST = 1
+# Release 1.2's first round repaired to +0.159 ns on its estimate, and its
+# route took that back to -0.181 ns before the later rounds (run
+# release-12-band). A wider margin leaves the +0.050 ns that the level
+# must keep for rerouted nets.
+export ECO_SETUP_MARGIN = 0.25
 
 # LAST REPAIRS
 # The last stage repairs, on the routed extraction, memory outputs near

@@ -82,6 +82,22 @@ export GRID_STRAP_OFFSET = 12.6
 export SCAN_CHAINS = 9
 export SCAN_SYNC_FIRST = *.stage1$$*
 
+# SPARE CELLS
+# One row along the middle of the south strip (38 groups, 110 um apart), a
+# second, offset pair of rows at its west end around the register port,
+# the bridge and the sequencer, and a column of narrower groups between the
+# capture registers of the accumulator band (plan, *Spare cells*). The
+# reg_clk group stands beside the register port. Spare flops take the reset
+# of the flops around them, never one of the synchronizers or release
+# stages.
+export SPARE_GRID = {10.08 11.34 4203.84 192.78 38 1} {65.28 11.34 617.28 192.78 5 2} \
+  {238.53 195.46 264.99 1019.94 1 4 24}
+export SPARE_DOMAIN_GROUPS = {60 50 reg_clk}
+export SPARE_ROW_WIDTH = 40
+export SPARE_REACH = 145
+export SPARE_CLOCK = clk
+export SPARE_RESET_SKIP = u_clk_reset.* u_reg_reset.* u_release*
+
 # PLACEMENT
 # The strip and the band between the memories hold every cell of the top,
 # about 0.55 of their rows. At a target density of 0.60 the placer spread

@@ -1,5 +1,5 @@
 source flow/scripts/open.tcl
-open_stage 2_5_pdn
+open_stage 2_6_spares
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

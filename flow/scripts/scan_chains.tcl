@@ -106,6 +106,76 @@ foreach clock [lsort -unique [lmap chain $scan_plan { dict get $chain clock }]] 
   dict set by_clock $clock $flops
 }
 
+# SPARE RESETS
+# A spare flop takes the reset net that most of the eight nearest flops of
+# its clock take. Synchronizer and release-stage flops (SPARE_RESET_SKIP)
+# and flops without a reset don't count: a spare on a stage's own output
+# would toggle in shift, and one on a synchronizer would be released a
+# cycle early.
+set skip {}
+if {[info exists ::env(SPARE_RESET_SKIP)]} {
+  set skip $::env(SPARE_RESET_SKIP)
+}
+set spare_report [open $::env(RUN_DIR)/reports/spare_resets.txt w]
+set spares 0
+dict for {clock flops} $by_clock {
+  set neighbours {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+      continue
+    }
+    set excluded 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    set net [[pin_of $inst RESET_B] getNet]
+    if {$excluded || $net eq "NULL"} {
+      continue
+    }
+
+    # Flops without a reset in the RTL have the pin at a tie cell.
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      lappend neighbours [concat [center $inst] [list $net]]
+    }
+  }
+  foreach inst $flops {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [center $inst] x y
+    set ranked [lsort -integer -index 0 [lmap entry $neighbours {
+      list [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}] [lindex $entry 2]
+    }]]
+    set votes [dict create]
+    foreach entry [lrange $ranked 0 7] {
+      dict incr votes [lindex $entry 1]
+    }
+    set best ""
+    dict for {net count} $votes {
+      if {$best eq "" || $count > [dict get $votes $best]} {
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      error "no reset net near [$inst getName]"
+    }
+    [pin_of $inst RESET_B] connect $best
+    puts $spare_report "[$inst getName] [$best getName]"
+    incr spares
+  }
+}
+close $spare_report
+puts "spare flops given a reset: $spares"
+
 # CHAINS
 # The flops of one clock are shared out by columns, west to east in plan
 # order. Each chain climbs the west half of its column and comes back down
@@ -188,6 +258,12 @@ dict for {clock flops} $by_clock {
       release $scan_enable
       $scan_enable connect $enable
       set from [[pin_of $inst Q] getNet]
+
+      # A spare flop's output is open until its chain takes it.
+      if {$from eq "NULL"} {
+        set from [odb::dbNet_create $block "[$inst getName]_q"]
+        [pin_of $inst Q] connect $from
+      }
     }
 
     # The port buffer of the scan output now takes the chain's end. Where
