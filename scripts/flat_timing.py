@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--sdc", nargs="+", default=TOP_SDC)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--margin", type=float, default=0.4,
+                        help="setup endpoints under this slack (ns) are listed in margin_endpoints.txt")
     parser.add_argument("--dry-run", action="store_true",
                         help="time without parasitics; the run then fails whatever the slack")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
@@ -123,7 +125,8 @@ def main():
                            FLAT_LIBERTY=" ".join(str(p) for p in libraries),
                            FLAT_NETLISTS=f"{args.band_netlist} {args.top_netlist}",
                            FLAT_SDC=" ".join(args.sdc), FLAT_PARTITIONS=" ".join(partitions),
-                           FLAT_TOP_SPEF=args.top_spef or "", FLAT_BAND_SPEF=args.band_spef or "")
+                           FLAT_TOP_SPEF=args.top_spef or "", FLAT_BAND_SPEF=args.band_spef or "",
+                           FLAT_MARGIN=str(args.margin))
         try:
             with open(log, "w") as out:
                 code = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", str(SCRIPT)],
@@ -160,6 +163,8 @@ def main():
                 fail(f"flat timing {mode} {args.corner} {check}: no result in {log}")
         if f"flat timing {mode} {args.corner} done" not in text and code == 0:
             fail(f"flat timing {mode} {args.corner}: the session stopped early (log {log})")
+        elif not (reports / "margin_endpoints.txt").is_file():
+            fail(f"flat timing {mode} {args.corner}: no margin_endpoints.txt in {reports}")
 
     print(f"{'mode':6} {'corner':6} {'check':6} {'WNS ns':>9} {'TNS ns':>11}")
     for mode, corner, check, worst, total in results:

@@ -210,6 +210,17 @@ proc session {} {
     report_checks -path_delay $side -group_path_count 10 -fields {slew cap input_pins fanout} \
       -format full_clock_expanded -digits 3 > $reports/$check.txt
   }
+
+  # ENDPOINTS UNDER THE MARGIN
+  # Each setup endpoint with less slack than FLAT_MARGIN, with the start of
+  # its worst path (scripts/margin_cones.py groups them).
+  set file [open $reports/margin_endpoints.txt w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max [setting FLAT_MARGIN] -sort_by_slack] {
+    puts $file [format "%.4f %s %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $file
   check_setup -verbose > $reports/check_setup.txt
   puts "flat timing $mode $corner done"
 }
