@@ -70,7 +70,7 @@
       "+test=reset_clk +case=short",
       "+test=reset_reg +case=short",
       "+test=reset_both +case=short",
-      "+test=stream +case=negate"
+      "+test=status +case=negate"
     ]
   },
   "spec": "doc/plan.rst",
