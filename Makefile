@@ -3,11 +3,8 @@ all: place-band
 
 # FLOW
 # Each level is built by flow/flow.mk, partition first. The top reads the
-# partition's views from its latest database. OUTLINE=1.0 builds release
-# 1.0's outline in folders of its own.
-OUTLINE ?= 1.1
-OUTLINE_SUFFIX = $(if $(filter 1.1,$(OUTLINE)),,-outline-$(OUTLINE))
-FLOW = $(MAKE) --no-print-directory -f flow/flow.mk OUTLINE=$(OUTLINE)
+# partition's views from its latest database.
+FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
 # The top reads the partition's views of the routed database. CI, which
 # stops at placement, takes them from the placed one and marks them as
@@ -48,66 +45,58 @@ route-top: place-top
 # FLOORPLAN CHECKS
 # Each level is read at its placed database, or at an earlier stage as in
 # CHECK_STAGE=2_5_pdn, where placement and scan chains are not judged yet.
-# CHECK_DB is expanded in flow/flow.mk, which knows the outline's RUN_DIR.
+# CHECK_DB is expanded in flow/flow.mk, which knows the level's RUN_DIR.
 CHECK_STAGE ?= 3_3_place
-.PHONY: check-floorplan-band check-floorplan-top check-floorplan-band-1.0 check-place-band check-place-band-1.0
+.PHONY: check-floorplan-band check-floorplan-top check-place-band
 check-floorplan-band:
 	$(FLOW) LEVEL=irc_band check-floorplan 'CHECK_DB=$$(RUN_DIR)/$(CHECK_STAGE).odb'
 check-floorplan-top: synth-top
 	$(FLOW) LEVEL=irc_top check-floorplan 'CHECK_DB=$$(RUN_DIR)/$(CHECK_STAGE).odb'
-check-floorplan-band-1.0:
-	$(MAKE) --no-print-directory check-floorplan-band OUTLINE=1.0
 check-place-band:
 	$(FLOW) LEVEL=irc_band check-place
-check-place-band-1.0:
-	$(MAKE) --no-print-directory check-place-band OUTLINE=1.0
 
 # CI reads the top at its floorplan stage, since placing it would cost
-# several minutes an outline. Its own cells fill less than the starting
-# utilization in every outline, an open item (pending row
-# levels_utilization_top), so that item may fail here and every other
-# item must pass.
-FLOORPLAN_TOP = build/checks/floorplan_top_$(OUTLINE).txt
-.PHONY: ci-floorplan-top ci-floorplan-top-1.0
+# several minutes. Its own cells fill less than the starting utilization,
+# an open item (pending row levels_utilization_top), so that item may fail
+# here and every other item must pass.
+FLOORPLAN_TOP = build/checks/floorplan_top.txt
+.PHONY: ci-floorplan-top
 ci-floorplan-top:
 	mkdir -p build/checks
 	-$(MAKE) --no-print-directory check-floorplan-top CHECK_STAGE=2_5_pdn > $(FLOORPLAN_TOP) 2>&1
 	cat $(FLOORPLAN_TOP)
 	grep -q "^[0-9]* passed, [0-9]* failed" $(FLOORPLAN_TOP)
 	! grep "^FAIL" $(FLOORPLAN_TOP) | grep -v "^FAIL utilization:"
-	@echo "top floorplan of outline $(OUTLINE): every item passes but utilization, which is open:"
+	@echo "top floorplan: every item passes but utilization, which is open:"
 	@grep "^[A-Z]* utilization:" $(FLOORPLAN_TOP)
-ci-floorplan-top-1.0:
-	$(MAKE) --no-print-directory ci-floorplan-top OUTLINE=1.0
 
-# The check must fail on a database that breaks every target, against the
-# targets of each outline. Its bank memories pass or fail by the outline's
-# orientations (expected_by_outline.txt). A copy taken as a floorplan stage
-# must still fail on the macros and leave placement and chains unjudged.
+# The check must fail on a database that breaks every target. Its bank
+# memories pass or fail by the orientations of their memory type
+# (expected_orientations.txt). A copy taken as a floorplan stage must still
+# fail on the macros and leave placement and chains unjudged.
 FLOORPLAN_BAD = tests/cases/floorplan_bad
 FLOORPLAN_BAD_OUT = build/checks/floorplan_bad
-band_targets = $(firstword $(wildcard flow/irc_band/outline-$(1)/floorplan_targets.txt) flow/irc_band/floorplan_targets.txt)
-.PHONY: check-floorplan-bad check-floorplan-bad-1.1 check-floorplan-bad-1.0
-check-floorplan-bad: check-floorplan-bad-1.1 check-floorplan-bad-1.0
-check-floorplan-bad-1.1 check-floorplan-bad-1.0: check-floorplan-bad-%:
+FLOORPLAN_BAD_TARGETS = flow/irc_band/floorplan_targets.txt
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
 	mkdir -p $(FLOORPLAN_BAD_OUT)
-	! python3 scripts/check_floorplan.py $(FLOORPLAN_BAD)/facts.txt $(call band_targets,$*) \
-	  > $(FLOORPLAN_BAD_OUT)/outline-$*.txt
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_BAD)/facts.txt $(FLOORPLAN_BAD_TARGETS) \
+	  > $(FLOORPLAN_BAD_OUT)/placed.txt
 	while read item; do \
-	  grep -qF "FAIL $$item:" $(FLOORPLAN_BAD_OUT)/outline-$*.txt || { echo "not caught: $$item"; exit 1; }; \
+	  grep -qF "FAIL $$item:" $(FLOORPLAN_BAD_OUT)/placed.txt || { echo "not caught: $$item"; exit 1; }; \
 	done < $(FLOORPLAN_BAD)/expected_failures.txt
-	grep -q "^$* " $(FLOORPLAN_BAD)/expected_by_outline.txt
-	grep "^$* " $(FLOORPLAN_BAD)/expected_by_outline.txt | while read outline verdict item; do \
-	  grep -qF "$$verdict $$item:" $(FLOORPLAN_BAD_OUT)/outline-$*.txt || { echo "outline $*: $$item not $$verdict"; exit 1; }; \
-	done
-	sed 's/^stage .*/stage 2_5_pdn/' $(FLOORPLAN_BAD)/facts.txt > $(FLOORPLAN_BAD_OUT)/facts-$*-2_5_pdn.txt
-	! python3 scripts/check_floorplan.py $(FLOORPLAN_BAD_OUT)/facts-$*-2_5_pdn.txt $(call band_targets,$*) \
-	  > $(FLOORPLAN_BAD_OUT)/outline-$*-2_5_pdn.txt
-	grep -q "^check_floorplan: stage 2_5_pdn" $(FLOORPLAN_BAD_OUT)/outline-$*-2_5_pdn.txt
-	grep -qF "FAIL macro/u_bank.u_ram_a.u_macro/orientation:" $(FLOORPLAN_BAD_OUT)/outline-$*-2_5_pdn.txt
-	grep -q "^NOT JUDGED placement:" $(FLOORPLAN_BAD_OUT)/outline-$*-2_5_pdn.txt
-	grep -q "^NOT JUDGED scan:" $(FLOORPLAN_BAD_OUT)/outline-$*-2_5_pdn.txt
-	@echo "check_floorplan caught every fault of $(FLOORPLAN_BAD) against the targets of outline $*"
+	test -s $(FLOORPLAN_BAD)/expected_orientations.txt
+	while read verdict item; do \
+	  grep -qF "$$verdict $$item:" $(FLOORPLAN_BAD_OUT)/placed.txt || { echo "$$item not $$verdict"; exit 1; }; \
+	done < $(FLOORPLAN_BAD)/expected_orientations.txt
+	sed 's/^stage .*/stage 2_5_pdn/' $(FLOORPLAN_BAD)/facts.txt > $(FLOORPLAN_BAD_OUT)/facts-2_5_pdn.txt
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_BAD_OUT)/facts-2_5_pdn.txt $(FLOORPLAN_BAD_TARGETS) \
+	  > $(FLOORPLAN_BAD_OUT)/floorplan.txt
+	grep -q "^check_floorplan: stage 2_5_pdn" $(FLOORPLAN_BAD_OUT)/floorplan.txt
+	grep -qF "FAIL macro/u_bank.u_ram_a.u_macro/orientation:" $(FLOORPLAN_BAD_OUT)/floorplan.txt
+	grep -q "^NOT JUDGED placement:" $(FLOORPLAN_BAD_OUT)/floorplan.txt
+	grep -q "^NOT JUDGED scan:" $(FLOORPLAN_BAD_OUT)/floorplan.txt
+	@echo "check_floorplan caught every fault of $(FLOORPLAN_BAD)"
 
 # CLEAN
 .PHONY: clean-band clean-top
@@ -121,7 +110,7 @@ clean-top:
 NUM_CORES ?= 8
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: cases check-cases model-test bench eco-bench mutants coverage early-band early-top
+.PHONY: cases check-cases model-test bench mutants coverage early-band early-top
 cases:
 	python3 model/gen_cases.py
 
@@ -139,10 +128,6 @@ model-test:
 bench:
 	signoff run signoff/irc_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
 
-# Release 1.2's patched RTL and bench, in a copy (mk/eco.mk).
-eco-bench: eco-source
-	signoff run signoff/irc_top_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco-bench
-
 mutants:
 	signoff run signoff/irc_top.toml --only mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mutants
 
@@ -152,17 +137,21 @@ coverage:
 
 early-band: place-band
 	$(FLOW) LEVEL=irc_band check-place
-	signoff run signoff/irc_band.toml --early build/irc_band$(OUTLINE_SUFFIX)/3_3_place.odb -j $(NUM_CORES)
+	signoff run signoff/irc_band.toml --early build/irc_band/3_3_place.odb -j $(NUM_CORES)
 
 early-top: synth-top
-	signoff run signoff/irc_top.toml --early build/irc_top$(OUTLINE_SUFFIX)/1_synth.v -j $(NUM_CORES)
+	signoff run signoff/irc_top.toml --early build/irc_top/1_synth.v -j $(NUM_CORES)
 
 # CI
 # Each step prints PASS or FAIL with its time in seconds, and the last line
-# counts them.
-CI_STEPS = model-test check-cases bench coverage mutants loop-latency loop-latency-bad early-band check-floorplan-band \
-  check-floorplan-band-1.0 check-place-band-1.0 check-floorplan-bad early-top ci-floorplan-top ci-floorplan-top-1.0 reset-xprop reset-xprop-bad \
-  check-levels-bad check-topmetal2-bad eco-bench eco-check-cases eco-check-cases-bad eco-model-test eco-model-test-bad
+# counts them. The spare check's bad input reads the placed partition.
+CI_STEPS = model-test check-cases bench coverage mutants loop-latency loop-latency-bad early-band \
+  check-spares-cases ci-check-spares-bad check-floorplan-band check-floorplan-bad early-top ci-floorplan-top \
+  reset-xprop reset-xprop-bad check-levels-bad check-topmetal2-bad
+
+.PHONY: ci-check-spares-bad
+ci-check-spares-bad:
+	$(MAKE) --no-print-directory check-spares-bad SPARES_STAGE=3_3_place
 
 .PHONY: ci
 ci:
@@ -311,81 +300,57 @@ clean-sky130:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks on the routed results. Every step runs and
-# prints PASS or FAIL; the last line counts them. Once the partition is
-# routed and its views written, its sign-off (on SIGNOFF_BAND_CORES cores)
-# runs beside the top's flow (on NUM_CORES threads); the steps after them
-# run one at a time.
+# prints PASS or FAIL with its time, and the last line counts them. Two
+# pairs run side by side: the partition's sign-off beside the top's flow,
+# then the top's sign-off beside its DRC with the kit's extra rules. Each
+# pair takes about 14 threads (flow/kit.mk gives the flow 8).
 SIGNOFF_BAND_CORES ?= 6
-.PHONY: signoff-band signoff-top signoff
+SIGNOFF_TOP_CORES ?= 10
+DRC_EXTRA_CORES ?= 4
+.PHONY: signoff-band signoff-top drc-extra-top signoff flat-timing-fast
 signoff-band: route-band abstract-band
 	signoff run signoff/irc_band.toml -j $(SIGNOFF_BAND_CORES)
 signoff-top: route-top
-	signoff run signoff/irc_top.toml
+	signoff run signoff/irc_top.toml -j $(SIGNOFF_TOP_CORES)
+# It reads the routed top and builds nothing, so that the top's flow never
+# runs twice at once beside signoff-top.
+drc-extra-top:
+	signoff run signoff/irc_top_drc.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/irc_top_drc
 
-SIGNOFF_STEPS = check-levels-band check-levels-top check-topmetal2 \
-  scan-shift-band scan-shift-top scan-shift-bad flat-timing flat-timing-fast flat-timing-bad \
-  reset-xprop loop-latency workload-compare workload-compare-bad handoff handoff-bad
-.PHONY: flat-timing-fast
 flat-timing-fast:
 	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=fast
 
-# A sequence of steps, each printing PASS or FAIL into build/signoff_steps,
-# with the count of failures as its last line.
-define step_sequence
-	@mkdir -p build/signoff_steps; failed=0; \
-	for step in $(1); do \
-	  echo "signoff: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > build/signoff_steps/$$step.log 2>&1; then \
-	    echo "PASS $$step ($$(($$(date +%s) - start)) s)"; \
-	  else \
-	    echo "FAIL $$step ($$(($$(date +%s) - start)) s)"; tail -n 5 build/signoff_steps/$$step.log; failed=$$((failed+1)); \
-	  fi; \
-	done; \
-	test $$failed -eq 0
-endef
+SIGNOFF_STEPS = check-levels-band check-levels-top check-topmetal2 \
+  scan-shift-band scan-shift-top scan-shift-bad flat-timing flat-timing-fast flat-timing-bad \
+  reset-xprop loop-latency workload-compare workload-compare-bad handoff handoff-bad \
+  check-spares-band check-spares-top check-spares-bad
 
-# Release 1.2's branch: the ECO of the routed top, its sign-off (on
-# SIGNOFF_ECO_CORES cores) and the own checks on it, the hand-off views with
-# the partition's LEF with antenna values among them.
-SIGNOFF_ECO_CORES ?= 6
-.PHONY: signoff-eco signoff-release-11-steps signoff-release-12-steps
-signoff-eco: eco-top
-	signoff run signoff/irc_top_eco.toml -j $(SIGNOFF_ECO_CORES)
-signoff-release-11-steps:
-	$(call step_sequence,signoff-top $(SIGNOFF_STEPS))
-signoff-release-12-steps:
-	$(call step_sequence,eco-top signoff-eco $(ECO_CHECK_STEPS))
-
-# Once the top is routed, release 1.1's sign-off and checks run beside
-# release 1.2's ECO branch; build/signoff_steps/release-1.1.txt and
-# release-1.2.txt list their steps.
+# A step's log is build/signoff_steps/NAME.log. A step of the flow names
+# the targets after its own name.
 signoff:
 	@mkdir -p build/signoff_steps; passed=0; failed=0; \
-	echo "signoff: route-band abstract-band"; \
-	if $(MAKE) --no-print-directory route-band abstract-band > build/signoff_steps/route-band.log 2>&1; then \
-	  echo "PASS route-band"; passed=$$((passed+1)); \
-	else \
-	  echo "FAIL route-band"; tail -n 5 build/signoff_steps/route-band.log; failed=$$((failed+1)); \
-	fi; \
-	echo "signoff: signoff-band beside route-top"; \
-	$(MAKE) --no-print-directory signoff-band > build/signoff_steps/signoff-band.log 2>&1 & band=$$!; \
-	$(MAKE) --no-print-directory route-top > build/signoff_steps/route-top.log 2>&1 & top=$$!; \
-	for step in signoff-band route-top; do \
-	  if [ $$step = signoff-band ]; then pid=$$band; else pid=$$top; fi; \
-	  if wait $$pid; then \
-	    echo "PASS $$step"; passed=$$((passed+1)); \
+	run_step() { \
+	  name=$$1; shift; [ $$# -gt 0 ] || set -- $$name; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory "$$@" > build/signoff_steps/$$name.log 2>&1; then \
+	    echo "PASS $$name ($$(($$(date +%s) - start)) s)"; \
 	  else \
-	    echo "FAIL $$step"; tail -n 5 build/signoff_steps/$$step.log; failed=$$((failed+1)); \
+	    echo "FAIL $$name ($$(($$(date +%s) - start)) s)"; tail -n 5 build/signoff_steps/$$name.log; return 1; \
 	  fi; \
+	}; \
+	count() { if [ $$1 -eq 0 ]; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; }; \
+	echo "signoff: route-band abstract-band"; \
+	run_step route-band route-band abstract-band; count $$?; \
+	for pair in "signoff-band route-top" "signoff-top drc-extra-top"; do \
+	  set -- $$pair; \
+	  echo "signoff: $$1 beside $$2"; \
+	  run_step $$1 & first=$$!; \
+	  run_step $$2 & second=$$!; \
+	  wait $$first; count $$?; \
+	  wait $$second; count $$?; \
 	done; \
-	echo "signoff: release 1.1's sign-off and checks beside release 1.2's ECO"; \
-	$(MAKE) --no-print-directory signoff-release-11-steps > build/signoff_steps/release-1.1.txt 2>&1 & old=$$!; \
-	$(MAKE) --no-print-directory signoff-release-12-steps > build/signoff_steps/release-1.2.txt 2>&1 & new=$$!; \
-	wait $$old; wait $$new; \
-	for list in release-1.1 release-1.2; do \
-	  grep "^PASS \|^FAIL " build/signoff_steps/$$list.txt || { echo "FAIL $$list: no step ran"; failed=$$((failed+1)); }; \
-	  passed=$$((passed + $$(grep -c "^PASS " build/signoff_steps/$$list.txt))); \
-	  failed=$$((failed + $$(grep -c "^FAIL " build/signoff_steps/$$list.txt))); \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  run_step $$step; count $$?; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -393,8 +358,7 @@ signoff:
 # RELEASE VERDICTS
 # The sign-off command with the release bars on both levels side by side
 # (RELEASE_CORES each), each into a folder of its own, so that the records
-# of the plain runs stay, and then on release 1.2's ECO top. An item that
-# is open fails here.
+# of the plain runs stay. An item that is open fails here.
 RELEASE_CORES ?= 7
 .PHONY: release-verdicts
 release-verdicts:
@@ -409,9 +373,6 @@ release-verdicts:
 	  wait $$pid || failed=$$((failed+1)); \
 	  echo "irc_$$level release: $$(tail -n 1 build/signoff/irc_$${level}_release.log)"; \
 	done; \
-	signoff run signoff/irc_top_eco.toml --release -j $$(($(RELEASE_CORES) * 2)) \
-	  --out build/signoff/irc_top_eco_release > build/signoff/irc_top_eco_release.log 2>&1 || failed=$$((failed+1)); \
-	echo "irc_top_eco release: $$(tail -n 1 build/signoff/irc_top_eco_release.log)"; \
 	test $$failed -eq 0
 
 include $(wildcard mk/*.mk)
