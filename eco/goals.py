@@ -5,28 +5,10 @@ of the ECO's sign-off configuration."""
 
 import argparse
 import json
-import math
-import re
 import sys
 
 sys.path.insert(0, 'eco')
-from cone_diff import Netlist, SEQUENTIAL, read_lef_pins, read_netlist  # noqa: E402
-
-SITE = 0.48
-
-
-def read_widths(paths):
-    widths = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) > 1 and words[0] == 'MACRO':
-                    macro = words[1]
-                elif macro and words[:1] == ['SIZE']:
-                    widths[macro] = int(math.ceil(float(words[1]) / SITE - 1e-6))
-    return widths
+from cone_diff import Netlist, read_lef_pins, read_netlist  # noqa: E402
 
 
 def main():
@@ -35,12 +17,10 @@ def main():
     parser.add_argument('--plan', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--partition-nets', required=True)
-    parser.add_argument('--diode', default='sg13g2_antennanp')
     args = parser.parse_args()
 
     with open(args.plan) as handle:
         plan = json.load(handle)
-    widths = read_widths(args.lef)
     directions = read_lef_pins(args.lef)
     old = Netlist(read_netlist(args.old), 'irc_top', directions)
 
@@ -58,9 +38,6 @@ def main():
                 routed_reads.add(json.dumps(ref, sort_keys=True))
     new_logic = len(plan['cells']) + len(plan['registers'])
     buffers = len(routed_reads)
-    new_sites = sum(widths[cell['master']] for cell in plan['cells']) \
-        + sum(widths[register['master'].replace('sg13g2_df', 'sg13g2_sdf')] for register in plan['registers']) \
-        + buffers * widths['sg13g2_buf_2']
 
     # Removed: the old netlist's gates that only the changed inputs read,
     # and one repair buffer or hold cell on each of their nets.
@@ -96,20 +73,11 @@ def main():
                 if name not in exclusive:
                     break
     removed_logic = 2 * len(exclusive)
-    removed_sites = sum(widths[old.cells[name]['type']] for name in exclusive) \
-        + len(exclusive) * widths['sg13g2_buf_2']
-
-    # Fill: a new cell of w sites covers at most w + 1 fill cells; the gaps
-    # left are at most one fill cell a site of removed cells, and two
-    # slivers beside each new cell.
     new_cells = new_logic + buffers
-    fill_covered = new_sites + new_cells
-    fill_added = removed_sites + 2 * new_cells
 
     # ANTENNA STEP
-    # A diode for each partition input pin on a top net that feeds several
-    # partitions, and one for each net of the patch; each of those nets is
-    # routed again.
+    # Diodes go on the patch's own nets and on the top nets that feed
+    # several partitions, so only the latter add nets routed again.
     shared_nets = 0
     shared_pins = 0
     with open(args.partition_nets) as handle:
@@ -126,27 +94,25 @@ def main():
         for nets in old.cells[name]['pins'].values():
             removed_nets.update(nets)
     patch_nets = new_cells + len(routed_reads) + 4 * len(plan['registers']) + 2 * len(removed_nets)
-    diodes = shared_pins + patch_nets
-    diode_sites = diodes * widths[args.diode]
 
     figures = {
         'patch new cells': new_logic,
         'patch buffers at most': buffers,
         'patch removed cells at most': removed_logic,
         'patch nets routed again at most': patch_nets,
-        'fill covered at most': fill_covered + diode_sites + diodes,
-        'fill added at most': fill_added + 2 * diodes,
-        'antenna diodes at most': diodes,
-        'antenna nets routed again at most': shared_nets + patch_nets,
+        'antenna diodes at most': shared_pins + patch_nets,
         'shared partition nets': shared_nets,
         'shared partition pins': shared_pins,
     }
     for key, value in figures.items():
         print('%-36s %d' % (key, value))
-    print('%-36s %d' % ('cells_added max',
-                        new_logic + buffers + figures['fill added at most'] + diodes))
-    print('%-36s %d' % ('cells_removed max', removed_logic + figures['fill covered at most']))
-    print('%-36s %d' % ('nets_rerouted max', patch_nets + shared_nets + patch_nets))
+
+    # GOALS
+    # Sign-off counts neither fill cells nor diodes among the cells added
+    # and removed, and a net that both steps route is one net.
+    print('%-36s %d' % ('cells_added max', new_cells))
+    print('%-36s %d' % ('cells_removed max', removed_logic))
+    print('%-36s %d' % ('nets_rerouted max', patch_nets + shared_nets))
 
 
 if __name__ == '__main__':
