@@ -380,9 +380,12 @@ Findings ER-1 to ER-5 came from a reading of the release 1.2 change, two
 STATUS bits made as an ECO of release 1.1's routed top with antenna values
 on the partition's pins, in its first form: a sticky SWEEP_DONE set on
 entry SEG_COUNT - 1 and on a stop's final update, with the bench locked.
-The bench runs named below are those of the ECO's design file (patched
+The bench runs named below were those of the ECO's design file (patched
 bench, cases under build/eco/src), in sign-off's bench check on the patched
-RTL and its gate-level check on the ECO netlist (run eco-12).
+RTL and its gate-level check on the ECO netlist (run eco-12). The change is
+now merged into the project's own RTL, model, bench and cases, so the
+status run and the changed STATUS reads are the project's own bench runs.
+``eco-check-cases`` stays with release 1.2's commit, c753087.
 
 .. list-table::
    :header-rows: 1
@@ -454,3 +457,151 @@ RTL and its gate-level check on the ECO netlist (run eco-12).
        is added and the patch step stops on one. The frozen table holds
        the wires on TopMetal1 and TopMetal2.
      - ECO sign-off (run eco-12): frozen, goals, clocks; scan-shift-top-eco
+
+Release 1.2 record finding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Finding ER-6 came from reading the release 1.2 record against what
+sign-off counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 18 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - ER-6
+     - medium
+     - The ECO's goals bounded fill cells and diodes, which sign-off does
+       not count among the cells added and removed, and counted the
+       patch's nets in both steps. They stood at 1,716 cells added against
+       47, 2,390 removed against 16 and 578 nets against 182 (run eco-12),
+       loose enough to pass a patch that ran away.
+     - The release 1.2 record and README say so, and release 1.2's
+       sign-off is not run again. ``eco/goals.py`` now bounds only the
+       patch's cells and buffers, its removed cells, and its nets with the
+       shared partition nets, each net once. On release 1.2's inputs it
+       gives 103, 32 and 315.
+     - sign-off goals of the next ECO, derived before its run
+     - open
+
+Release 1.3 findings
+--------------------
+
+Findings SR-1 to SR-9 came from one reading of the plan for release 1.3, a
+new base of both levels with release 1.2's function in the RTL and spare
+cells placed by the flow. The reading covered operation, limits, mode
+changes and the budgets. Each fix below is part of that plan. None of the
+tests or runs has been made on a release 1.3 database yet, so every row is
+open until its test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 18 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - SR-1
+     - high
+     - A change made in metal alone cannot add a diode. Release 1.2's
+       change broke the antenna ratio on two rerouted nets (230.48 at
+       ``_1519_/B1`` and 295.26 at ``cfg_wdata[28]``), and both needed new
+       diodes, so the same change in metal alone would fail the antenna
+       check.
+     - Every spare group holds two unconnected antenna diodes. A metal-only
+       change may also move a net up a layer to break an antenna.
+     - spare check (contents of every group); antenna check of the next
+       metal-only change
+     - open
+   * - SR-2
+     - high
+     - The top's flow reads the partition's abstract without antenna values,
+       and its pre-route step puts a diode at each partition input without
+       measuring the net, so the repair never sees a gate inside the
+       partition (release 1.1's net to ``cfg_wdata[28]`` read 354.66 in the
+       stricter reading). The repair's 10% margin applies only once a net
+       breaks the rule, so nets between 180 and 200 stay as they are.
+     - The top's flow reads the abstract with the pins' antenna gate and
+       diffusion areas and adds the partition's own metal, as release 1.2's
+       antenna step did. The repair of both levels keeps its margin on
+       every net.
+     - sign-off antenna check of the release 1.3 top; stricter antenna
+       reading of both levels' GDS (a probe, recorded)
+     - open
+   * - SR-3
+     - high
+     - On the partition's worst path (a tap register's fan-out, +0.005 ns)
+       a metal-only fix through a spare NAND2 150 um away adds about 28 fF
+       and 0.3 ns, which a 50 ps margin cannot take.
+     - A metal-only change is costed at about 0.4 ns at the slow corner, and
+       cones with less slack take base-layer changes only. The integration
+       notes name those cones. The partition still closes with at least
+       +0.050 ns of setup and hold slack, for rerouted nets near those
+       paths.
+     - setup and hold slack of the partition's release 1.3 sign-off; the
+       list of cones in the integration notes
+     - open
+   * - SR-4
+     - medium
+     - The top has six reset release stages. A spare flip-flop reset from a
+       stage's own flop output toggles during shift, and one reset from the
+       synchronizer is released a cycle early.
+     - Each group takes the released reset net of the logic around it,
+       never a synchronizer stage.
+     - spare check (reset of every spare flip-flop); scan shift and
+       four-state reset simulation on the release 1.3 netlists
+     - open
+   * - SR-5
+     - medium
+     - No spare sits in the ``reg_clk`` domain, so the register port's
+       ``reg_clk`` logic cannot be changed in metal.
+     - One group of the top, beside the register port, has its flip-flops on
+       ``reg_clk`` with that domain's released reset.
+     - spare check of the top
+     - open
+   * - SR-6
+     - medium
+     - No group holds a delay cell, so a hold miss caused by a metal-only
+       change has nothing to mend it with.
+     - One delay cell in every group.
+     - spare check (function mix)
+     - open
+   * - SR-7
+     - medium
+     - A spare flip-flop marked dont-touch stops the clock tree builder
+       (ODB-0370).
+     - The flow keeps the spares without a dont-touch.
+     - clock tree stage of the release 1.3 build; spare check (flip-flops
+       on a clock leaf)
+     - open
+   * - SR-8
+     - low
+     - The spare count was never checked against a real change.
+     - Release 1.2's change (43 gates, two flip-flops and two buffers) is
+       mapped onto the groups near the register bridge, which are placed at
+       double density.
+     - the spare-cell derivation in the design specification
+     - open
+   * - SR-9
+     - low
+     - Spares written in the RTL would be mutant sites that no test can
+       observe.
+     - Spares are inserted by the flow after synthesis. Sign-off's rtl,
+       equiv and mutants checks are tried on a placed trial before the full
+       build.
+     - rtl and equiv on a placed trial with spares; mutants
+     - open
+
+Two points of the reading were not taken. The stricter antenna reading
+stays a probe that is recorded, because antennas are judged by sign-off.
+Once the testbench lock holds the merged bench, the commits of releases 1.0
+to 1.2 still build but no longer pass the lock comparison, so their
+sign-off stands as recorded in their release runs and is not run again.

@@ -343,12 +343,18 @@ routed database. Release 1.2 adds the STATUS bits SWEEP_DONE and SEQ_BUSY
 (interface specification, section "Sweep status") in this way to release
 1.1's top. The partition is release 1.1's.
 
-Rebuilding the ECO
-~~~~~~~~~~~~~~~~~~
+Release 1.2's ECO
+~~~~~~~~~~~~~~~~~
 
-``make eco-top`` builds the ECO top in ``build/irc_top_eco``. It starts from
-release 1.1's synthesized and routed top in ``build/irc_top``, which
-``make route-top`` builds. The stages are:
+Release 1.2's ECO top is built from its release commit, c753087, where
+``make eco-top`` builds it in ``build/irc_top_eco``. Release 1.2's function
+has since been merged into the RTL, model, bench and cases, and the tree
+builds release 1.3. The patches and the ECO's design file are kept in
+``eco/release-1.2``, and the ECO's scripts stay in ``eco/`` for the next
+change. The make targets below are those of commit c753087.
+
+The ECO starts from release 1.1's synthesized and routed top in
+``build/irc_top``, which ``make route-top`` builds. The stages are:
 
 1. ``eco-source`` copies ``rtl``, ``model``, ``tb`` and ``tests/cases`` to
    ``build/eco/src`` and applies ``eco/rtl.patch``, ``eco/model.patch`` and
@@ -410,7 +416,8 @@ release 1.1's synthesized and routed top in ``build/irc_top``, which
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
-The ECO has its own sign-off configuration, ``signoff/irc_top_eco.toml``.
+The ECO had its own sign-off configuration, ``signoff/irc_top_eco.toml``
+(commit c753087).
 It includes the top's limits file, so its limits are release 1.1's, and
 its design file (``eco/design.json``) names the patched RTL, bench and cases
 under ``build/eco/src``. It runs from the project's root, so that ``signoff
@@ -425,12 +432,17 @@ The cells that the patch removes and the new flip-flops, which are new
 clock sinks, are named as exceptions with their reason. Sign-off counts the
 cells added, removed, resized and moved and the nets routed again, and the
 configuration's goals bound each, from ``eco/goals.py``. The base layers
-can't be among the items kept, since the ECO adds cells.
+can't be among the items kept, since the ECO adds cells. Release 1.2's
+goals also bounded fill cells and diodes, which sign-off does not count,
+and counted the patch's nets twice (run record *Release 1.2 ECO*).
+``eco/goals.py`` now bounds only what sign-off counts, for the next ECO.
 
-The top's DRC with the kit's extra rules runs from a configuration of its
-own (``signoff/irc_top_eco_drc.toml``, with ``--only drc``). The project's
-own checks run on the ECO top with release 1.1's partition, from the make
-targets that end in ``-eco``. The figures of the ECO are in its run record.
+The ECO top's DRC with the kit's extra rules ran from a configuration of
+its own with ``--only drc``. The project's own checks ran on the ECO top
+with release 1.1's partition, from the make targets that end in ``-eco``.
+The figures of the ECO are in its run record. In release 1.3 the top's DRC
+with the extra rules runs in ``make signoff`` beside the top's sign-off
+(``make drc-extra-top``, ``signoff/irc_top_drc.toml``).
 
 sky130 reference
 ----------------

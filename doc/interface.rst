@@ -94,9 +94,6 @@ address    name       bits   reset   function
 0x800+     ACCUM      31:0   0       error power of segment s, band k at 0x800 + 4*s + k, read-only
 ========== ========== ====== ======= ==========================================================
 
-STATUS bits 5 and 6 are defined from release 1.2. Release 1.1 and earlier
-read them as 0.
-
 Sweep status
 ~~~~~~~~~~~~
 

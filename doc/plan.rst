@@ -654,9 +654,8 @@ Because the row of four partitions set the width and the aspect bound the
 height, smaller outlines with upright memories either broke the aspect bound
 or overflowed at the partition's own global route (run record *Top
 outline*). Turning the single-port memories removed the north strip and
-narrowed the partition. Release 1.0's outline still builds with
-``OUTLINE=1.0``, from the scripts and settings in
-``flow/irc_band/outline-1.0`` and ``flow/irc_top/outline-1.0``.
+narrowed the partition. Release 1.0 is built from its release commit,
+79dd55a.
 
 Power
 -----

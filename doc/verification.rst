@@ -79,7 +79,7 @@ stream         registers         commands that meet the sequencer, a boundary, t
 reset_clk      short             ``rst_n`` alone at its minimum length, in mid-traffic and in each cycle of a register transfer; access in the first cycle after it; one reset in scan mode
 reset_reg      short             ``reg_rst_n`` alone, likewise (DR-8)
 reset_both     short             both resets together, likewise, with one pair in scan mode
-stream         negate            overlaps in opposite phase, as after a reset on an odd sample count: error power with NEGATE clear, then convergence with NEGATE set (R2-2)
+status         negate            overlaps in opposite phase, as after a reset on an odd sample count: error power with NEGATE clear, then convergence with NEGATE set (R2-2); then the tests of SWEEP_DONE and SEQ_BUSY (see *Sweep status tests*)
 ============== ================= ============================================================
 
 Reset runs
@@ -166,7 +166,7 @@ Code coverage
 
 The coverage check of the sign-off tool merges the runs of the testbench and
 requires 90% of the RTL's lines and of its branches. The partition is measured
-where it stands, as ``dut.u_band0``, over the same runs except ``negate``. No
+where it stands, as ``dut.u_band0``, over the same runs except the status run. No
 ``[[coverage.exclude]]`` entry is used. The figures come from ``signoff run
 signoff/irc_top.toml --only coverage`` and the same command on
 ``signoff/irc_band.toml`` (signoff 1.6d), before these tests at commit 6e314fd
@@ -387,11 +387,11 @@ check                   what it reads and judges                       bad input
                         a model of the project's own
 ``handoff_check``       each hand-off view against the database and    faults planted in copies of the views
                         the netlist it was made from
-``check_floorplan``     a placed or floorplanned level against its     facts that break every target, judged
-                        outline's targets, the macro orientations by   against the targets of both outlines
+``check_floorplan``     a placed or floorplanned level against its     facts that break every target
+                        floorplan targets, the macro orientations by
                         memory type among them
 ``check_place``         unconstrained endpoints, macro orientation     a placed partition with one memory turned
-                        and status, supplies of the placed database    to R180, in each outline
+                        and status, supplies of the placed database    to R180
 ``pin_access``          the detailed router's count of memory pins     none that fails (see below)
                         without an access point on the placed
                         partition
@@ -534,21 +534,24 @@ README as a weakness; the next build of the top needs the partition-input
 diodes joined below the pins' layer, or a layer change near the pin on
 nets that fan out to several partitions.
 
-Release 1.2
------------
+Sweep status tests
+------------------
 
-Release 1.2 adds STATUS bits 5 and 6 as an ECO of release 1.1's top
-(interface specification, *Sweep status*; run record *Release 1.2 ECO*).
-Release 1.1's bench, cases and model stay as they are and locked; the
-patched bench, model and case copies live in ``eco/`` as patches that
-``make eco-source`` applies to a copy under ``build/eco/src``, and the
-ECO's design file (``eco/design.json``) names that copy.
+STATUS bits 5 (SWEEP_DONE) and 6 (SEQ_BUSY) are specified in the interface
+specification, *Sweep status*. Release 1.2 made them as an ECO of release
+1.1's top, with the bench, model and cases changed in patched copies (run
+record *Release 1.2 ECO*, commit c753087). They are now part of the
+project's own RTL, model, bench and cases, and the locked bench and cases
+are release 1.2's patched copies byte for byte. The status run and the
+changed STATUS reads below are therefore the project's own bench runs,
+checked by ``make bench`` and in CI.
 
 Bench and cases
 ~~~~~~~~~~~~~~~
 
-The patched bench takes its case folder as ``+cases``. Six expected STATUS
-reads of the case copies change, and every stream file stays release 1.1's:
+The bench takes its case folder as ``+cases`` (``tests/cases`` by
+default). Six expected STATUS reads changed from release 1.1's cases, and
+every stream file stayed as it was:
 
 ========= ====== ======== ======== =============================================================
 case      cycle  1.1      1.2      why
@@ -561,13 +564,12 @@ segments  1720   0x01     0x21     entry 1 (SEG_COUNT 2) updated after the bound
 segments  6397   0x01     0x21     a SEG_COUNT 1 sweep, stopped at 6357
 ========= ====== ======== ======== =============================================================
 
-``make eco-check-cases`` holds the copies to what the patched model writes
-and to release 1.1's files, where only STATUS read values may differ, and
-``make eco-check-cases-bad`` shows each rule failing on a broken copy (a
-STATUS value put back, one stream sample changed, an ACCUM value changed).
-``make eco-model-test`` runs the patched model's 17 tests, and
-``make eco-model-test-bad`` fails them with a SEQ_BUSY that ignores the
-update in flight. All four run in CI.
+In release 1.2, ``make eco-check-cases`` held the copies to what the
+patched model wrote and to release 1.1's files, where only STATUS read
+values could differ, and ``make eco-model-test-bad`` failed the model's
+tests with a SEQ_BUSY that ignored the update in flight. Both stay with
+commit c753087. Now ``make check-cases`` holds the committed cases to what
+the model writes, and ``make model-test`` runs the model's 17 tests.
 
 The twelve runs of the design file keep every release 1.1 check. The last
 one, ``+test=status +case=negate``, plays the negate case and then the
@@ -614,11 +616,12 @@ The ordering checks assume that the cycle in which a request is sampled
 grows with the time it is raised, which the synchronizers give in
 simulation but the specification does not state.
 
-Checks on the ECO top
-~~~~~~~~~~~~~~~~~~~~~
+Checks on release 1.2's ECO top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-checks`` runs the project's own checks on the ECO top with
-release 1.1's partition, each with its bad input, from the ECO's sign-off
+In release 1.2, ``make eco-checks`` ran the project's own checks on the
+ECO top with release 1.1's partition, each with its bad input, from the
+ECO's sign-off
 run: level geometry (utilization pending, as for release 1.1), TopMetal2
 spacing, scan shift through every chain (chains 0 and 1 of ``clk`` one
 flop longer each, 1,263 flops), flat timing at both corners in both modes, four-state reset

@@ -13,6 +13,11 @@ ECO folder, eight threads for every stage. Every database, the DEF and the
 netlist of eco-12 are identical (``cmp``) to eco-12a's; the GDS differs only
 in its header.
 
+The make targets and files named here are those of commit c753087. Release
+1.2's function has since been merged into the project's sources, and the
+tree builds release 1.3. The patches and the ECO's design file are kept in
+``eco/release-1.2``, and the ECO's scripts stay in ``eco/``.
+
 The patch
 ---------
 
@@ -156,8 +161,25 @@ figures did not enter them.
      - 578
      - 182
 
-Sign-off counts neither fill cells nor diodes among the cells added and
-removed.
+These goals were too loose. They bounded fill cells and diodes, which
+sign-off does not count among the cells added and removed, and they added
+the patch's nets twice, once for each step. So they stood at 1,716 cells
+added against 47, 2,390 cells removed against 16 and 578 nets routed again
+against 182 (run eco-12), and a patch that ran away would still have met
+them. Release 1.2's sign-off is not run again with tighter goals, since its
+commit no longer passes the lock comparison once the testbench lock holds
+the merged bench. ``eco/goals.py`` now bounds only what sign-off counts.
+Run on release 1.2's inputs (the synthesized top of run release-12-top,
+and the plan and the list of partition nets of run release-12-eco) it
+gives:
+
+=============== ============ ========== =======
+figure          old bound    new bound  eco-12
+=============== ============ ========== =======
+cells_added     1,716        103        47
+cells_removed   2,390        32         16
+nets_rerouted   578          315        182
+=============== ============ ========== =======
 
 Results
 -------
@@ -290,3 +312,6 @@ What was not run or is open
 - The rule that SWEEP_DONE's set wins over a clearing STATUS write in the
   same cycle is not tested at the ports (verification plan, *Release 1.2*).
 - The top's utilization stays 0.446 (pending row).
+- The goals bounded fill cells and diodes and counted the patch's nets
+  twice (see *Goals and frozen table*). Release 1.2's sign-off is not run
+  again.
