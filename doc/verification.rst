@@ -604,6 +604,18 @@ MU_SHIFT bound turned from 25 to 24 is a gap of the bench (MU_SHIFT 25 is
 never used) that no test closes yet. Sign-off's gate-level check runs the
 twelve runs on the ECO's synthesized and routed netlists (run eco-12).
 
+The merged sources give the same figures (CI of commit 2341164, 4
+threads). The bench passes 16 of 16 items, coverage is 891 of 891 lines
+and 393 of 393 branches in the top and 323 of 323 and 152 of 152 in the
+partition, and the mutants are 29 of 30 and 18 of 20 in control logic. The
+three survivors are release 1.1's own, explained under *Survivors*:
+``u_band3.u_regs.request`` and ``u_band2.u_lms.step_valid`` never reset,
+and ``access && !write`` stuck at 1 in ``u_band1.u_bank.u_ram_b``. The
+model passes its 17 tests, and all twelve runs pass on the sky130 netlists
+synthesized from the merged RTL, from a start of zeros and from a random
+one (``make sim-sky130``, 24 of 24, at commit 93c58b4, whose RTL, bench
+and design file are those of 2341164).
+
 Twelve faults made by hand in scratch copies of the patched RTL, one for
 each new check (SWEEP_DONE keyed to entry 0 or to the live SEG_COUNT, no set
 on a zero sum, the clear on bit 6, ACC_CLEAR not clearing, SEQ_BUSY equal to

@@ -77,10 +77,12 @@ Closed:
   (findings ER-1 to ER-5 in the *Lindau-IRC design review*) and merged into
   the project's own RTL, model, bench and cases, whose status run is now
   one of the twelve bench runs;
-- on the merged sources (commit 2341164): `make model-test check-cases`
-  (17 of 17 model tests, cases equal to the model's), `make bench` (16 of
-  16 items), `make coverage` and `make mutants` (figures in the
-  verification plan, *Sweep status tests*), and `make sim-sky130`, all
+- on the merged sources (runs at commit 93c58b4 and CI of commit 2341164,
+  which hold the same RTL, bench and design file): `make model-test
+  check-cases` (17 of 17 model tests, cases equal to the model's), `make
+  bench` (16 of 16 items), `make coverage` (100% of lines and branches at
+  both levels), `make mutants` (29 of 30, and 18 of 20 in control logic,
+  with release 1.1's three survivors below), and `make sim-sky130`, all
   twelve runs on the sky130 netlists synthesized from the merged RTL from
   two start states (24 of 24);
 - release 1.2 (commit c753087, run record *Release 1.2 ECO*): the ECO of
@@ -125,9 +127,11 @@ Open:
   nothing of release 1.3 is signed off, and the review findings SR-1 to
   SR-9 and ER-6 stay open until their tests and runs have passed (*Lindau-IRC
   design review*, *Release 1.3 findings*);
-- CI's two spare-check steps (`check-spares-cases` and
-  `ci-check-spares-bad`) fail until the spare check and its make targets
-  are in the tree, and so do the three spare checks of `make signoff`;
+- CI (`make ci NUM_CORES=4`) of commit 2341164 passed 16 of its 18
+  steps in 12 min 12 s. The two spare-check steps (`check-spares-cases` and
+  `ci-check-spares-bad`) fail with no rule for their targets until the
+  spare check is in the tree, and so will the three spare checks of `make
+  signoff`;
 - top utilization 0.445 in release 1.1 and 0.446 in release 1.2 against
   the starting figure of 0.52, which the south strip's routing height sets
   (pending list); `make signoff` counts its level check as failed;
