@@ -312,8 +312,9 @@ signoff-band: route-band abstract-band
 	signoff run signoff/irc_band.toml -j $(SIGNOFF_BAND_CORES)
 signoff-top: route-top
 	signoff run signoff/irc_top.toml -j $(SIGNOFF_TOP_CORES)
-# It reads the routed top and builds nothing, so that the top's flow never
-# runs twice at once beside signoff-top.
+
+# The extra-rule DRC builds nothing, so that the top's flow never runs
+# twice at once beside signoff-top.
 drc-extra-top:
 	signoff run signoff/irc_top_drc.toml --only drc -j $(DRC_EXTRA_CORES) --out build/signoff/irc_top_drc
 
@@ -325,8 +326,8 @@ SIGNOFF_STEPS = check-levels-band check-levels-top check-topmetal2 \
   reset-xprop loop-latency workload-compare workload-compare-bad handoff handoff-bad \
   check-spares-band check-spares-top check-spares-bad
 
-# A step's log is build/signoff_steps/NAME.log. A step of the flow names
-# the targets after its own name.
+# run_step NAME [TARGETS] makes TARGETS, or NAME alone, with its log in
+# build/signoff_steps/NAME.log.
 signoff:
 	@mkdir -p build/signoff_steps; passed=0; failed=0; \
 	run_step() { \
