@@ -192,6 +192,22 @@ reset-xprop-bad: synth-band
 	grep -q "^FAIL band_gate_bad cfg_ack:" build/checks/reset_xprop_bad.txt
 	@echo "reset_xprop failed on both copies without a reset"
 
+# The routed netlists, spare flops and scan chains included. Their chains
+# end on the crossing's holding registers, which have no reset, so
+# scan_out is counted and not judged.
+XPROP_ROUTED = --netlist $(BAND_NETLIST) --top-netlist $(TOP_NETLIST) --data-outputs scan_out
+.PHONY: reset-xprop-routed reset-xprop-routed-bad
+reset-xprop-routed:
+	python3 scripts/reset_xprop.py --runs band_gate top_gate $(XPROP_ROUTED) --out build/checks/reset_xprop_routed
+
+# The bridge's SWEEP_DONE flop of the routed top loses its reset.
+reset-xprop-routed-bad:
+	mkdir -p build/checks
+	! python3 scripts/reset_xprop.py --bad --runs top_gate $(XPROP_ROUTED) --bad-top u_reg_bridge.sweep_done \
+	  --out build/checks/reset_xprop_routed_bad > build/checks/reset_xprop_routed_bad.txt
+	grep -q "^FAIL top_gate_bad reg_rdata:" build/checks/reset_xprop_routed_bad.txt
+	@echo "reset_xprop failed on the routed top without the flop's reset"
+
 # LEVEL CHECKS
 # Each level's final database is read. An earlier stage is read only when
 # asked for, as in LEVELS_STAGE=3_3_place.
@@ -322,9 +338,9 @@ flat-timing-fast:
 	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=fast
 
 SIGNOFF_STEPS = check-levels-band check-levels-top check-topmetal2 \
-  scan-shift-band scan-shift-top scan-shift-bad flat-timing flat-timing-fast flat-timing-bad \
-  reset-xprop loop-latency workload-compare workload-compare-bad handoff handoff-bad \
-  check-spares-band check-spares-top check-spares-bad
+  scan-shift-band scan-shift-top scan-shift-bad flat-timing margin-cones flat-timing-fast flat-timing-bad \
+  reset-xprop reset-xprop-routed reset-xprop-routed-bad loop-latency workload-compare workload-compare-bad \
+  handoff handoff-bad check-spares-band check-spares-top check-spares-bad
 
 # run_step NAME [TARGETS] makes TARGETS, or NAME alone, with its log in
 # build/signoff_steps/NAME.log.
