@@ -3,9 +3,10 @@
 LEVEL ?= irc_band
 
 # OUTLINE
-# The default is the outline with turned memories. OUTLINE=1.0 builds
-# release 1.0's outline in a folder of its own, with the scripts and
-# settings under flow/LEVEL/outline-1.0 in place of the level's own.
+# A folder flow/LEVEL/outline-NAME, where OUTLINE=NAME names one, holds
+# scripts and settings in place of the level's own, and the level is built
+# in a folder of its own. Release 1.3 has none; release 1.0's outline is
+# built from its release commit.
 OUTLINE ?= 1.1
 export OUTLINE
 export OUTLINE_SUFFIX = $(if $(filter 1.1,$(OUTLINE)),,-outline-$(OUTLINE))

@@ -164,9 +164,6 @@ Open:
   measured 47, 16 and 182 (run record *Release 1.2 ECO*);
 - the bench never sets MU_SHIFT to 25, so a mutant of that bound survives
   a second draw of the top's mutants;
-- the flow still holds release 1.0's outline (`flow/irc_band/outline-1.0`,
-  `flow/irc_top/outline-1.0` and the `OUTLINE` switch of `flow/flow.mk`),
-  which neither `make` nor CI builds or checks any more;
 - the items in `signoff/pending`.
 
 Mutant survivors (each needs a better test, not a design change; the reason
