@@ -520,6 +520,74 @@ outline. The top's own cells therefore fill only 0.445 of its free core
 (level check on run release-11b-top), under the starting figure of 0.52.
 That item stays open (RR-2).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later change can be
+made in the metal layers alone. A group holds 17 cells and 4 tie cells,
+76.3 um of cell width and 288 um2:
+
+========================= ======================== =====
+cell                      IHP SG13G2               count
+========================= ======================== =====
+scan flip-flop, reset     ``sg13g2_sdfrbpq_1``     2
+NAND2                     ``sg13g2_nand2_1``       2
+NOR2                      ``sg13g2_nor2_1``        2
+A21OI                     ``sg13g2_a21oi_1``       1
+O21AI                     ``sg13g2_o21ai_1``       1
+MUX2                      ``sg13g2_mux2_1``        1
+XOR2                      ``sg13g2_xor2_1``        1
+inverter                  ``sg13g2_inv_1``         2
+buffer, drive 4           ``sg13g2_buf_4``         1
+delay cell                ``sg13g2_dlygate4sd3_1`` 1
+antenna diode             ``sg13g2_antennanp``     2
+tie-low                   ``sg13g2_tielo``         4
+========================= ======================== =====
+
+Every input is held at one of the group's tie cells, seven pins at most on
+each (the kit's fanout limit is 8), and every output is open. The flops
+are clocked from the ungated ``clk`` tree, take the reset net of the flops
+around them, and are stitched into the scan chains like every other flop.
+The diodes are unconnected.
+
+Cells are placed in two rows of at most 40 um, about 39 x 7.6 um, and are
+fixed before global placement. A group must reach every logic cell within
+150 um (x plus y). On a grid of pitch p_x by p_y the farthest point lies
+(p_x + p_y) / 2 from a group, so we keep p_x + p_y near 250 um and let the
+flow add a group wherever a row lies further than 145 um from one.
+
+In the partition the free core is 551,560 um2 (see above), in three areas.
+The centre column between the bank memories (472 x 805 um) takes a grid of
+4 x 6 groups (118 x 134 um), the strip under the delay line (895 x 105 um)
+a row of 8 (112 um), and the column east of the delay line (190 x 406 um)
+2 x 3 (95 x 135 um). The configuration registers, the partition's end of
+the register bridge, lie in the south of the centre column (around
+588, 166 um in release 1.2's layout), and a second grid of 2 x 2 groups
+offset by half a pitch doubles the density there. That is 42 groups,
+882 cells and 12,100 um2, 2.2% of the free core. The farthest row point
+lies 124.5 um from a group.
+
+In the top the south strip is 4,194 x 181 um. A cell at the strip's edge
+lies 89 um from a row along its middle, so that row may have a pitch of at
+most about 2 x (150 - 89 - 5) = 112 um: 38 groups, 110.4 um apart. Its west
+end holds the register port, the sequencer and most of the register
+bridge, where a second pair of offset rows adds 10 groups between x = 65
+and 617 um. The accumulator band has 26.5 um between its capture
+registers, which the top fixes at its memories' pins, so its four groups
+are 24 um wide in four rows, 206 um apart. One group stands beside the
+register port (60, 49 um) with its flops on ``reg_clk`` and the reset of
+that domain. That is 53 groups and 1,113 cells, and the farthest row point
+lies 144.0 um from a group.
+
+Release 1.2's change (43 gates, two flip-flops and two buffers, integration
+notes, section "Changes after hand-off") sets the count near the bridge.
+Mapped onto the group's gates (an XNOR2 as XOR2 and inverter, a NAND3 as
+two NAND2 and an inverter, an A22OI as A21OI, NAND2 and inverter, and so
+on) it needs 31 NAND2, 29 inverters, 10 NOR2, 9 XOR2, 7 A21OI, an O21AI, a
+MUX2, two buffers and two flops. NAND2 binds, at 16 groups. The strip
+holds 19 groups west of x = 900 um, so the change fits in the groups
+around the bridge and the sequencer.
+
 Measured size
 ~~~~~~~~~~~~~
 
