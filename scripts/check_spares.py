@@ -845,7 +845,8 @@ def check(arguments):
                 wrong.append(f"{name}/SCE " + (f"from {source_name(trace)}, not port {scan_enable}"
                                                if trace else "open"))
             if name not in chain_of:
-                wrong.append(f"{name} is on no chain from a {scan_in_port} port")
+                broken = "".join(f"; the chain from {port} breaks: {fault}" for port, fault in sorted(chain_fault.items()))
+                wrong.append(f"{name} is on no chain from a {scan_in_port} port{broken}")
                 continue
             port, position, order = chain_of[name]
             if port in chain_fault:
