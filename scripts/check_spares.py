@@ -736,10 +736,18 @@ def check(arguments):
                                  + (" ".join("/".join(d) for d in drivers) or "nothing"))
                 else:
                     tied += 1
+        diodes = 0
         for name in sorted(ties):
             pins = design.signal_pins(name, "OUTPUT")
             net = design.pin_net.get((name, pins[0])) if pins else None
             loads = design.loads.get(net, []) if net else []
+
+            # An antenna repair may put a diode of its own on a tie net, which
+            # changes nothing that a later change relies on.
+            repair = [load for load in loads if load[0] != "port" and not load[0].startswith("spare_")
+                      and kind_of(design.master(load[0])) == "diode"]
+            diodes += len(repair)
+            loads = [load for load in loads if load not in repair]
             if len(loads) > tie_loads:
                 wrong.append(f"{name} drives {len(loads)} pins (at most {tie_loads})")
             for instance, pin in loads:
@@ -747,7 +755,7 @@ def check(arguments):
                 if not own_group or (kind_of(design.master(instance)) == "flop" and pin != "D"):
                     wrong.append(f"{name} drives {instance}/{pin} outside its group's tied inputs")
         report(f"{group}/ties", not wrong, f"{tied} inputs on {len(ties)} tie cells of the group"
-               if not wrong else "; ".join(wrong[:4]))
+               + (f", {diodes} antenna diodes on them" if diodes else "") if not wrong else "; ".join(wrong[:4]))
 
         # Open outputs
         wrong = []
@@ -803,7 +811,7 @@ def check(arguments):
                 notes.append(f"nearest {domain} flop {min(near)[1]} at {min(near)[0]:.1f} um")
         if not spares:
             wrong.append("no flops")
-        domains[group] = domain if not wrong else None
+        domains[group] = domain
         report(f"{group}/clock", not wrong, "; ".join(notes) if not wrong else "; ".join(wrong[:3]))
 
         # Reset
