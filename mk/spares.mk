@@ -57,7 +57,7 @@ check-spares-cases:
 	rm -rf $(SPARES_CASES)
 	python3 tests/spares/make_cases.py cases $(SPARES_CASES)
 	while read name level verdict item; do \
-	  if $(SPARES_CHECK) --level $$level --targets $(SPARES_CASES)/targets.txt \
+	  if timeout 60 $(SPARES_CHECK) --level $$level --targets $(SPARES_CASES)/targets.txt \
 	      --def $(SPARES_CASES)/$$name/$$level.def --netlist $(SPARES_CASES)/$$name/$$level.v \
 	      --groups $(SPARES_CASES)/$$name/groups.txt > $(SPARES_CASES)/$$name.txt; then got=pass; \
 	  elif grep -q "^FAIL $$item:" $(SPARES_CASES)/$$name.txt; then got=fail; \

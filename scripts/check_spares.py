@@ -115,8 +115,6 @@ def def_sections(path):
                 current = None
             else:
                 sections[current]["lines"].append(line)
-    if current is not None:
-        raise Unreadable(f"{path}: section {current} has no END")
     return header, sections
 
 
@@ -245,7 +243,7 @@ def parse_expression(tokens, i):
             else:
                 raise ValueError(f"'{tokens[i]}' in a concatenation")
     if re.match(r"\d", token):
-        return "'" + token, i + 1
+        return token, i + 1
     if token.startswith("\\") or re.match(r"[A-Za-z_]", token):
         name = token.lstrip("\\")
         i += 1
@@ -345,13 +343,6 @@ class Design:
                     self.drivers[net].append(entry)
                 elif direction in ("INPUT", "BLOCK"):
                     self.loads[net].append(entry)
-        # A partition or memory pin drives its net where no cell or port does.
-        for net in nets:
-            if not self.drivers[net]:
-                blocks = [entry for entry in self.loads[net] if self.direction(*entry) == "BLOCK"]
-                if len(blocks) == 1:
-                    self.drivers[net] = blocks
-                    self.loads[net].remove(blocks[0])
 
     def master(self, instance):
         return self.components[instance]["master"]
@@ -373,8 +364,6 @@ class Design:
         component = self.components[instance]
         master = self.masters.get(component["master"])
         width, height = master["size"] if master else (0.0, 0.0)
-        if component["orient"] in ("E", "W", "FE", "FW"):
-            width, height = height, width
         return component["x"] + width / 2, component["y"] + height / 2
 
     def box(self, instance):
@@ -410,7 +399,7 @@ class Design:
             if step is None and gates and self.kind(instance) == "clock_gate":
                 clock_pins = [p for p in self.signal_pins(instance, "INPUT") if p == "CLK"]
                 step = (clock_pins[0], pin, 0) if clock_pins else None
-            if step is None or step[1] != pin:
+            if step is None:
                 return {"net": net, "driver": (instance, pin), "inversions": inversions, "cells": cells}
             cells.append(instance)
             inversions += step[2]
@@ -577,7 +566,6 @@ def check(arguments):
             allowed[domain]["driver"].extend(names)
         else:
             allowed[domain][how].update(names)
-    never = own.get("reset_never", [])
 
     def reset_verdict(domain, trace):
         """None for an allowed source, else the reason."""
@@ -586,12 +574,6 @@ def check(arguments):
             return f"no single driver on {trace['net']}"
         if trace["inversions"] % 2:
             return "inverted on its way"
-        for values in never:
-            if values[0] == "net" and trace["net"] in values[1:]:
-                return f"{trace['net']} is never a spare's reset"
-            if values[0] == "prefix" and any(trace["net"].startswith(p) or driver[0].startswith(p)
-                                             for p in values[1:]):
-                return f"{source_name(trace)} is inside a synchronizer"
         if driver[0] == "port":
             return None if driver[1] in allowed[domain]["port"] else f"port {driver[1]} is not allowed"
         kind = kind_of(design.master(driver[0]))
@@ -733,7 +715,7 @@ def check(arguments):
                     wrong.append(f"{name}/{pin} floats")
                 elif len(drivers) != 1 or drivers[0][0] not in ties:
                     wrong.append(f"{name}/{pin} on {net}, driven by "
-                                 + (" ".join("/".join(d) for d in drivers) or "nothing"))
+                                 + (" ".join("/".join(d) for d in drivers) or "no cell or port"))
                 else:
                     tied += 1
         diodes = 0
@@ -780,7 +762,6 @@ def check(arguments):
         # Clock
         spares = [present[role] for role in present if kind_of(design.master(present[role])) == "flop"]
         wrong = []
-        seen_domains = set()
         notes = []
         for name in spares:
             net = design.pin_net.get((name, "CLK"))
@@ -796,11 +777,10 @@ def check(arguments):
             elif leaf_flops[net] == 0:
                 wrong.append(f"{name}/CLK on {net}, which clocks no functional flop")
             else:
-                seen_domains.add(domain)
                 notes.append(f"{name} on {net} ({leaf_flops[net]} flops, {len(trace['cells'])} buffers from {domain})")
-        if len(seen_domains) > 1:
-            wrong.append("flops on " + " and ".join(sorted(seen_domains)))
         traced = {domain_of(name)[0] for name in spares} - {None}
+        if len(traced) > 1:
+            wrong.append("flops on " + " and ".join(sorted(traced)))
         domain = next(iter(traced)) if len(traced) == 1 else None
         if domain is not None and group in centres:
             near = [(abs(c[0] - centres[group][0]) + abs(c[1] - centres[group][1]), n)
@@ -884,8 +864,6 @@ def check(arguments):
                 in_netlist = instance["pins"].get(pin)
                 if in_netlist is not None and not isinstance(in_netlist, str):
                     wrong.append(f"{name}/{pin} is a concatenation in the netlist")
-                elif in_netlist is not None and in_netlist.startswith("'"):
-                    wrong.append(f"{name}/{pin} is the constant {in_netlist[1:]} in the netlist")
                 elif (root(in_def) if in_def else None) != (root(in_netlist) if in_netlist else None):
                     wrong.append(f"{name}/{pin} on {in_def} in the DEF, {in_netlist} in the netlist")
         report(f"{group}/netlist", not wrong, f"{len(cells)} cells agree" if not wrong else "; ".join(wrong[:3]))

@@ -539,6 +539,7 @@ def synthetic_cases():
         return model
 
     remove_group(case("group_removed", band, "names"), g00)
+    remove_group(case("too_few_groups", band, "count"), g01)
     model = case("no_spares", band, "count")
     for cells in groups.values():
         remove_group(model, cells)
@@ -551,8 +552,16 @@ def synthetic_cases():
     model.connect(g01["flop_0"], "CLK", "clknet_leaf_2_clk")
     model.connect(g01["flop_1"], "CLK", "clknet_leaf_2_clk")
     case("clock_from_data", band, "g00/clock").connect(g00["flop_1"], "CLK", "west_d_0")
+    model = case("clock_from_port", band, "g00/clock")
+    model.nets["test_clk"] = [("PIN", "test_clk")]
+    model.def_middle = re.sub(r"^PINS (\d+) ;", lambda match: f"PINS {int(match.group(1)) + 1} ;",
+                              model.def_middle.replace("END PINS", "    - test_clk + NET test_clk + DIRECTION INPUT "
+                                                       "+ USE SIGNAL ;\nEND PINS"), flags=re.M)
+    for name in ("west_reg_0", "west_reg_1", "west_reg_2", g00["flop_0"], g00["flop_1"]):
+        model.connect(name, "CLK", "test_clk")
 
     case("floating_input", band, "g00/ties").connect(g00["a21oi"], "B1", None)
+    case("flop_data_used", band, "g00/ties").connect(g00["flop_0"], "D", "west_d_0")
     case("foreign_tie", band, "g00/ties").connect(g00["xor2"], "A", g01["tie_2"])
     case("functional_input", band, "g00/ties").connect(g00["o21ai"], "A1", "west_d_1")
     model = case("tie_overload", band, "g01/ties")
@@ -580,11 +589,18 @@ def synthetic_cases():
     model.connect(g01["flop_1"], "SCD", None)
     model.connect(g01["flop_1"], "Q", None)
     case("chain_broken", band, "g00/chain").connect("east_reg_1", "SCD", None)
+    case("chain_short", band, "g00/chain").connect("gated_reg_0", "Q", "west_q_0")
+    model = case("chain_forked", band, "g00/chain")
+    model.components["stray_reg"] = ["sg13g2_sdfrbpq_1", "PLACED", 40, 80, "N"]
+    for pin, net in (("CLK", "clknet_leaf_0_clk"), ("RESET_B", "rst_fanout"), ("SCE", "scan_en_buffered"),
+                     ("SCD", "west_q_0")):
+        model.connect("stray_reg", pin, net)
     case("scan_enable_tied", band, "g00/chain").connect(g00["flop_0"], "SCE", g00["tie_1"])
 
     case("far_cell", band, "distance").move("east_logic_2", 395, 195)
     case("group_spread", band, "g01/place").move(g01["diode_1"], 150, 10)
     case("wrong_master", band, "g00/cells").components[g00["inv_0"]][0] = "sg13g2_inv_2"
+    case("unknown_master", band, "inputs").components["west_logic_2"][0] = "sg13g2_nand2_9"
     case("missing_cell", band, "g00/cells").remove(g00["delay"])
 
     model = case("netlist_master", band, "g00/netlist")
@@ -607,6 +623,33 @@ def synthetic_cases():
     for flop in ("flop_0", "flop_1"):
         model.connect(t02[flop], "CLK", "clk")
         model.connect(t02[flop], "RESET_B", "control_rst_n")
+    model = case("reset_synchronizer_shared", top, "g01/reset")
+    for name in [f"strip_reg_{index}" for index in range(8)] + [t01["flop_0"], t01["flop_1"]]:
+        model.connect(name, "RESET_B", "clk_rst_n")
+    model = case("reset_tie_in_stage", top, "g01/reset")
+    model.components["u_release0/one"] = ["sg13g2_tiehi", "PLACED", 340, 40, "N"]
+    model.connect("u_release0/one", "L_HI", "u_release0/one")
+    for name in [f"strip_reg_{index}" for index in range(8)] + [t01["flop_0"], t01["flop_1"]]:
+        model.connect(name, "RESET_B", "u_release0/one")
+    model = case("group_two_domains", top, "g02/clock")
+    model.connect(t02["flop_1"], "CLK", "clk")
+    model.connect(t02["flop_1"], "RESET_B", "control_rst_n")
+    model = case("reset_stage_register", top, "g01/reset")
+    for index in range(8):
+        model.connect(f"strip_reg_{index}", "RESET_B", "u_release0/released")
+    for flop in ("flop_0", "flop_1"):
+        model.connect(t01[flop], "RESET_B", "u_release0/released")
+    model = case("chain_other_domain", top, "g02/chain")
+    remove_flop(model, t02["flop_0"])
+    remove_flop(model, t02["flop_1"])
+    model.connect(t02["flop_0"], "SCD", "strip_q_7")
+    model.connect(t02["flop_0"], "Q", "moved_q_0")
+    model.connect(t02["flop_1"], "SCD", "moved_q_0")
+    model.connect(t02["flop_1"], "Q", "moved_q_1")
+    model.connect(t01["flop_0"], "SCD", "moved_q_1")
+    model = case("reg_group_far", top, "g02/clock")
+    for name in t02.values():
+        model.move(name, model.components[name][2] + 440, model.components[name][3] - 60)
     model = case("partition_not_crossed", top, "g00/chain")
     model.connect("u_band0", "scan_out[0]", None)
     return cases
@@ -618,15 +661,17 @@ def damaged_cases(folder, cases):
     damaged = []
     text = (good / "irc_band.def").read_text()
     folder_of = {}
-    cut = text[:text.index("\nNETS ") + len("\nNETS 9 ;\n") + 200]
-    folder_of["truncated_def"] = (cut, None, "inputs")
+    nets = text.index("\nNETS ")
+    folder_of["cut_statement"] = (text[:nets + 200], None, "inputs")
+    whole = text.index(" ;\n", nets + 200) + 3
+    folder_of["truncated_def"] = (text[:whole], None, "inputs")
     garbled = re.sub(r"(- spare_g00_nand2_0 sg13g2_nand2_1 \+ PLACED \( \d+) \d+ \)", r"\1 )", text)
     folder_of["garbled_component"] = (garbled, None, "def")
     wrong_count = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) + 1} ;", text, flags=re.M)
-    folder_of["component_count"] = (wrong_count, None, "def")
+    folder_of["component_count"] = (wrong_count, None, "inputs")
     netlist = (good / "irc_band.v").read_text()
     folder_of["garbled_netlist"] = (None, netlist.replace(" sg13g2_xor2_1 spare_g01_xor2(", " sg13g2_xor2_1 spare_g01_xor2 .(", 1),
-                                    "netlist")
+                                    "inputs")
     folder_of["missing_netlist"] = (None, "", "inputs")
     folder_of["other_design"] = (text.replace("DESIGN irc_band ;", "DESIGN irc_top ;"), None, "def")
     for name, (def_text, verilog_text, item) in folder_of.items():
