@@ -109,7 +109,7 @@ def def_sections(path):
                 if words[0] in ("COMPONENTS", "PINS", "NETS") and len(words) == 3:
                     current = words[0]
                     sections[current] = {"declared": int(words[1]), "lines": []}
-                elif words[0] in ("DESIGN", "UNITS", "DIEAREA"):
+                elif words[0] in ("DESIGN", "UNITS"):
                     header[words[0]] = words
             elif words[0] == "END" and len(words) > 1 and words[1] == current:
                 current = None
@@ -409,12 +409,12 @@ class Design:
         return {"net": net, "driver": None, "count": -1, "inversions": inversions, "cells": cells}
 
     def ends(self, net):
-        """Loads of a net through buffers and inverters, with the path's inversion."""
+        """Loads of a net through buffers and inverters."""
         found = []
-        stack = [(net, 0)]
+        stack = [net]
         seen = set()
         while stack:
-            current, inversion = stack.pop()
+            current = stack.pop()
             if current in seen:
                 continue
             seen.add(current)
@@ -423,9 +423,9 @@ class Design:
                 if step is not None and step[0] == pin:
                     after = self.pin_net.get((instance, step[1]))
                     if after is not None:
-                        stack.append((after, inversion ^ step[2]))
+                        stack.append(after)
                     continue
-                found.append((instance, pin, inversion))
+                found.append((instance, pin))
         return found
 
 
@@ -452,6 +452,8 @@ def main():
         check(arguments)
     except Unreadable as error:
         report("inputs", False, str(error))
+    except Exception as error:
+        report("inputs", False, f"the check stopped on {type(error).__name__}: {error}")
     passed = sum(results)
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
@@ -468,11 +470,13 @@ def check(arguments):
     # CELL KINDS
     patterns = [(values[0], values[1:]) for values in shared["kind"]]
 
-    def kind_of(master, cache={}):
-        if master not in cache:
-            cache[master] = next((kind for kind, names in patterns
+    kinds = {}
+
+    def kind_of(master):
+        if master not in kinds:
+            kinds[master] = next((kind for kind, names in patterns
                                   if any(fnmatch.fnmatchcase(master, n) for n in names)), "logic")
-        return cache[master]
+        return kinds[master]
 
     # INPUTS
     problems = []
@@ -526,10 +530,8 @@ def check(arguments):
                      for m in missing] + [f"{s} names no group and role" for s in strays]))
 
     # FUNCTIONAL FLOPS
-    ports_of = {}
-    for values in own.get("domain", []):
-        ports_of[values[0]] = values
-    clock_ports = set(ports_of)
+    domain_targets = {values[0]: values for values in own.get("domain", [])}
+    clock_ports = set(domain_targets)
     domain_cache = {}
 
     def domain_of(instance):
@@ -604,7 +606,7 @@ def check(arguments):
 
     def chain_step(net):
         ends = []
-        for instance, pin, _ in design.ends(net):
+        for instance, pin in design.ends(net):
             if instance == "port":
                 if re.fullmatch(re.escape(scan_out_port) + r"(\[\d+\])?", pin):
                     ends.append(("out", pin))
@@ -876,13 +878,13 @@ def check(arguments):
     # DOMAINS
     counts = Counter(domains.values())
     wrong = []
-    for domain, values in ports_of.items():
+    for domain, values in domain_targets.items():
         low, high = int(values[1]), int(values[2])
         if not low <= counts.get(domain, 0) <= high:
             wrong.append(f"{counts.get(domain, 0)} groups on {domain} (target {low} to {high})")
     if counts.get(None):
         wrong.append(f"{counts[None]} groups on no domain")
-    report("domains", not wrong, ", ".join(f"{counts.get(d, 0)} on {d}" for d in ports_of) if not wrong
+    report("domains", not wrong, ", ".join(f"{counts.get(d, 0)} on {d}" for d in domain_targets) if not wrong
            else "; ".join(wrong))
 
     # DISTANCE
