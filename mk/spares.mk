@@ -1,9 +1,8 @@
 # SPARE CELLS
-# Each level's spare groups against scripts/check_spares_targets.txt. The
-# final stage is read from the level's own DEF and netlist. An earlier stage,
-# as in SPARES_STAGE=3_3_place, is first written out from its database into
-# SPARES_OUT. SPARES_BAND_DIR and SPARES_TOP_DIR may point at a copy of a
-# level's folder, which is only read.
+# Only the final stage keeps a DEF and netlist, so an earlier one (as in
+# SPARES_STAGE=3_3_place) is first written out from its database.
+# SPARES_BAND_DIR and SPARES_TOP_DIR may name a copy of a level's folder,
+# which is only read.
 SPARES_STAGE ?= 6_final
 SPARES_BAND_DIR ?= build/irc_band$(OUTLINE_SUFFIX)
 SPARES_TOP_DIR ?= build/irc_top$(OUTLINE_SUFFIX)
@@ -15,7 +14,8 @@ SPARES_CHECK = python3 scripts/check_spares.py --lef $(SPARES_LEF)
 spares_dir = $(if $(filter band,$(1)),$(SPARES_BAND_DIR),$(SPARES_TOP_DIR))
 spares_view = $(if $(filter 6_final,$(SPARES_STAGE)),$(call spares_dir,$(1)),$(SPARES_OUT)/irc_$(1)/$(SPARES_STAGE))
 
-.PHONY: spares-export-band spares-export-top check-spares-band check-spares-top check-spares-bad check-spares-cases
+.PHONY: spares-export-band spares-export-top check-spares-band check-spares-top check-spares-bad check-spares-bad-placed \
+  check-spares-cases
 spares-export-band spares-export-top: spares-export-%:
 ifneq ($(SPARES_STAGE),6_final)
 	rm -f $(call spares_view,$*)/$(SPARES_STAGE).def $(call spares_view,$*)/$(SPARES_STAGE).v
@@ -40,6 +40,7 @@ check-spares-bad: spares-export-band
 	-$(SPARES_CHECK) --level irc_band --targets $(SPARES_TARGETS) --def $(call spares_view,band)/$(SPARES_STAGE).def \
 	  --netlist $(call spares_view,band)/$(SPARES_STAGE).v --groups $(SPARES_BAD)/groups.txt > $(SPARES_BAD)/level.txt
 	grep -q "^[0-9]* passed, [0-9]* failed" $(SPARES_BAD)/level.txt
+	test -s $(SPARES_BAD)/expected.txt
 	while IFS='|' read fault expected; do \
 	  if $(SPARES_CHECK) --level irc_band --targets $(SPARES_TARGETS) --def $(SPARES_BAD)/$$fault/irc_band.def \
 	      --netlist $(SPARES_BAD)/$$fault/irc_band.v --groups $(SPARES_BAD)/$$fault/groups.txt \
@@ -50,12 +51,17 @@ check-spares-bad: spares-export-band
 	done < $(SPARES_BAD)/expected.txt
 	@echo "check_spares caught every fault of $(SPARES_BAD)/expected.txt"
 
+# The placed partition, which CI builds.
+check-spares-bad-placed:
+	$(MAKE) --no-print-directory check-spares-bad SPARES_STAGE=3_3_place
+
 # Small levels drawn at run time, good ones and ones with one fault each.
 # Each must give its expected verdict and a bad one its expected item.
 SPARES_CASES = $(SPARES_OUT)/cases
 check-spares-cases:
 	rm -rf $(SPARES_CASES)
 	python3 tests/spares/make_cases.py cases $(SPARES_CASES)
+	grep -q " pass -$$" $(SPARES_CASES)/expected.txt
 	while read name level verdict item; do \
 	  if timeout 60 $(SPARES_CHECK) --level $$level --targets $(SPARES_CASES)/targets.txt \
 	      --def $(SPARES_CASES)/$$name/$$level.def --netlist $(SPARES_CASES)/$$name/$$level.v \
