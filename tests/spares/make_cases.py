@@ -61,7 +61,6 @@ class Model:
         self.nets = {}
         self.net_use = {}
         self.pin_net = {}
-        self.ports = {}
         self.def_head = ""
         self.def_middle = ""
         self.verilog = ""
@@ -88,6 +87,12 @@ class Model:
             self.nets.setdefault(net, []).append((instance, pin))
             self.pin_net[(instance, pin)] = net
         self.changed.add(instance)
+
+    def add(self, name, master, x, y, **pins):
+        self.components[name] = [master, "PLACED", x, y, "N"]
+        for pin, net in pins.items():
+            if net is not None:
+                self.connect(name, pin, net)
 
     def remove(self, instance):
         for (owner, pin) in [key for key in self.pin_net if key[0] == instance]:
@@ -343,17 +348,12 @@ class Builder:
         self.width = width
         self.height = height
         self.ports = []
-        self.wires = set()
 
     def cell(self, name, master, x, y, **pins):
-        self.model.components[name] = [master, "PLACED", x, y, "N"]
-        for pin, net in pins.items():
-            if net is not None:
-                self.model.connect(name, pin, net)
+        self.model.add(name, master, x, y, **pins)
 
     def port(self, name, direction, net=None):
         net = net or name
-        self.model.ports[name] = (direction, net)
         self.model.nets.setdefault(net, []).append(("PIN", name))
         self.ports.append((name, direction, net))
 
@@ -546,9 +546,7 @@ def synthetic_cases():
 
     case("gated_leaf", band, "g00/clock").connect(g00["flop_0"], "CLK", "gated_clk")
     model = case("lone_leaf", band, "g01/clock")
-    model.components["clkbuf_leaf_2_clk"] = ["sg13g2_buf_8", "PLACED", 270, 100, "N"]
-    model.connect("clkbuf_leaf_2_clk", "A", "clknet_0_clk")
-    model.connect("clkbuf_leaf_2_clk", "X", "clknet_leaf_2_clk")
+    model.add("clkbuf_leaf_2_clk", "sg13g2_buf_8", 270, 100, A="clknet_0_clk", X="clknet_leaf_2_clk")
     model.connect(g01["flop_0"], "CLK", "clknet_leaf_2_clk")
     model.connect(g01["flop_1"], "CLK", "clknet_leaf_2_clk")
     case("clock_from_data", band, "g00/clock").connect(g00["flop_1"], "CLK", "west_d_0")
@@ -577,9 +575,7 @@ def synthetic_cases():
     case("diode_connected", band, "g01/outputs").connect(g01["diode_1"], "A", "rst_buffered")
 
     model = case("reset_inverted", band, "g00/reset")
-    model.components["reset_inverter"] = ["sg13g2_inv_1", "PLACED", 70, 100, "N"]
-    model.connect("reset_inverter", "A", "rst_fanout")
-    model.connect("reset_inverter", "Y", "rst_inverted")
+    model.add("reset_inverter", "sg13g2_inv_1", 70, 100, A="rst_fanout", Y="rst_inverted")
     model.connect(g00["flop_0"], "RESET_B", "rst_inverted")
     case("reset_from_register", band, "g01/reset").connect(g01["flop_1"], "RESET_B", "east_q_0")
     case("reset_tied", band, "g01/reset").connect(g01["flop_0"], "RESET_B", g01["tie_0"])
@@ -591,10 +587,8 @@ def synthetic_cases():
     case("chain_broken", band, "g00/chain").connect("east_reg_1", "SCD", None)
     case("chain_short", band, "g00/chain").connect("gated_reg_0", "Q", "west_q_0")
     model = case("chain_forked", band, "g00/chain")
-    model.components["stray_reg"] = ["sg13g2_sdfrbpq_1", "PLACED", 40, 80, "N"]
-    for pin, net in (("CLK", "clknet_leaf_0_clk"), ("RESET_B", "rst_fanout"), ("SCE", "scan_en_buffered"),
-                     ("SCD", "west_q_0")):
-        model.connect("stray_reg", pin, net)
+    model.add("stray_reg", "sg13g2_sdfrbpq_1", 40, 80, CLK="clknet_leaf_0_clk", RESET_B="rst_fanout",
+              SCE="scan_en_buffered", SCD="west_q_0")
     case("scan_enable_tied", band, "g00/chain").connect(g00["flop_0"], "SCE", g00["tie_1"])
 
     case("far_cell", band, "distance").move("east_logic_2", 395, 195)
@@ -627,8 +621,7 @@ def synthetic_cases():
     for name in [f"strip_reg_{index}" for index in range(8)] + [t01["flop_0"], t01["flop_1"]]:
         model.connect(name, "RESET_B", "clk_rst_n")
     model = case("reset_tie_in_stage", top, "g01/reset")
-    model.components["u_release0/one"] = ["sg13g2_tiehi", "PLACED", 340, 40, "N"]
-    model.connect("u_release0/one", "L_HI", "u_release0/one")
+    model.add("u_release0/one", "sg13g2_tiehi", 340, 40, L_HI="u_release0/one")
     for name in [f"strip_reg_{index}" for index in range(8)] + [t01["flop_0"], t01["flop_1"]]:
         model.connect(name, "RESET_B", "u_release0/one")
     model = case("group_two_domains", top, "g02/clock")
