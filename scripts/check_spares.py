@@ -776,10 +776,21 @@ def check(arguments):
                 wrong.append(f"{name}/CLK on {net} traces to {source_name(trace)}, no clock port")
             elif gates:
                 wrong.append(f"{name}/CLK on {net} is gated by {gates[0]}")
-            elif leaf_flops[net] == 0:
-                wrong.append(f"{name}/CLK on {net}, which clocks no functional flop")
             else:
-                notes.append(f"{name} on {net} ({leaf_flops[net]} flops, {len(trace['cells'])} buffers from {domain})")
+                # A leaf feeds no further buffer or inverter; the tree's dummy
+                # loads drive nothing. The tree builder clusters sinks by place,
+                # so a spare pair far from other flops may get a leaf of its
+                # own, and that leaf is still balanced.
+                onward = [cell for cell, pin in nets.get(net, [])
+                          if cell not in ("PIN", name) and not cell.startswith("spare_")
+                          and kind_of(design.master(cell)) in ("buffer", "inverter")
+                          and pin in design.signal_pins(cell, "INPUT")
+                          and any(design.pin_net.get((cell, out)) for out in design.signal_pins(cell, "OUTPUT"))]
+                if onward:
+                    wrong.append(f"{name}/CLK on {net}, which drives {onward[0]} of the tree, not a leaf")
+                else:
+                    notes.append(f"{name} on {net} ({leaf_flops[net]} functional flops, "
+                                 f"{len(trace['cells'])} buffers from {domain})")
         traced = {domain_of(name)[0] for name in spares} - {None}
         if len(traced) > 1:
             wrong.append("flops on " + " and ".join(sorted(traced)))

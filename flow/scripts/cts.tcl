@@ -106,6 +106,52 @@ if {$::env(CLOCK_TRUNK)} {
   }
 }
 
+# SPARE FLOPS ON LEAVES
+# The tree builder can hang a fixed spare pair, far from other sinks, on a
+# net above the leaves (7 of the partition's 42 groups in run band-13a).
+# A buffer like its sibling leaves' gives the pair a leaf of its own at the
+# leaves' depth, so a later change finds it clocked and balanced.
+proc drives_tree {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+set spare_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [drives_tree $net] ne ""} {
+      dict lappend spare_pins [$net getName] $iterm
+    }
+  }
+}
+set index 0
+dict for {name iterms} $spare_pins {
+  set net [$block findNet $name]
+  set sibling [drives_tree $net]
+  set buffer [odb::dbInst_create $block [$sibling getMaster] "clkbuf_leaf_spare_$index"]
+  set leaf [odb::dbNet_create $block "clknet_leaf_spare_$index"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "spare leaf clknet_leaf_spare_$index: [llength $iterms] flops from $name"
+  incr index
+}
+
 # PORT BUFFER
 # The clock port drives one buffer beside its pin, and the tree's root and
 # the memories' early branch hang after it. Without it the port's net ran

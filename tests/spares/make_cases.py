@@ -545,10 +545,14 @@ def synthetic_cases():
         remove_group(model, cells)
 
     case("gated_leaf", band, "g00/clock").connect(g00["flop_0"], "CLK", "gated_clk")
-    model = case("lone_leaf", band, "g01/clock")
+    # A leaf of the spares' own is part of the tree; a net above the leaves is not.
+    model = band.copy()
+    cases.append(("good_lone_leaf", model, "pass", "-"))
     model.add("clkbuf_leaf_2_clk", "sg13g2_buf_8", 270, 100, A="clknet_0_clk", X="clknet_leaf_2_clk")
     model.connect(g01["flop_0"], "CLK", "clknet_leaf_2_clk")
     model.connect(g01["flop_1"], "CLK", "clknet_leaf_2_clk")
+    model = case("above_leaves", band, "g01/clock")
+    model.connect(g01["flop_0"], "CLK", "clknet_0_clk")
     case("clock_from_data", band, "g00/clock").connect(g00["flop_1"], "CLK", "west_d_0")
     model = case("clock_from_port", band, "g00/clock")
     model.nets["test_clk"] = [("PIN", "test_clk")]
