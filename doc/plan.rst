@@ -524,8 +524,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels carry groups of spare cells, so that a later change can be
-made in the metal layers alone. A group holds 17 cells and 4 tie cells,
-76.3 um of cell width and 288 um2:
+made in the metal layers alone. A group holds 16 cells and 4 tie cells,
+76.3 um of cell width and 288.5 um2:
 
 ========================= ======================== =====
 cell                      IHP SG13G2               count
@@ -564,7 +564,7 @@ a row of 8 (112 um), and the column east of the delay line (190 x 406 um)
 the register bridge, lie in the south of the centre column (around
 588, 166 um in release 1.2's layout), and a second grid of 2 x 2 groups
 offset by half a pitch doubles the density there. That is 42 groups,
-882 cells and 12,100 um2, 2.2% of the free core. The farthest row point
+840 cells and 12,117 um2, 2.2% of the free core. The farthest row point
 lies 124.5 um from a group.
 
 In the top the south strip is 4,194 x 181 um. A cell at the strip's edge
@@ -576,7 +576,7 @@ and 617 um. The accumulator band has 26.5 um between its capture
 registers, which the top fixes at its memories' pins, so its four groups
 are 24 um wide in four rows, 206 um apart. One group stands beside the
 register port (60, 49 um) with its flops on ``reg_clk`` and the reset of
-that domain. That is 53 groups and 1,113 cells, and the farthest row point
+that domain. That is 53 groups and 1,060 cells, and the farthest row point
 lies 144.0 um from a group.
 
 Release 1.2's change (43 gates, two flip-flops and two buffers, integration
