@@ -184,9 +184,15 @@ picture: $(RUN_DIR)/reports/3_3_place.png
 # Views of the latest database for the level above. Before routing they rest
 # on placement parasitics and ideal clocks, so they are estimates.
 ABSTRACT_STAGE ?= 3_3_place
+# The LEF gives each pin's antenna gate and diffusion areas and the level's
+# own metal behind it, read from the same database, so that the level above
+# sees the gates behind the pins.
 ABSTRACT = $(RUN_DIR)/abstract/$(DESIGN_NAME)
-$(ABSTRACT)_slow.lib $(ABSTRACT).lef: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl
+$(ABSTRACT)_slow.lib $(ABSTRACT).lef: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl flow/scripts/partition_antenna.py
 	$(call stage,abstract_slow,flow/scripts/abstract.tcl,CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+	PARTITION_DB=$(RUN_DIR)/$(ABSTRACT_STAGE).odb PARTITION_LEF=$(ABSTRACT).lef ANTENNA_LEF=$(ABSTRACT).lef \
+	  PARTITION_NAME=$(DESIGN_NAME) openroad -python -no_init -exit flow/scripts/partition_antenna.py \
+	  > $(RUN_DIR)/logs/abstract_antenna.log 2>&1 || (rm -f $(ABSTRACT).lef; tail -n 20 $(RUN_DIR)/logs/abstract_antenna.log; false)
 $(ABSTRACT)_fast.lib: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl
 	$(call stage,abstract_fast,flow/scripts/abstract.tcl,CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(ABSTRACT)_typ.lib: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl

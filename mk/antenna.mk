@@ -1,31 +1,32 @@
 # PARTITION ANTENNA VALUES
-# Release 1.1's abstract of the partition carries no antenna values, so no
-# check of the top sees a gate behind a partition pin. A copy of the
-# abstract with each pin's gate and diffusion areas and the partition's own
-# wire on the pin's net is written from the routed partition. Release 1.1's
-# abstract and hand-off LEF stay as they are.
+# partition_antenna SOURCE_LEF TARGET_LEF DATABASE
+# A copy of a partition LEF in which every pin carries its antenna gate and
+# diffusion areas and the partition's own wire on the pin's net, read from
+# the routed database. The target may be the source. The flow's abstract
+# stage does the same for the views that the top reads.
+ANTENNA_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+define partition_antenna
+	mkdir -p $(dir $(2))logs
+	PARTITION_DB=$(3) PARTITION_LEF=$(1) ANTENNA_LEF=$(2) \
+	  PLATFORM_DIR=$(ANTENNA_PLATFORM_DIR) openroad -python -no_init -exit flow/scripts/partition_antenna.py \
+	  > $(dir $(2))logs/partition_antenna.log 2>&1 || (rm -f $(2); tail -n 20 $(dir $(2))logs/partition_antenna.log; false)
+	tail -n 5 $(dir $(2))logs/partition_antenna.log
+endef
+
+# RELEASE 1.2 ECO
+# Release 1.1's abstract of the partition carried no antenna values, so the
+# ECO read a copy with them. Its hand-off LEF was release 1.1's with the
+# same values.
 ANTENNA_BAND_DB ?= build/irc_band
 ANTENNA_ABSTRACT ?= build/eco/antenna-abstract/irc_band.lef
 ANTENNA_HANDOFF_SOURCE ?= build/handoff/irc_band/irc_band.lef
 ANTENNA_HANDOFF_LEF ?= build/eco/antenna-handoff/irc_band/irc_band.lef
-ANTENNA_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-# partition_antenna SOURCE_LEF TARGET_LEF
-define partition_antenna
-	mkdir -p $(dir $(2))
-	PARTITION_DB=$(ANTENNA_BAND_DB)/6_final.odb PARTITION_LEF=$(1) ANTENNA_LEF=$(2) \
-	  PLATFORM_DIR=$(ANTENNA_PLATFORM_DIR) openroad -python -no_init -exit eco/partition_antenna.py \
-	  > $(2).log 2>&1 || (rm -f $(2); tail -n 20 $(2).log; false)
-	tail -n 5 $(2).log
-endef
+$(ANTENNA_ABSTRACT): $(ANTENNA_BAND_DB)/6_final.odb $(ANTENNA_BAND_DB)/abstract/irc_band.lef flow/scripts/partition_antenna.py
+	$(call partition_antenna,$(ANTENNA_BAND_DB)/abstract/irc_band.lef,$@,$(ANTENNA_BAND_DB)/6_final.odb)
 
-$(ANTENNA_ABSTRACT): $(ANTENNA_BAND_DB)/6_final.odb $(ANTENNA_BAND_DB)/abstract/irc_band.lef eco/partition_antenna.py
-	$(call partition_antenna,$(ANTENNA_BAND_DB)/abstract/irc_band.lef,$@)
-
-# The partition's hand-off LEF of release 1.2 is release 1.1's with the
-# same values.
-$(ANTENNA_HANDOFF_LEF): $(ANTENNA_HANDOFF_SOURCE) $(ANTENNA_BAND_DB)/6_final.odb eco/partition_antenna.py
-	$(call partition_antenna,$(ANTENNA_HANDOFF_SOURCE),$@)
+$(ANTENNA_HANDOFF_LEF): $(ANTENNA_HANDOFF_SOURCE) $(ANTENNA_BAND_DB)/6_final.odb flow/scripts/partition_antenna.py
+	$(call partition_antenna,$(ANTENNA_HANDOFF_SOURCE),$@,$(ANTENNA_BAND_DB)/6_final.odb)
 
 .PHONY: partition-antenna-abstract partition-antenna-handoff
 partition-antenna-abstract: $(ANTENNA_ABSTRACT)
@@ -54,13 +55,24 @@ antenna-trial-gds:
 
 # STRICTER ANTENNA READING
 # A probe, not a check: the kit's antenna deck with a diode counted only on
-# the levels where it is already joined to the gate, run on STRICT_GDS into
-# STRICT_OUT. The deck is written from the installed kit's at run time, and
-# each of its edits must apply to exactly one line. The listing gives one
-# line a gate shape: its cell and first corner, the first rule over, the
-# final cumulative ratio and the layer that adds most to it.
+# the levels where it is already joined to the gate, run on STRICT_GDS, whose
+# top cell is STRICT_TOP, into STRICT_OUT. The deck is written from the
+# installed kit's at run time, and each of its edits must apply to exactly
+# one line. The listing gives one line a gate shape: its cell and first
+# corner, the first rule over, the final cumulative ratio and the layer that
+# adds most to it. strict-antenna-band and strict-antenna-top read each
+# level's own final GDS.
 STRICT_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 STRICT_TOP ?= irc_top
+STRICT_DIR ?= build/checks/strict_antenna
+
+.PHONY: strict-antenna-band strict-antenna-top
+strict-antenna-band:
+	$(MAKE) --no-print-directory strict-antenna STRICT_GDS=build/irc_band/6_final.gds STRICT_TOP=irc_band \
+	  STRICT_OUT=$(STRICT_DIR)/irc_band
+strict-antenna-top:
+	$(MAKE) --no-print-directory strict-antenna STRICT_GDS=build/irc_top/6_final.gds STRICT_TOP=irc_top \
+	  STRICT_OUT=$(STRICT_DIR)/irc_top
 STRICT_THREADS ?= 4
 STRICT_LIMIT ?= 200
 

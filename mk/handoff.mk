@@ -1,7 +1,9 @@
 # HAND-OFF VIEWS
 # Every view is written from a level's closed database and from the
 # parasitics of the sign-off run that judged it. Either may be named
-# elsewhere, as in HANDOFF_TOP_DB=/path/irc_top.
+# elsewhere, as in HANDOFF_TOP_DB=/path/irc_top. The partition's LEF
+# carries its pins' antenna values (mk/antenna.mk), as the views that the
+# top reads do.
 HANDOFF = build/handoff
 HANDOFF_BAND_DB ?= build/irc_band
 HANDOFF_TOP_DB ?= build/irc_top
@@ -49,8 +51,10 @@ $(HANDOFF)/$(1)/$(1)_fast.spef: $(3)/parasitics/fast_1p32V_m40C.spef
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v &: $(2)/6_final.odb flow/scripts/handoff_physical.tcl
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v &: $(2)/6_final.odb flow/scripts/handoff_physical.tcl \
+    $(if $(filter irc_band,$(1)),flow/scripts/partition_antenna.py)
 	$$(call handoff_session,$(HANDOFF)/$(1),$(1),$(2),handoff_physical.tcl,physical)
+	$(if $(filter irc_band,$(1)),$$(call partition_antenna,$(HANDOFF)/$(1)/$(1).lef,$(HANDOFF)/$(1)/$(1).lef,$(2)/6_final.odb))
 
 $(HANDOFF)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef $(4) flow/scripts/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
 	$$(call handoff_session,$(HANDOFF)/$(1),$(1),$(2),handoff_liberty.tcl,liberty_$$*,CORNERS=$$*)

@@ -4,9 +4,10 @@ import sys
 
 import odb
 
-PARTITION_DB = os.environ.get("PARTITION_DB", "build/irc_band/6_final.odb")
-PARTITION_LEF = os.environ.get("PARTITION_LEF", "build/irc_band/abstract/irc_band.lef")
+PARTITION_DB = os.environ["PARTITION_DB"]
+PARTITION_LEF = os.environ["PARTITION_LEF"]
 ANTENNA_LEF = os.environ["ANTENNA_LEF"]
+PARTITION = os.environ.get("PARTITION_NAME", "irc_band")
 TECH_LEF = os.path.join(os.environ["PLATFORM_DIR"], "lef", "sg13g2_tech.lef")
 
 
@@ -118,7 +119,9 @@ odb.read_lef(check, TECH_LEF)
 library = odb.read_lef(check, ANTENNA_LEF)
 if library is None:
     fail("cannot read back " + ANTENNA_LEF)
-master = check.findMaster("irc_band")
+master = check.findMaster(PARTITION)
+if master is None:
+    fail("%s has no macro %s" % (ANTENNA_LEF, PARTITION))
 for name, (gate, diffusion, metal) in values.items():
     mterm = master.findMTerm(name)
     read_gate = total(mterm.getDefaultAntennaModel().getGateArea()) if mterm.hasDefaultAntennaModel() else 0.0
