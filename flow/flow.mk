@@ -122,8 +122,8 @@ $(RUN_DIR)/5_6_hold.odb: $(RUN_DIR)/$(HOLD_FIX_INPUT).odb flow/scripts/hold_fix.
 	$(call stage,5_6_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=$(HOLD_FIX_INPUT))
 	$(call stage,5_6_hold,flow/scripts/hold_fix.tcl)
 
-# A level whose ECO leaves antenna violations gives them diodes in a last
-# stage of its own, round by round (ANTENNA_FIX_ROUNDS), and takes
+# A level whose ECO leaves gates over the antenna share gives them diodes in
+# a last stage of its own, round by round (ANTENNA_FIX_ROUNDS), and takes
 # 5_7_antenna as its final stage.
 ANTENNA_FIX_INPUT ?= 5_6_hold
 export ANTENNA_FIX_INPUT

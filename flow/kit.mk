@@ -84,8 +84,15 @@ export ECO_HOLD_ROUND ?= repair
 export ECO_HOLD_FUNC ?= 0
 # Unchanged cells locked in the ECO's first legalization too (the top).
 export ECO_LOCK_FIRST ?= 0
-# Rounds of the last antenna stage (5_7_antenna).
+# Rounds of the antenna stages after routing (5_3_antenna, 5_7_antenna).
 export ANTENNA_FIX_ROUNDS ?= 3
+# Those stages give a diode to every gate pin over this share of its antenna
+# limit, not only to those over the limit, since a later reroute or a
+# stricter reading of the layout can take a gate at 180 to 200 over it.
+# repair_antennas' -ratio_margin cannot do this here: it lowers only the
+# partial-area limits, while this kit's metal limits are cumulative, and
+# it sees only nets that already break a limit.
+export ANTENNA_LIMIT_SHARE ?= 0.9
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export CLOCK_LEAF_SPAN = 150
 # Registers on port paths, held to the mean clock arrival of PORT_CLOCK's

@@ -247,11 +247,16 @@ proc violating_pins {report} {
 # legalization. The diodes are named PREFIX_N; the nets that get one are
 # returned.
 proc add_antenna_diodes {report prefix} {
+  return [add_diodes [violating_pins $report] $prefix]
+}
+
+# The same for a dict of gate pins and their nets.
+proc add_diodes {pins prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
   set nets {}
   set count 0
-  dict for {pin net_name} [violating_pins $report] {
+  dict for {pin net_name} $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     set net [$block findNet $net_name]
@@ -278,4 +283,188 @@ proc add_antenna_diodes {report prefix} {
     incr count
   }
   return $nets
+}
+
+# ANTENNA MARGIN
+# check_antennas counts a partition pin's gate and diffusion areas but not
+# its ANTENNAPARTIALMETALAREA, the partition's own wire behind the pin. The
+# gate area and that metal by routing level of every pin of PARTITION_LEF.
+proc partition_pin_areas {} {
+  set areas {}
+  if {![info exists ::env(PARTITION_LEF)] || $::env(PARTITION_LEF) eq ""} {
+    return $areas
+  }
+  set tech [ord::get_db_tech]
+  set pin ""
+  set file [open $::env(PARTITION_LEF) r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {ANTENNAGATEAREA ([0-9.]+) ;} $line -> area]} {
+      dict set areas $pin gate $area
+    } elseif {[regexp {ANTENNAPARTIALMETALAREA ([0-9.]+) LAYER (\S+) ;} $line -> area layer]} {
+      dict set areas $pin metal [[$tech findLayer $layer] getRoutingLevel] $area
+    }
+  }
+  close $file
+  if {[dict size $areas] == 0} {
+    error "$::env(PARTITION_LEF) gives no pin antenna areas"
+  }
+  return $areas
+}
+
+# Every net is checked, and each gate pin whose ratio on some layer exceeds
+# ANTENNA_LIMIT_SHARE of the ratio required there is listed in NAME.txt with
+# its worst layer. A partition pin's cumulative ratio also holds the
+# partition's own metal up to that layer. The full report lists every net
+# and is removed once read. Returns a dict of the pins over and their nets.
+proc antenna_margin {name} {
+  set full $name.full.txt
+  set violations [check_antennas -verbose -report_file $full]
+  set share $::env(ANTENNA_LIMIT_SHARE)
+  set partition [partition_pin_areas]
+  set tech [ord::get_db_tech]
+  set worst {}
+  set net ""
+  set pin ""
+  set own {}
+  # The report has some two million lines at the partition, so each line is
+  # told apart by its first word before anything else is read from it.
+  set file [open $full r]
+  while {[gets $file line] >= 0} {
+    set text [string trim $line]
+    switch -glob -- $text {
+      "Required ratio:*" {
+        if {$net eq "" || $pin eq "" || [scan $text "Required ratio: %f (%\[^)\])" required basis] != 2} {
+          error "antenna report: a ratio outside a net and pin, or unread: $line"
+        }
+        if {$required <= 0} {
+          continue
+        }
+        if {$basis eq "Cumulative area" && [dict exists $own metal]} {
+          set level [[$tech findLayer $layer] getRoutingLevel]
+          dict for {metal_level area} [dict get $own metal] {
+            if {$metal_level <= $level} {
+              set ratio [expr {$ratio + $area / [dict get $own gate]}]
+            }
+          }
+        }
+        set fraction [expr {$ratio / $required}]
+        if {$fraction > $share && (![dict exists $worst $pin] || $fraction > [lindex [dict get $worst $pin] 0])} {
+          dict set worst $pin [list $fraction $net $layer $ratio $required]
+        }
+      }
+      "Partial area ratio:*" -
+      "Cumulative area ratio:*" {
+        if {[scan [string range $text [string first : $text]+1 end] %f ratio] != 1} {
+          error "antenna report: unread ratio: $line"
+        }
+      }
+      "Layer:*" {
+        set layer [string trim [string range $text 6 end]]
+      }
+      "Pin:*" {
+        if {![regexp {^Pin:\s+(\S+) \((\S+)\)$} $text -> pin master]} {
+          error "antenna report: unread pin: $line"
+        }
+        set own {}
+        set port [string range $pin [expr {[string last / $pin] + 1}] end]
+        if {[dict exists $partition $port gate] && [info exists ::env(PARTITION_MASTER)]
+            && $master eq $::env(PARTITION_MASTER)} {
+          set own [dict get $partition $port]
+        }
+      }
+      "Net:*" {
+        set net [string trim [string range $text 4 end]]
+        set pin ""
+      }
+    }
+  }
+  close $file
+  file delete $full
+  if {$violations > 0 && [dict size $worst] == 0} {
+    error "antenna report: $violations nets break the rule, and no pin was read over the share"
+  }
+
+  set pins {}
+  set nets {}
+  set out [open $name.txt w]
+  puts $out [format "%-48s %-24s %-8s %9s %9s %6s" pin net layer ratio required share]
+  foreach row [lsort -real -decreasing -index 1 [lmap {pin row} $worst {list $pin {*}$row}]] {
+    lassign $row pin fraction net layer ratio required
+    puts $out [format "%-48s %-24s %-8s %9.2f %9.2f %6.3f" $pin $net $layer $ratio $required $fraction]
+    dict set pins $pin $net
+    dict set nets $net 1
+  }
+  puts $out "antenna violations: $violations"
+  puts $out "gate pins over $share of their limit: [dict size $pins], on [dict size $nets] nets"
+  close $out
+  puts "antenna violations $violations, gate pins over $share of their limit [dict size $pins] on [dict size $nets] nets"
+  return $pins
+}
+
+# Rounds of diodes: each puts a diode beside every gate pin over the share,
+# legalizes only the new diodes, routes their nets again and checks every
+# net once more, until no pin is over or ROUNDS have run. Diodes and
+# reports are named after NAME and the round. Returns the pins still over.
+proc antenna_rounds {name rounds} {
+  set block [ord::get_db_block]
+  set reports $::env(RUN_DIR)/reports
+  set legalize_options {}
+  if {$::env(GRT_DPL_MAX_DISPLACEMENT) ne ""} {
+    set legalize_options [list -max_displacement $::env(GRT_DPL_MAX_DISPLACEMENT)]
+  }
+  set start [clock seconds]
+  set round 0
+  set diodes 0
+  set routed {}
+  set pins [antenna_margin $reports/${name}_0]
+  while {[dict size $pins] > 0 && $round < $rounds} {
+    incr round
+    global_route -start_incremental
+    set nets [add_diodes $pins ${name}_$round]
+    incr diodes [llength $nets]
+
+    if {$::env(EVICT_FROM_BLOCKAGES)} {
+      evict_from_blockages
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${name}_${round}_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement {*}$legalize_options
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_connect
+
+    foreach net [lsort -unique $nets] {
+      dict set routed [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    # Non-default rules stop the incremental router on clock nets (GRT-0183).
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+    set route_start [clock seconds]
+    global_route -end_incremental
+    detailed_route -output_drc $reports/${name}_drc.rpt -or_seed $::env(OR_SEED) \
+      -droute_end_iter 64 -verbose 1
+    puts "round $round: [llength $nets] diodes, route [expr {[clock seconds] - $route_start}] s"
+    set pins [antenna_margin $reports/${name}_$round]
+  }
+  puts "antenna rounds: $round, diodes $diodes, nets routed again [dict size $routed], [expr {[clock seconds] - $start}] s"
+  return $pins
 }
