@@ -19,9 +19,12 @@ export SDC_FILE = constraints/irc_top/clocks.sdc
 export SDC_FILES = constraints/irc_top/clocks.sdc constraints/irc_top/ports.sdc constraints/irc_top/crossings.sdc
 
 # PARTITION VIEWS
-# The partition is read as a hardened block with one view per corner.
+# The partition is read as a hardened block with one view per corner. Its
+# LEF gives each pin's antenna gate and diffusion areas and the partition's
+# own metal behind it, which the antenna stages add to the pin's ratio.
 BAND_DIR ?= build/irc_band$(OUTLINE_SUFFIX)
 PARTITION = $(BAND_DIR)/abstract/irc_band
+export PARTITION_LEF = $(PARTITION).lef
 export SYNTH_BLACKBOXES = irc_band
 export ADDITIONAL_LEFS += $(PARTITION).lef
 export SLOW_LIB_FILES += $(PARTITION)_slow.lib
