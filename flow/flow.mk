@@ -128,8 +128,8 @@ $(RUN_DIR)/5_6_hold.odb: $(RUN_DIR)/$(HOLD_FIX_INPUT).odb flow/scripts/hold_fix.
 	$(call stage,5_6_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=$(HOLD_FIX_INPUT))
 	$(call stage,5_6_hold,flow/scripts/hold_fix.tcl)
 
-# A level whose ECO leaves antenna violations gives them diodes in a last
-# stage of its own, round by round (ANTENNA_FIX_ROUNDS), and takes
+# A level whose ECO leaves gates over the antenna share gives them diodes in
+# a last stage of its own, round by round (ANTENNA_FIX_ROUNDS), and takes
 # 5_7_antenna as its final stage.
 ANTENNA_FIX_INPUT ?= 5_6_hold
 export ANTENNA_FIX_INPUT
@@ -190,9 +190,15 @@ picture: $(RUN_DIR)/reports/3_3_place.png
 # Views of the latest database for the level above. Before routing they rest
 # on placement parasitics and ideal clocks, so they are estimates.
 ABSTRACT_STAGE ?= 3_3_place
+# The LEF gives each pin's antenna gate and diffusion areas and the level's
+# own metal behind it, read from the same database, so that the level above
+# sees the gates behind the pins.
 ABSTRACT = $(RUN_DIR)/abstract/$(DESIGN_NAME)
-$(ABSTRACT)_slow.lib $(ABSTRACT).lef: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl
+$(ABSTRACT)_slow.lib $(ABSTRACT).lef: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl flow/scripts/partition_antenna.py
 	$(call stage,abstract_slow,flow/scripts/abstract.tcl,CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+	PARTITION_DB=$(RUN_DIR)/$(ABSTRACT_STAGE).odb PARTITION_LEF=$(ABSTRACT).lef ANTENNA_LEF=$(ABSTRACT).lef \
+	  PARTITION_NAME=$(DESIGN_NAME) openroad -python -no_init -exit flow/scripts/partition_antenna.py \
+	  > $(RUN_DIR)/logs/abstract_antenna.log 2>&1 || (rm -f $(ABSTRACT).lef; tail -n 20 $(RUN_DIR)/logs/abstract_antenna.log; false)
 $(ABSTRACT)_fast.lib: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl
 	$(call stage,abstract_fast,flow/scripts/abstract.tcl,CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(ABSTRACT)_typ.lib: $(RUN_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl
