@@ -24,7 +24,6 @@ export SDC_FILES = constraints/irc_top/clocks.sdc constraints/irc_top/ports.sdc 
 # own metal behind it, which the antenna stages add to the pin's ratio.
 BAND_DIR ?= build/irc_band$(OUTLINE_SUFFIX)
 PARTITION = $(BAND_DIR)/abstract/irc_band
-export PARTITION_LEF = $(PARTITION).lef
 export SYNTH_BLACKBOXES = irc_band
 export ADDITIONAL_LEFS += $(PARTITION).lef
 export SLOW_LIB_FILES += $(PARTITION)_slow.lib

@@ -286,46 +286,48 @@ proc add_diodes {pins prefix} {
 }
 
 # ANTENNA MARGIN
-# check_antennas counts a partition pin's gate and diffusion areas but not
-# its ANTENNAPARTIALMETALAREA, the partition's own wire behind the pin. The
-# gate area and that metal by routing level of every pin of PARTITION_LEF.
-proc partition_pin_areas {} {
+# check_antennas counts a macro pin's gate and diffusion areas but not its
+# ANTENNAPARTIALMETALAREA, the macro's own wire behind the pin, which a
+# memory's LEF and the partition's give. The largest gate area and that
+# metal by routing level of every pin of the LEFs in ADDITIONAL_LEFS, by
+# master and pin.
+proc macro_pin_areas {} {
   set areas {}
-  if {![info exists ::env(PARTITION_LEF)] || $::env(PARTITION_LEF) eq ""} {
-    return $areas
-  }
   set tech [ord::get_db_tech]
-  set pin ""
-  set file [open $::env(PARTITION_LEF) r]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
-    } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $pin} {
-      set pin ""
-    } elseif {$pin eq ""} {
-      continue
-    } elseif {[regexp {ANTENNAGATEAREA ([0-9.]+) ;} $line -> area]} {
-      dict set areas $pin gate $area
-    } elseif {[regexp {ANTENNAPARTIALMETALAREA ([0-9.]+) LAYER (\S+) ;} $line -> area layer]} {
-      dict set areas $pin metal [[$tech findLayer $layer] getRoutingLevel] $area
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    set macro ""
+    set pin ""
+    set file [open $lef r]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*MACRO (\S+)} $line -> macro]} {
+      } elseif {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+      } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin eq "" || $macro eq ""} {
+        continue
+      } elseif {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+        if {![dict exists $areas $macro $pin gate] || $area > [dict get $areas $macro $pin gate]} {
+          dict set areas $macro $pin gate $area
+        }
+      } elseif {[regexp {ANTENNAPARTIALMETALAREA ([0-9.]+) LAYER (\S+)} $line -> area layer]} {
+        dict set areas $macro $pin metal [[$tech findLayer $layer] getRoutingLevel] $area
+      }
     }
-  }
-  close $file
-  if {[dict size $areas] == 0} {
-    error "$::env(PARTITION_LEF) gives no pin antenna areas"
+    close $file
   }
   return $areas
 }
 
 # Every net is checked, and each gate pin whose ratio on some layer exceeds
 # ANTENNA_LIMIT_SHARE of the ratio required there is listed in NAME.txt with
-# its worst layer. A partition pin's cumulative ratio also holds the
-# partition's own metal up to that layer. The full report lists every net
+# its worst layer. A macro pin's cumulative ratio also holds the macro's own
+# metal up to that layer. The full report lists every net
 # and is removed once read. Returns a dict of the pins over and their nets.
 proc antenna_margin {name} {
   set full $name.full.txt
   set violations [check_antennas -verbose -report_file $full]
   set share $::env(ANTENNA_LIMIT_SHARE)
-  set partition [partition_pin_areas]
+  set macros [macro_pin_areas]
   set tech [ord::get_db_tech]
   set worst {}
   set net ""
@@ -372,9 +374,8 @@ proc antenna_margin {name} {
         }
         set own {}
         set port [string range $pin [expr {[string last / $pin] + 1}] end]
-        if {[dict exists $partition $port gate] && [info exists ::env(PARTITION_MASTER)]
-            && $master eq $::env(PARTITION_MASTER)} {
-          set own [dict get $partition $port]
+        if {[dict exists $macros $master $port gate]} {
+          set own [dict get $macros $master $port]
         }
       }
       "Net:*" {
