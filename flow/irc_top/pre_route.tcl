@@ -1,5 +1,3 @@
-set block [ord::get_db_block]
-
 # CLOCK WIRES
 # The tree's non-default rules double the clock wires' spacing. Under
 # partition 1, where the clock roots meet error former 1 and error-power
@@ -9,6 +7,7 @@ set block [ord::get_db_block]
 # The own trunk's 20 or so nets lose theirs too: with it, the detailed
 # route of run top-close stalled in one worker of its fourth round with
 # 58 violations left, for 18 minutes before it was stopped.
+set block [ord::get_db_block]
 set rules 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
