@@ -263,6 +263,10 @@ proc add_diodes {pins prefix} {
     if {$inst eq "NULL" || $net eq "NULL"} {
       error "antenna report names $pin on $net_name, which the database lacks"
     }
+    # A stage run again on its own output finds its earlier diodes' names.
+    while {[$block findInst ${prefix}_$count] ne "NULL"} {
+      incr count
+    }
     set diode [odb::dbInst_create $block $master "${prefix}_$count"]
     if {$diode eq "NULL"} {
       error "diode ${prefix}_$count could not be created"
@@ -426,18 +430,20 @@ proc antenna_rounds {name rounds} {
   while {[dict size $pins] > 0 && $round < $rounds} {
     incr round
     global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+      }
+    }
     set nets [add_diodes $pins ${name}_$round]
     incr diodes [llength $nets]
 
     if {$::env(EVICT_FROM_BLOCKAGES)} {
       evict_from_blockages
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${name}_${round}_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
+    foreach inst $locked {
+      $inst setPlacementStatus LOCKED
     }
     detailed_placement {*}$legalize_options
     foreach inst $locked {
