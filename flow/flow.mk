@@ -126,7 +126,7 @@ HOLD_FIX_INPUT ?= 5_5_eco
 export HOLD_FIX_INPUT
 $(RUN_DIR)/5_6_hold.odb: $(RUN_DIR)/$(HOLD_FIX_INPUT).odb flow/scripts/hold_fix.tcl flow/scripts/extract.tcl
 	$(call stage,5_6_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=$(HOLD_FIX_INPUT))
-	$(call stage,5_6_hold,flow/scripts/hold_fix.tcl)
+	$(call stage,5_6_hold,flow/scripts/hold_fix.tcl,HOLD_FIX_OUTPUT=5_6_hold)
 
 # A level whose ECO leaves gates over the antenna share gives them diodes in
 # a last stage of its own, round by round (ANTENNA_FIX_ROUNDS), and takes
@@ -135,6 +135,15 @@ ANTENNA_FIX_INPUT ?= 5_6_hold
 export ANTENNA_FIX_INPUT
 $(RUN_DIR)/5_7_antenna.odb: $(RUN_DIR)/$(ANTENNA_FIX_INPUT).odb flow/scripts/antenna_fix.tcl
 	$(call stage,5_7_antenna,flow/scripts/antenna_fix.tcl)
+
+# A level whose last antenna stage can still change a net's load gives the
+# same last repairs once more, on the extraction of that stage, and takes
+# 5_8_limits as its final stage. Nets named in LIMITS_REROUTE_NETS are
+# routed again there.
+$(RUN_DIR)/5_8_limits.odb: $(RUN_DIR)/5_7_antenna.odb flow/scripts/hold_fix.tcl flow/scripts/extract.tcl
+	$(call stage,5_8_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=5_7_antenna)
+	$(call stage,5_8_limits,flow/scripts/hold_fix.tcl,HOLD_FIX_INPUT=5_7_antenna HOLD_FIX_OUTPUT=5_8_limits \
+	  LAST_REROUTE_NETS="$(LIMITS_REROUTE_NETS)")
 
 # The stage that 6_final takes: the last ECO round by default; a level may
 # stop earlier or add the reroute (FINAL_ECO_STAGE in its config.mk).

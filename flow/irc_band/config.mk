@@ -119,4 +119,15 @@ export HOLD_FIX_CELL = sg13g2_dlygate4sd3_1
 # The hold stage's delay cells and buffers left four nets over the antenna
 # ratio, up to 225 (run band-t3-build): a last stage gives them diodes.
 export ANTENNA_FIX_INPUT = 5_6_hold
-export FINAL_ECO_STAGE = 5_7_antenna
+
+# The antenna stage's routes changed the neighbours of a memory output's
+# 267 um net, and its load rose from 46.4 fF on the hold stage's
+# extraction to 64.72 fF (u_bank.u_ram_a.u_macro/A_DOUT[13], over the
+# memory's 64 fF in run band-13). The last repairs run again on the
+# antenna stage's extraction.
+export FINAL_ECO_STAGE = 5_8_limits
+# Sign-off's extraction of run band-13 found these two nets, on pins B and
+# C of one sg13g2_nor3_1, shorted, where the router's check and the kit's
+# deck passed them. Routed again, the layout matched its netlist (run
+# band-13-reroute).
+export LIMITS_REROUTE_NETS = _16608_ _17044_

@@ -263,6 +263,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the layout's extraction faults where the router's own check
+# passes (LAST_REROUTE_NETS) are routed again too.
+if {[info exists ::env(LAST_REROUTE_NETS)]} {
+  foreach name $::env(LAST_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "LAST_REROUTE_NETS names $name, which the database lacks"
+    }
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -283,4 +294,4 @@ puts "antenna violations left: $antennas"
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-save_stage 5_6_hold
+save_stage $::env(HOLD_FIX_OUTPUT)
