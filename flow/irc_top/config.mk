@@ -180,7 +180,13 @@ export GRT_DPL_MAX_DISPLACEMENT = $(DPL_MAX_DISPLACEMENT)
 # top-final, 72 after its ECO).
 export ECO_FIRST_INPUT = 5_2_route
 export ECO_ANTENNA_REPAIR = 0
-export ECO_ANTENNA_FIRST = 1
+# With the partition's pin antenna values in its LEF and no diodes put at
+# its inputs before routing, the first round's diodes came with long
+# partition nets into its route, whose fourth pass then spent over 30 min
+# and 13 GB on one worker's set-up at 95 violations (run top-13). Without
+# them the round routed clean in four passes (run top-13-s3), and the last
+# antenna stage gives the diodes, routing only their nets.
+export ECO_ANTENNA_FIRST = 0
 # The second round cuts long wires on failing setup paths and over their
 # slew or load limit every 600 um: at the kit's 200 um its repeaters
 # (sg13g2_buf_4, about 0.25 ns a stage at the slow corner) made the
