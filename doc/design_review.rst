@@ -495,9 +495,10 @@ Release 1.3 findings
 Findings SR-1 to SR-9 came from one reading of the plan for release 1.3, a
 new base of both levels with release 1.2's function in the RTL and spare
 cells placed by the flow. The reading covered operation, limits, mode
-changes and the budgets. Each fix below is part of that plan. None of the
-tests or runs has been made on a release 1.3 database yet, so every row is
-open until its test or run has passed.
+changes and the budgets. Each fix below is part of that plan. A row is
+closed once its test or run has passed on the release 1.3 databases; the
+partition's were built and signed off in run band-13, and the top's run
+top-13 did not reach sign-off, so the rows that need the top stay open.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +521,7 @@ open until its test or run has passed.
        change may also move a net up a layer to break an antenna.
      - spare check (contents of every group); antenna check of the next
        metal-only change
-     - open
+     - closed for the partition (band-13, check-spares: two unconnected diodes in each of the 42 groups); the top's routed groups open
    * - SR-2
      - high
      - The top's flow reads the partition's abstract without antenna values,
@@ -535,7 +536,7 @@ open until its test or run has passed.
        every net.
      - sign-off antenna check of the release 1.3 top; stricter antenna
        reading of both levels' GDS (a probe, recorded)
-     - open
+     - partition closed (band-13: sign-off antenna pass, stricter reading 0 gates over 200); top open (top-13 not finished)
    * - SR-3
      - high
      - On the partition's worst path (a tap register's fan-out, +0.005 ns)
@@ -548,7 +549,7 @@ open until its test or run has passed.
        paths.
      - setup and hold slack of the partition's release 1.3 sign-off; the
        list of cones in the integration notes
-     - open
+     - closed (band-13: setup +0.126 ns, hold +0.081 ns; cones in the integration notes)
    * - SR-4
      - medium
      - The top has six reset release stages. A spare flip-flop reset from a
@@ -558,7 +559,7 @@ open until its test or run has passed.
        never a synchronizer stage.
      - spare check (reset of every spare flip-flop); scan shift and
        four-state reset simulation on the release 1.3 netlists
-     - open
+     - open (partition: check-spares and scan shift pass on band-13; the top's routed checks not run)
    * - SR-5
      - medium
      - No spare sits in the ``reg_clk`` domain, so the register port's
@@ -566,14 +567,14 @@ open until its test or run has passed.
      - One group of the top, beside the register port, has its flip-flops on
        ``reg_clk`` with that domain's released reset.
      - spare check of the top
-     - open
+     - open (check-spares passed on the placed top of top-13-t1, not on a routed top)
    * - SR-6
      - medium
      - No group holds a delay cell, so a hold miss caused by a metal-only
        change has nothing to mend it with.
      - One delay cell in every group.
      - spare check (function mix)
-     - open
+     - closed for the partition (band-13); the top's routed groups open
    * - SR-7
      - medium
      - A spare flip-flop marked dont-touch stops the clock tree builder
@@ -581,7 +582,7 @@ open until its test or run has passed.
      - The flow keeps the spares without a dont-touch.
      - clock tree stage of the release 1.3 build; spare check (flip-flops
        on a clock leaf)
-     - open
+     - closed for the partition (band-13: every spare flop on a leaf after the tree, with leaves of their own for 10 flops); top open
    * - SR-8
      - low
      - The spare count was never checked against a real change.
@@ -589,7 +590,7 @@ open until its test or run has passed.
        mapped onto the groups near the register bridge, which are placed at
        double density.
      - the spare-cell derivation in the design specification
-     - open
+     - closed (design specification, section "Spare cells")
    * - SR-9
      - low
      - Spares written in the RTL would be mutant sites that no test can
@@ -598,7 +599,7 @@ open until its test or run has passed.
        equiv and mutants checks are tried on a placed trial before the full
        build.
      - rtl and equiv on a placed trial with spares; mutants
-     - open
+     - closed (equiv and rtl passed on placed trials of both levels; sign-off's mutants on band-13 29 of 30 and 20 of 20)
 
 Two points of the reading were not taken. The stricter antenna reading
 stays a probe that is recorded, because antennas are judged by sign-off.

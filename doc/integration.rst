@@ -332,16 +332,399 @@ Reading the views
 Changes after hand-off
 ----------------------
 
-The block has no spare cells. Its rows hold the cells of the netlist and
-fill, and nothing else, so a change of function after masks needs new cells
-and with them new base layers. A metal-only change is not possible.
+Both levels carry spare cells for changes in the metal layers alone
+(design specification, section "Spare cells"). A group holds two scan
+flip-flops with reset, two NAND2, two NOR2, an A21OI, an O21AI, a MUX2, an
+XOR2, two inverters, a buffer of drive 4, a delay cell and two antenna
+diodes, with four tie-low cells that hold every input. Outputs are open.
+Groups are named ``spare_gNN_`` followed by the cell's role (``flop_0``,
+``nand2_1``, ``tie_3`` and so on), and are fixed, so that placement and
+repair leave them.
 
-Such a change is made as an ECO of the released routed top. The released
-RTL, scripts and databases stay as they are, so that ``make`` still rebuilds
-them, and the change is a patch in ``eco/`` with scripted stages on the
-routed database. Release 1.2 adds the STATUS bits SWEEP_DONE and SEQ_BUSY
-(interface specification, section "Sweep status") in this way to release
-1.1's top. The partition is release 1.1's.
+A metal-only change works as follows:
+
+- Any input pin of a spare gate may be taken off its tie net and put on a
+  signal net, and any output pin may drive a net. Tie nets that lose all
+  their loads are left as they are, since removing a tie cell is a base
+  layer change.
+- The spare flip-flops already have their clock from a leaf of their
+  domain's tree, their reset from the reset net of the flops around them,
+  and their place in a scan chain. A change rewires only D and Q (Q keeps
+  driving the chain's next scan input), so the tree and the chains stay as
+  they are.
+- The delay cell is for a hold repair, and the buffer for an ECO net longer
+  than about 300 um.
+- An antenna violation on a rewired net is mended with one of the group's
+  diodes, by connecting its pin to the net, or by moving the net up a
+  layer. No new diode can be placed.
+- The change's sign-off configuration holds it to metal with
+  ``keep = ["base_layers", ...]`` in its ``[frozen]`` table, beside the
+  usual ports, pins, outline and placement items.
+
+A change costs its path about 0.4 ns at the slow corner: one spare gate
+into about 28 fF and two wires of 150 um. Paths with less setup slack than
+that take base-layer changes only (see below).
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the cells listed in the design specification (section
+"Spare cells"), named ``spare_gNN_`` and the role: ``flop_0``,
+``flop_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``a21oi``,
+``o21ai``, ``mux2``, ``xor2``, ``inv_0``, ``inv_1``, ``buf``, ``delay``,
+``diode_0``, ``diode_1`` and ``tie_0`` to ``tie_3``. The partition's four
+copies carry the same groups under their instance names (``u_band0/...``).
+The centres below are those of the spare stage's report
+(``reports/spare_groups.txt``). The groups are fixed, so the routed
+databases keep them there. The top's accumulator band (``spare_g07`` to
+``spare_g10``) has groups of four rows, 24 um wide.
+
+.. list-table:: Spare groups of irc_band
+   :header-rows: 1
+
+   * - group
+     - centre (um)
+     - clock
+     - group
+     - centre (um)
+     - clock
+   * - ``spare_g00``
+     - 65.76, 869.40
+     - ``clk``
+     - ``spare_g21``
+     - 516.48, 347.76
+     - ``clk``
+   * - ``spare_g01``
+     - 177.60, 869.40
+     - ``clk``
+     - ``spare_g22``
+     - 516.48, 480.06
+     - ``clk``
+   * - ``spare_g02``
+     - 280.32, 79.38
+     - ``clk``
+     - ``spare_g23``
+     - 516.48, 616.14
+     - ``clk``
+   * - ``spare_g03``
+     - 280.32, 211.68
+     - ``clk``
+     - ``spare_g24``
+     - 516.48, 748.44
+     - ``clk``
+   * - ``spare_g04``
+     - 280.32, 347.76
+     - ``clk``
+     - ``spare_g25``
+     - 575.52, 143.64
+     - ``clk``
+   * - ``spare_g05``
+     - 280.32, 480.06
+     - ``clk``
+     - ``spare_g26``
+     - 575.52, 279.72
+     - ``clk``
+   * - ``spare_g06``
+     - 280.32, 616.14
+     - ``clk``
+     - ``spare_g27``
+     - 625.44, 869.40
+     - ``clk``
+   * - ``spare_g07``
+     - 280.32, 748.44
+     - ``clk``
+     - ``spare_g28``
+     - 634.56, 79.38
+     - ``clk``
+   * - ``spare_g08``
+     - 289.44, 869.40
+     - ``clk``
+     - ``spare_g29``
+     - 634.56, 211.68
+     - ``clk``
+   * - ``spare_g09``
+     - 398.40, 79.38
+     - ``clk``
+     - ``spare_g30``
+     - 634.56, 347.76
+     - ``clk``
+   * - ``spare_g10``
+     - 398.40, 211.68
+     - ``clk``
+     - ``spare_g31``
+     - 634.56, 480.06
+     - ``clk``
+   * - ``spare_g11``
+     - 398.40, 347.76
+     - ``clk``
+     - ``spare_g32``
+     - 634.56, 616.14
+     - ``clk``
+   * - ``spare_g12``
+     - 398.40, 480.06
+     - ``clk``
+     - ``spare_g33``
+     - 634.56, 748.44
+     - ``clk``
+   * - ``spare_g13``
+     - 398.40, 616.14
+     - ``clk``
+     - ``spare_g34``
+     - 737.28, 869.40
+     - ``clk``
+   * - ``spare_g14``
+     - 398.40, 748.44
+     - ``clk``
+     - ``spare_g35``
+     - 762.72, 990.36
+     - ``clk``
+   * - ``spare_g15``
+     - 401.28, 869.40
+     - ``clk``
+     - ``spare_g36``
+     - 762.72, 1122.66
+     - ``clk``
+   * - ``spare_g16``
+     - 457.44, 143.64
+     - ``clk``
+     - ``spare_g37``
+     - 762.72, 1258.74
+     - ``clk``
+   * - ``spare_g17``
+     - 457.44, 279.72
+     - ``clk``
+     - ``spare_g38``
+     - 849.12, 869.40
+     - ``clk``
+   * - ``spare_g18``
+     - 513.60, 869.40
+     - ``clk``
+     - ``spare_g39``
+     - 857.76, 990.36
+     - ``clk``
+   * - ``spare_g19``
+     - 516.48, 79.38
+     - ``clk``
+     - ``spare_g40``
+     - 857.76, 1122.66
+     - ``clk``
+   * - ``spare_g20``
+     - 516.48, 211.68
+     - ``clk``
+     - ``spare_g41``
+     - 857.76, 1258.74
+     - ``clk``
+
+.. list-table:: Spare groups of irc_top
+   :header-rows: 1
+
+   * - group
+     - centre (um)
+     - clock
+     - group
+     - centre (um)
+     - clock
+   * - ``spare_g00``
+     - 60.00, 49.14
+     - ``reg_clk``
+     - ``spare_g27``
+     - 1389.60, 102.06
+     - ``clk``
+   * - ``spare_g01``
+     - 64.80, 102.06
+     - ``clk``
+     - ``spare_g28``
+     - 1499.52, 102.06
+     - ``clk``
+   * - ``spare_g02``
+     - 120.48, 56.70
+     - ``clk``
+     - ``spare_g29``
+     - 1609.92, 102.06
+     - ``clk``
+   * - ``spare_g03``
+     - 120.48, 147.42
+     - ``clk``
+     - ``spare_g30``
+     - 1720.32, 102.06
+     - ``clk``
+   * - ``spare_g04``
+     - 175.20, 102.06
+     - ``clk``
+     - ``spare_g31``
+     - 1830.72, 102.06
+     - ``clk``
+   * - ``spare_g05``
+     - 230.88, 56.70
+     - ``clk``
+     - ``spare_g32``
+     - 1941.12, 102.06
+     - ``clk``
+   * - ``spare_g06``
+     - 230.88, 147.42
+     - ``clk``
+     - ``spare_g33``
+     - 2051.52, 102.06
+     - ``clk``
+   * - ``spare_g07``
+     - 251.52, 298.62
+     - ``clk``
+     - ``spare_g34``
+     - 2161.92, 102.06
+     - ``clk``
+   * - ``spare_g08``
+     - 251.52, 506.52
+     - ``clk``
+     - ``spare_g35``
+     - 2272.32, 102.06
+     - ``clk``
+   * - ``spare_g09``
+     - 251.52, 710.64
+     - ``clk``
+     - ``spare_g36``
+     - 2382.72, 102.06
+     - ``clk``
+   * - ``spare_g10``
+     - 251.52, 918.54
+     - ``clk``
+     - ``spare_g37``
+     - 2493.12, 102.06
+     - ``clk``
+   * - ``spare_g11``
+     - 285.60, 102.06
+     - ``clk``
+     - ``spare_g38``
+     - 2603.52, 102.06
+     - ``clk``
+   * - ``spare_g12``
+     - 341.28, 56.70
+     - ``clk``
+     - ``spare_g39``
+     - 2713.92, 102.06
+     - ``clk``
+   * - ``spare_g13``
+     - 341.28, 147.42
+     - ``clk``
+     - ``spare_g40``
+     - 2823.84, 102.06
+     - ``clk``
+   * - ``spare_g14``
+     - 396.00, 102.06
+     - ``clk``
+     - ``spare_g41``
+     - 2934.24, 102.06
+     - ``clk``
+   * - ``spare_g15``
+     - 451.68, 56.70
+     - ``clk``
+     - ``spare_g42``
+     - 3044.64, 102.06
+     - ``clk``
+   * - ``spare_g16``
+     - 451.68, 147.42
+     - ``clk``
+     - ``spare_g43``
+     - 3155.04, 102.06
+     - ``clk``
+   * - ``spare_g17``
+     - 506.40, 102.06
+     - ``clk``
+     - ``spare_g44``
+     - 3265.44, 102.06
+     - ``clk``
+   * - ``spare_g18``
+     - 562.08, 56.70
+     - ``clk``
+     - ``spare_g45``
+     - 3375.84, 102.06
+     - ``clk``
+   * - ``spare_g19``
+     - 562.08, 147.42
+     - ``clk``
+     - ``spare_g46``
+     - 3486.24, 102.06
+     - ``clk``
+   * - ``spare_g20``
+     - 616.80, 102.06
+     - ``clk``
+     - ``spare_g47``
+     - 3596.64, 102.06
+     - ``clk``
+   * - ``spare_g21``
+     - 727.20, 102.06
+     - ``clk``
+     - ``spare_g48``
+     - 3707.04, 102.06
+     - ``clk``
+   * - ``spare_g22``
+     - 837.60, 102.06
+     - ``clk``
+     - ``spare_g49``
+     - 3817.44, 102.06
+     - ``clk``
+   * - ``spare_g23``
+     - 948.00, 102.06
+     - ``clk``
+     - ``spare_g50``
+     - 3927.84, 102.06
+     - ``clk``
+   * - ``spare_g24``
+     - 1058.40, 102.06
+     - ``clk``
+     - ``spare_g51``
+     - 4038.24, 102.06
+     - ``clk``
+   * - ``spare_g25``
+     - 1168.80, 102.06
+     - ``clk``
+     - ``spare_g52``
+     - 4148.64, 102.06
+     - ``clk``
+   * - ``spare_g26``
+     - 1279.20, 102.06
+     - ``clk``
+     -
+     -
+     -
+
+Cones that take base-layer changes only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change made in metal alone costs its path about 0.4 ns at the slow
+corner, so every setup endpoint with less slack than that takes base-layer
+changes only. ``make margin-cones-band`` lists them for the partition, on
+its routed database and sign-off's slow extraction in the functional mode,
+and ``make margin-cones`` for the whole block from the flat timing run.
+In the partition of run band-13 they are 12 endpoints in three cones:
+
+============================================================ ========= ==========
+cone (start to end)                                          endpoints worst (ns)
+============================================================ ========= ==========
+``err_data`` port into the LMS factor ``u_lms.factor_i``     6         +0.103
+``err_data`` port into the LMS factor ``u_lms.factor_q``     5         +0.152
+tap registers ``u_lms.tap_register[*].value`` into the       1         +0.324
+conjugate products ``u_fir.product``
+============================================================ ========= ==========
+
+The first two start at the partition's error input, whose budget the top
+sets, so the error former's output registers in the top count as part of
+those cones. In release 1.2 the tap registers' cone held 32 endpoints
+under 0.4 ns in the four copies, down to +0.005 ns, and the LMS operands
+into ``u_lms.product_qi`` 8 at +0.321 ns (flat run on release 1.2's
+netlists). The top's own endpoints of release 1.2 all had more than
+0.4 ns. The flat list of release 1.3's top has not been made, since that
+top has not been signed off.
+
+Changes as ECOs
+~~~~~~~~~~~~~~~
+
+A change that needs more than the spares, or one on a cone above, is made
+as an ECO of the released routed top. The released RTL, scripts and
+databases stay as they are, so that ``make`` still rebuilds them, and the
+change is a patch in ``eco/`` with scripted stages on the routed database.
+Release 1.2 added the STATUS bits SWEEP_DONE and SEQ_BUSY (interface
+specification, section "Sweep status") in this way to release 1.1's top,
+which had no spare cells.
 
 Release 1.2's ECO
 ~~~~~~~~~~~~~~~~~

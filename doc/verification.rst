@@ -395,6 +395,11 @@ check                   what it reads and judges                       bad input
 ``pin_access``          the detailed router's count of memory pins     none that fails (see below)
                         without an access point on the placed
                         partition
+``check_spares``        every spare group of a level's DEF and         ten faults put into copies of the
+                        netlist: cells, tie-offs, open outputs, the    partition's DEF and netlist (a group
+                        flops' clock leaf, reset and chain, and the    removed, a flop off the tree, an input
+                        farthest logic cell from a group               floating and others), and 54 small
+                                                                       levels drawn at run time
 ======================= ============================================== ==========================================
 
 The reset simulation passed all 24 of its items on the RTL and on both
@@ -674,3 +679,34 @@ run time and lists the gates over the ratio, still as a probe. On the GDS of
 run eco-12 (4 threads, 25 min 39 s) it lists five gates at 200.67 to
 206.45, all inside the partition's own cell, and no longer ``hold3314``.
 The five stay listed in README, since the partition is frozen.
+
+Checks on release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's partition was built and signed off in run band-13 (run
+record *Release 1.3 base*). Its own checks ran on that database, each with
+its bad input:
+
+=========================== ==================================================================
+check                       band-13
+=========================== ==================================================================
+level geometry              every item; utilization 0.682 of the free core
+scan shift                  both chains, 872 and 871 flops with the 84 spare flops; the three
+                            faults caught
+spare cells                 343 of 343 items: 42 groups, every logic cell within 125.2 um;
+                            the ten faults of ``check-spares-bad`` caught
+stricter antenna reading    no gate over 200 (a probe)
+margin list                 12 setup endpoints under 0.4 ns in three cones (integration notes)
+=========================== ==================================================================
+
+The spare check's 54 small levels, good and bad, run in CI with its ten
+faults on the placed partition (commit 63afc5f, 18 of 18 steps). The
+routed netlists' four-state check (``make reset-xprop-routed``, with its
+bad input) was first run on release 1.2's routed netlists, where it passed
+10 of 10 items and the copy without the bridge's SWEEP_DONE reset failed.
+The checks that read the top (flat timing at both corners, the top's scan
+shift, the four-state check of the routed netlists, the stream
+comparison, the hand-off views, TopMetal2 spacing and
+``check-spares-top`` on the routed top) have not run on release 1.3,
+because its top was not finished. Loop latency (11 cycles, and a limit of
+10 fails) passed on the merged RTL in the same CI run.

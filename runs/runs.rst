@@ -10,7 +10,7 @@ the worst corner, DRC from the kit's deck, and placed cells without fill.
 A commit of "none" marks a run
 made on files that were changed before they were committed, and which cannot
 be repeated from the history, and "HEAD" the commit that adds the row.
-"sign-off (1)" is a run of the electrical check alone. "GR trial" is the outline trial, a global route of the placement with
+"sign-off (1)" is a run of the electrical check alone, "LVS" of sign-off's LVS check alone. "GR trial" is the outline trial, a global route of the placement with
 ideal clocks. "sign-off (7)" is a run of seven of sign-off's checks (``--only``), "sign-off (4)"
 of four (slack, clocks, electrical, antenna). "DRC extra" is sign-off's DRC
 check alone (``--only drc``) with the kit's extra rules: drc-11-extra on the
@@ -96,6 +96,15 @@ release-12-band           c753087 sign-off     +0.005    0.000     +0.083    0  
 release-12-top            c753087 sign-off     +2.144    0.000     +0.081    0          0            28,875     497,049
 release-12-eco            c753087 sign-off     +2.154    0.000     +0.082    0          0            28,908     497,481
 eco-12-drc                none    DRC extra    n/a       n/a       n/a       n/a        0            n/a        n/a
+band-13-t1                331e040 global route -0.408    -1.145    +0.068    0 (GR)     not routed   n/a        n/a
+band-13-t2                331e040 global route +0.003    0.000     +0.081    0 (GR)     not routed   n/a        n/a
+band-13a                  331e040 clock tree   +0.162    0.000     +0.080    n/a        not routed   n/a        n/a
+band-13c                  f18c808 global route -0.030    -0.048    +0.088    0 (GR)     not routed   n/a        n/a
+band-13                   6aeeafd sign-off     +0.126    0.000     +0.081    0          0            27,396     375,679
+band-13-reroute           none    LVS          n/a       n/a       n/a       n/a        n/a          n/a        n/a
+top-13-t1                 331e040 global route +0.096    0.000     +0.080    0 (GR)     not routed   n/a        n/a
+top-13                    7aad446 detailed     +2.101    0.000     +0.078    0          0 (router)   n/a        n/a
+top-13-s3                 none    ECO round    n/a       n/a       n/a       0          0 (router)   n/a        n/a
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -121,3 +130,4 @@ Records
 - *Release 1.1 outline* (band-t1 to band-t3, top-t1, top-t2, band-t3-build, band-11, top-11)
 - *Release 1.1* (release-11-band, release-11-top, release-11b-band, release-11b-top)
 - *Release 1.2 ECO* (eco-12a, eco-12, eco-12-drc, drc-11-extra, release-12-band, release-12-top, release-12-eco)
+- *Release 1.3 base* (band-13-t1, band-13-t2, band-13a, band-13c, band-13, band-13-reroute, top-13-t1, top-13, top-13-s3)

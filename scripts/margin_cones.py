@@ -15,17 +15,18 @@ def cone(name):
     return name
 
 
-def level(name):
+def level(name, own):
     match = re.match(r"(u_band\d+)/(.*)", name)
     if match:
         return "irc_band", match.group(2)
-    return "irc_top", name
+    return own, name
 
 
 def main():
     parser = argparse.ArgumentParser(description="Groups the setup endpoints under a margin by cone.")
     parser.add_argument("endpoints", help="margin_endpoints.txt of a flat timing run")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--level", default="irc_top", help="level of the names without a partition prefix")
     args = parser.parse_args()
 
     path = Path(args.endpoints)
@@ -41,13 +42,13 @@ def main():
             print(f"margin cones: {path}:{number} unparsed: {line}")
             return 1
         slack = float(fields[0])
-        start_level, start = level(fields[1])
-        end_level, end = level(fields[2])
+        start_level, start = level(fields[1], args.level)
+        end_level, end = level(fields[2], args.level)
         key = (end_level, cone(start), cone(end))
         entry = groups[key]
         entry[0] += 1
         entry[1] = slack if entry[1] is None else min(entry[1], slack)
-        if end_level == "irc_band":
+        if re.match(r"u_band\d+/", fields[2]):
             entry[2].add(fields[2].split("/")[0])
 
     rows = sorted(groups.items(), key=lambda item: item[1][1])

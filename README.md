@@ -10,160 +10,158 @@ of one hardened partition, `irc_band`, with 14 SRAM macros in all. It is
 ported from sky130 to IHP SG13G2 and closed at 100 MHz. The sky130 build is a
 synthesized reference.
 
-![irc_top routed](runs/irc_top_eco_1.2.png)
+![irc_band routed](runs/irc_band_final_1.3.png)
 
-The routed `irc_top` of release 1.2 (run eco-12, whose DEF run release-12-eco rebuilt): the two turned
-accumulator memories facing each other in the west column, the four
-partitions in a row with 12.96 um channels, and the south strip with each
-band's error former and error-power unit under its partition. The cells
-of the release 1.2 ECO are marked in red.
+The routed `irc_band` of release 1.3 (run band-13): the delay-line memory in
+the north-west, the two turned bank memories in the south corners, the
+logic between them and in the strip, and the 42 spare groups in red. The
+top keeps release 1.1's floorplan (run record *Release 1.1*).
 
-**Status: the tree builds release 1.3, a new base of both levels.**
-Release 1.2's change of function, STATUS bits 5 (SWEEP_DONE) and 6
-(SEQ_BUSY), is merged into the RTL, model, bench and cases (commit
-53f81ea), so the testbench lock now holds release 1.2's patched bench and
-cases. Release 1.3 adds spare cells placed by the flow and antenna work on
-the top. Neither level of release 1.3 has been built or signed off yet, so
-no figure below is release 1.3's.
+**Status: release 1.3, a new base of both levels, is being built. The partition is signed off (run band-13, `SIGNOFF PASS`, 29 checks), the top is not (run top-13 stalled in its last antenna stage).**
+
+Release 1.3 merges release 1.2's STATUS bits 5 (SWEEP_DONE) and 6
+(SEQ_BUSY) into the RTL, model, bench and cases (commit 53f81ea), adds spare
+cells that the flow places in both levels (42 groups in the partition, 53
+in the top), gives the partition setup margin for changes in metal, and
+keeps an antenna margin on every net of both levels. The floorplans are
+release 1.1's. The release 1.3 figures below come from run band-13, the
+partition built stage by stage in one build folder with the flow of
+commits 331e040 to 6aeeafd (its last stage), and from the top's unfinished
+run top-13 (run record *Release 1.3 base*). `make signoff` from a clean
+checkout has not been run on release 1.3 yet.
 
 Release 1.2 is commit c753087 (runs release-12-band, release-12-top and
-release-12-eco). It was an ECO of release 1.1's routed top and ended
-`SIGNOFF PASS` with its own configuration (32 checks) and with the release
-bars on all three levels (30, 31 and 32 checks). Its goals were too loose.
-They bounded fill cells and diodes, which sign-off does not count among the
-cells added and removed, and they added the patch's nets twice, so they
-stood at 1,716 cells added against 47, 2,390 cells removed against 16 and
-578 nets routed again against 182 (run eco-12). Release 1.2's sign-off is
-not run again, because its commit no longer passes the lock comparison
-once the lock holds the merged bench. Release 1.1 (commit 0b0b9ad, runs
-release-11b-band and release-11b-top) signed off both levels, the top
-within its die-area goal at 6,498,876 um2.
+release-12-eco), an ECO of release 1.1's routed top, signed off with its
+own configuration (32 checks) and the release bars on all three levels.
+Its goals were too loose: they bounded fill cells and diodes, which
+sign-off does not count among the cells added and removed, and added the
+patch's nets twice, so they stood at 1,716 cells added against 47, 2,390
+removed against 16 and 578 nets routed again against 182 (run eco-12).
+Release 1.2's sign-off is not run again. Release 1.1 is commit 0b0b9ad
+(runs release-11b-band and release-11b-top), both levels signed off, the
+top within its die-area goal at 6,498,876 um2.
 
-The figures below are those of release 1.2, commit c753087, and every one
-names its run in the run table.
+The figures below are release 1.3's partition (run band-13, flow of commit
+6aeeafd) unless a row names another run; the top's are release 1.2's until
+release 1.3's top is signed off.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.005 ns, top +2.154 ns, at sign-off | release-12-band, release-12-eco | met |
-| hold, every corner | 50 ps uncertainty | partition +0.083 ns, top +0.082 ns, at sign-off in both modes | release-12-band, release-12-eco | met |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.126 ns (release 1.2: +0.005 ns), top not signed off (release 1.2's ECO top +2.154 ns), at sign-off | band-13, top-13 | met |
+| partition setup margin (release 1.3 target) | at least +0.050 ns | +0.126 ns, worst on an input port's budget (`err_data[2]`); the tap registers' cone at +0.324 ns | band-13 | met |
+| hold, every corner | 50 ps uncertainty, release 1.3: partition at least +0.050 ns | partition +0.081 ns, top not signed off (+0.082 ns in release 1.2), at sign-off in both modes | band-13, top-13 | met |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
-| loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on the patched RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition 0.03%, top 0.09%, at sign-off | release-12-band, release-12-eco | met |
-| power | none given | partition 16.40 mW, top 87.03 mW with its partitions and memories, in the workload | release-12-band, release-12-eco | recorded |
-| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-12-band, release-12-eco | met |
-| utilization | 52% start | partition 0.660 of the free core; top 0.446 | check-levels on release-12-band and release-12-eco | top open (see pending) |
-| channels between partitions | 30 um at most | 12.96 um, three channels | check-levels on release-12-eco | met |
-| top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels on release-12-eco | met within 10% |
-| cells | about 17,000 per partition and 16,000 top, about 84,000 placed | synthesis 26,944 partition and 23,999 top; placed 26,701 per partition and 28,908 top, 135,712 in all | release-12-band, release-12-eco | over the estimate (see the plan) |
-| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, 33,888 cycles on all four bands, against a sky130 reference synthesized from the patched RTL | workload-compare-eco on release-12-eco | met |
-| functional tests | bench passes | 16 of 16 items on the patched RTL; gate-level runs on the ECO's synthesized and routed netlists | release-12-eco | met |
-| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches (patched RTL); partition 100% and 100% | ECO coverage run, release-12-band | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 (patched RTL) | release-12-band, release-12-eco | met |
+| loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on the merged RTL | met (RTL) |
+| static IR drop | 1.5% per level | partition 0.044%, top not signed off (0.09% in release 1.2), at sign-off | band-13, top-13 | met |
+| power | none given | partition 17.91 mW, top not measured (87.03 mW in release 1.2) with its partitions and memories, in the workload | band-13, top-13 | recorded |
+| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | band-13, top-13 | met |
+| utilization | 52% start | partition 0.682 of the free core; top 0.446 in release 1.2 | check-levels on band-13 and top-13 | top open (see pending) |
+| channels between partitions | 30 um at most | 12.96 um, three channels | check-levels | met |
+| top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels | met within 10% |
+| cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,396 per partition and not counted (28,908 in release 1.2) top, spares included | band-13, top-13 | over the estimate (see the plan), under the ceilings |
+| spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um | 42 groups, farthest logic cell 125.2 um; top 53 groups, farthest 144.0 um on the placed top | check-spares on band-13 and top-13 | met |
+| antennas, stricter reading (a probe) | no gate over 200 | partition 0 gates over 200; top not read | strict-antenna on band-13 and top-13 | not read_STATE |
+| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, on release 1.2's routed netlists; not run on release 1.3 | workload-compare on top-13 | 97,600 samples, 0 mismatches, on release 1.2's routed netlists; not run on release 1.3_STATE |
+| functional tests | bench passes | 16 of 16 items on the merged RTL; gate-level runs on the synthesized and routed netlists | band-13, top-13 | met |
+| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches; partition 100% and 100% | coverage run on the merged RTL, band-13 | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | band-13, mutants run on the merged RTL | met |
 
-Release 1.1's top (run release-11b-top), for comparison: +2.144 ns, +0.081 ns,
-87.02 mW, 28,875 placed cells. Release 1.0's figures: partition +0.114 ns and +0.003 ns,
-17.00 mW; top +1.687 ns and +0.081 ns, 91.55 mW, 7,147,058 um2 (runs
-release-band and release-top).
+Release 1.2's figures (runs release-12-band and release-12-eco): partition
++0.005 ns and +0.083 ns, 16.40 mW, 26,701 placed cells; ECO top +2.154 ns
+and +0.082 ns, 87.03 mW, 28,908 placed cells. Release 1.1's top (run
+release-11b-top): +2.144 ns, +0.081 ns, 87.02 mW, 28,875 placed cells.
 
 ## Closed and open
 
 Closed:
 
+- release 1.3's partition (run band-13, run record *Release 1.3 base*):
+  `SIGNOFF PASS`, 29 checks, with its figures recorded (`--record`); setup
+  +0.126 ns against the release's target of +0.050 ns (release 1.2:
+  +0.005 ns), the tap registers' cone at +0.324 ns, from timing-driven
+  placement and a 0.3 ns repair margin; hold +0.081 ns; 42 spare groups
+  (`check-spares-band`, 343 of 343 items, every logic cell within
+  125.2 um, its ten faults caught); no gate over 200 in the stricter
+  antenna reading; scan shift through both chains with the 84 spare flops;
+  level geometry, utilization 0.682;
+- spare cells inserted by the flow after synthesis in both levels (stage
+  `2_6_spares`), fixed before global placement, with the flops on leaves of
+  the ungated tree, the reset of the flops around them and a place in the
+  chains; the grid and counts are derived in the design specification
+  (*Spare cells*) and each group is listed in the integration notes, with
+  how a metal-only change uses them and the cones that take base-layer
+  changes only; sign-off's equiv and rtl passed on placed trials of both
+  levels with spares;
+- both levels' antenna stages give a diode to every gate pin over 0.9 of
+  its limit, with a memory's or the partition's own metal behind a pin
+  added; the top reads the partition's LEF with its pins' antenna values,
+  which the hand-off LEF carries too, and no longer puts a diode at every
+  partition input unmeasured;
 - release 1.2's change of function, STATUS bits 5 (SWEEP_DONE) and 6
-  (SEQ_BUSY), specified in the interface specification (*Sweep status*,
-  the command table, *Where requests meet*, *Reset rules*), reviewed
-  (findings ER-1 to ER-5 in the *Lindau-IRC design review*) and merged into
-  the project's own RTL, model, bench and cases, whose status run is now
-  one of the twelve bench runs;
-- on the merged sources (runs at commit 93c58b4 and CI of commit 2341164,
-  which hold the same RTL, bench and design file): `make model-test
-  check-cases` (17 of 17 model tests, cases equal to the model's), `make
-  bench` (16 of 16 items), `make coverage` (100% of lines and branches at
-  both levels), `make mutants` (29 of 30, and 18 of 20 in control logic,
-  with release 1.1's three survivors below), and `make sim-sky130`, all
-  twelve runs on the sky130 netlists synthesized from the merged RTL from
-  two start states (24 of 24);
-- release 1.2 (commit c753087, run record *Release 1.2 ECO*): the ECO of
-  release 1.1's routed top, signed off with its own configuration and the
-  release bars, with the project's own checks and hand-off views on the
-  ECO top; its patches and design file are kept in `eco/release-1.2`, and
-  the ECO scripts stay in `eco/`;
-- the top's DRC with the kit's extra rules passed on release 1.1's top in
-  93 min (run drc-11-extra) and on the ECO top in 89 min (run eco-12-drc),
-  and now runs in `make signoff` beside the top's sign-off
-  (`signoff/irc_top_drc.toml`, `--only drc`, 4 threads);
-- release 1.1 (commit 0b0b9ad, run record *Release 1.1*): `make signoff`
-  from a clean clone rebuilt the partition's databases of run band-11 byte
-  for byte, built the top with its views, and signed both off (`SIGNOFF
-  PASS`, 30 and 31 checks, runs release-11b-band and release-11b-top),
-  both also with the release bars, the top within its die-area goal;
-- release 1.1's outline with turned memories (run record *Release 1.1
-  outline*, design specification, *Floorplan*), which release 1.3 keeps:
-  the partition's bank memories at R90 and MXR90 in its south corners, the
-  delay line upright over the main logic, 915.36 x 1,338.12 um; the top's
-  accumulator memories facing each other in a 493.44 um west column,
-  channels of 12.96 um, no north strip, 4,213.92 x 1,542.24 um;
-- the RTL of both levels with per-kit wrappers (NUM_TAPS = 3), frozen at
-  commit 8734c68, with each later change and its reason in its commit
-  (closure findings C-2, C-3 and C-9, and release 1.2's STATUS bits);
+  (SEQ_BUSY), specified in the interface specification as the block's
+  behaviour and merged into the project's own RTL, model, bench and cases,
+  whose status run is one of the twelve bench runs; `signoff lock` passes;
+- on the merged sources: model tests (17 of 17), case comparison, bench
+  (16 of 16 items), coverage (100% of lines and branches at both levels),
+  mutants (29 of 30, and 18 of 20 in control logic, with release 1.1's
+  three survivors below), and all twelve runs on the sky130 netlists
+  synthesized from the merged RTL from two start states (24 of 24);
+- CI of commit 63afc5f on a clean clone with an empty HOME: 18 of 18 steps
+  in 12 min 34 s;
+- release 1.2 (commit c753087, run record *Release 1.2 ECO*), release 1.1
+  (commit 0b0b9ad, run record *Release 1.1*) and release 1.0 (commit
+  79dd55a), each signed off on both levels with the release bars in its
+  release runs;
+- release 1.1's outline with turned memories, which release 1.3 keeps;
 - the specification, review tables, verification plan, reference model,
   generated cases, the self-checking testbench and constraints for both
   modes at both levels;
-- the project's own checks (four-state reset simulation, level geometry,
-  TopMetal2 spacing, scan shift, flat timing, loop latency, the stream
-  comparison between the kits and the hand-off views), each seen to fail
-  on a bad input, with their results on every release in the *Lindau-IRC
-  verification plan*;
-- hand-off views of both levels (`make handoff`) and the sky130 reference
-  netlists (`make sky130-netlists`), described in the *Lindau-IRC
-  integration notes*;
-- release 1.0 (commit 79dd55a, runs release-band and release-top).
+- the project's own checks, each seen to fail on a bad input, with their
+  results on every release in the *Lindau-IRC verification plan*.
 
 Open:
 
-- release 1.3 itself: no database of either level has been built, so
-  nothing of release 1.3 is signed off, and the review findings SR-1 to
-  SR-9 and ER-6 stay open until their tests and runs have passed (*Lindau-IRC
-  design review*, *Release 1.3 findings*);
-- CI (`make ci NUM_CORES=4`) of commit 2341164 passed 16 of its 18
-  steps in 12 min 12 s. The two spare-check steps (`check-spares-cases` and
-  `ci-check-spares-bad`) fail with no rule for their targets until the
-  spare check is in the tree, and so will the three spare checks of `make
-  signoff`;
+- release 1.3's top: its flow (run top-13) placed, built its tree and
+  routed with no violation (setup +2.101 ns and hold +0.078 ns before the
+  ECO rounds), but the detailed router stalled twice in its fourth pass,
+  which works on tiles of the violating nets' guides: in the first ECO
+  round (with that round's antenna diodes, taken out since) and in the
+  second round of the last antenna stage (24 gate pins on 17 nets, stopped
+  at 90% with 21 violations and 11 GB). The nets with diodes include
+  partition pins' nets that run across the strip. The top is therefore not
+  signed off, and its own checks, its extra-rule DRC, its stricter antenna
+  reading and the flat list of its margin cones have not run on release
+  1.3; findings SR-1, SR-2 and SR-4 to SR-7 stay open for the top;
+- `make signoff` from a clean checkout of release 1.3, which is what closes
+  the release;
 - top utilization 0.445 in release 1.1 and 0.446 in release 1.2 against
   the starting figure of 0.52, which the south strip's routing height sets
-  (pending list); `make signoff` counts its level check as failed;
-- a thin setup margin in the partition, +0.005 ns on a tap register's
-  fan-out into the conjugate products (runs band-11 and release-11b-band),
-  against the +0.050 ns that release 1.3 aims at (finding SR-3);
+  (pending list);
 - the memory pin-access count was not seen to fail on any bad input (see
   the verification plan), so only the routed layouts show the turned
   memories' pins reached;
-- antenna ratios read without diodes that only a higher metal joins (a
-  stricter reading of the kit's deck, a probe run by `make strict-antenna`,
-  see the verification plan): the partition's own gates at 200.67 to
-  206.91, at turned memories' inputs, in releases 1.1 and 1.2; the kit's
-  deck and sign-off pass them, and release 1.3's antenna repair is to keep
-  its margin on every net (finding SR-2);
 - the rule that SWEEP_DONE's set wins over a clearing STATUS write in the
   same cycle is not tested, since the ports do not show the cycle of a
-  write; a clear that wins passes the bench. An accepted ACC_CLEAR wins over
-  a set in the same cycle, as the interface specification states, so that
-  SWEEP_DONE never claims updates that the clear then erases;
-- `scan_out[0]` and `scan_out[8]` of the routed tops (release 1.1 and 1.2)
+  write; a clear that wins passes the bench;
+- `scan_out[0]` and `scan_out[8]` of the routed tops (releases 1.1 and 1.2)
   stay unknown after reset in functional mode, since chains 0 and 8 end on
   the register crossing's holding registers, which have no reset; the
   four-state check counts `scan_out` of the routed netlists as data;
 - the next ECO's goals (`eco/goals.py`) bound only what sign-off counts and
   count each net once, but a net that the patch reads and that also feeds
-  several partitions is still counted twice, because the patch's plan names
-  the synthesized nets and the list of partition nets the routed ones;
-  on release 1.2's inputs the bounds are 103, 32 and 315 against the
-  measured 47, 16 and 182 (run record *Release 1.2 ECO*);
+  several partitions is still counted twice (103, 32 and 315 against the
+  measured 47, 16 and 182 on release 1.2's inputs);
 - the bench never sets MU_SHIFT to 25, so a mutant of that bound survives
   a second draw of the top's mutants;
+- the spare check reads "around them" loosely: a spare flop's reset must be
+  the source of one of its eight nearest flops, not of most of them, and
+  the `reg_clk` group is judged by the nearest `reg_clk` flop rather than by
+  the port's pins;
+- the partition's last repairs route again two nets that sign-off's
+  extraction found shorted where the router and the kit's deck passed them
+  (`LIMITS_REROUTE_NETS`); the cause inside the layout was not found;
 - the items in `signoff/pending`.
 
 Mutant survivors (each needs a better test, not a design change; the reason
@@ -220,7 +218,9 @@ other item must pass.
 | `make abstract-band` | the partition's LEF and one Liberty per corner, each in its own session |
 | `make signoff` | both levels to GDS, the partition's sign-off beside the top's flow, the top's sign-off beside its DRC with the kit's extra rules (`make drc-extra-top`), then the own checks and the spare checks one at a time, at most about 14 threads at once (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s in release 1.2 with its ECO branch) |
 | `make release-verdicts` | the sign-off command with the release bars on both levels |
-| `make strict-antenna STRICT_GDS=... STRICT_OUT=...` | the stricter antenna reading of a GDS, a probe |
+| `make strict-antenna-band`, `make strict-antenna-top` | the stricter antenna reading of each level's GDS, a probe |
+| `make check-spares-band`, `make check-spares-top`, `make check-spares-bad` | the spare check on each level's final DEF and netlist, and on faults put into the partition's |
+| `make margin-cones-band`, `make margin-cones` | the setup endpoints under 0.4 ns, by cone, of the partition and of the flat run |
 | `make synth-sky130-band`, `make synth-sky130-top`, `make sim-sky130` | the sky130 reference, and the bench runs on its netlists |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels, and their checks on bad inputs |
 | `make sky130-netlists` | the sky130 reference netlists of both levels |
@@ -236,5 +236,5 @@ other item must pass.
 - `doc/verification.rst`: testbench runs, the case format and coverage
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/integration.rst`: notes for chip integration and the sky130 reference
-- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`, *Release 1.1* `runs/release-1.1.rst`, *Release 1.2 ECO* `runs/eco-1.2.rst`)
+- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`, *Release 1.1* `runs/release-1.1.rst`, *Release 1.2 ECO* `runs/eco-1.2.rst`, *Release 1.3 base* `runs/release-1.3.rst`)
 - `eco/`: the ECO scripts, and release 1.2's patches and design file in `eco/release-1.2`
