@@ -166,11 +166,22 @@ exactly and was stopped too. Without the round's antenna diodes
 (run top-13-s3), and the top went on to its last antenna stage. That
 stage's first round gave 133 diodes on 110 nets (57 violations after
 routing) and routed clean in 492 s; its second, for 24 gate pins on 17
-nets, stalled in the same pass at 90% with 21 violations and 11 GB. The
-nets with diodes include partition pins' nets, which run across the
-strip, and a worker set up on their guides covers much of the top. Both
-stalls came only after the partition's pin antenna values were read and the
-blind diodes at the partition's inputs were taken out.
+nets, stalled in the same pass at 90% with 21 violations and 11 GB.
+Those 24 pins were all partition inputs on nets that every partition
+reads: the register write data (``cfg_wdata``), ``seg_run`` and
+``seg_index``, which run the length of the strip (the worst at 434.64,
+``u_band0/cfg_wdata[29]``, after the first round's diodes on the other
+partitions' pins of the same net). A third attempt gave every partition
+input on such a net its diode in the first round; that round stalled in
+the same pass at 40% with 78 violations, and the change was taken out
+again. The pass builds its workers on the guides of the violating nets,
+and a worker on a net that spans the strip covers much of the top. The
+stalls came only after the partition's pin antenna values were read and
+the blind diodes at the partition's inputs were taken out, which had
+routed those nets' diodes in the main detailed route. Putting a diode at
+each partition input of a net that reaches more than one partition before
+global routing, and measuring the rest after routing, is the next attempt;
+it needs the top to be routed again from global routing.
 
 Before and after
 ----------------

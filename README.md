@@ -108,8 +108,9 @@ Closed:
   mutants (29 of 30, and 18 of 20 in control logic, with release 1.1's
   three survivors below), and all twelve runs on the sky130 netlists
   synthesized from the merged RTL from two start states (24 of 24);
-- CI of commit 63afc5f on a clean clone with an empty HOME: 18 of 18 steps
-  in 12 min 34 s;
+- CI on a clean clone with an empty HOME: 18 of 18 steps, in 12 min 34 s
+  on commit 63afc5f and in 15 min 34 s on commit cae5805 (beside a top
+  run); later commits change documents only;
 - release 1.2 (commit c753087, run record *Release 1.2 ECO*), release 1.1
   (commit 0b0b9ad, run record *Release 1.1*) and release 1.0 (commit
   79dd55a), each signed off on both levels with the release bars in its
@@ -129,8 +130,13 @@ Open:
   which works on tiles of the violating nets' guides: in the first ECO
   round (with that round's antenna diodes, taken out since) and in the
   second round of the last antenna stage (24 gate pins on 17 nets, stopped
-  at 90% with 21 violations and 11 GB). The nets with diodes include
-  partition pins' nets that run across the strip. The top is therefore not
+  at 90% with 21 violations and 11 GB); a third attempt, diodes at every
+  partition input of those nets in the first round, stalled in the same
+  pass. The nets are the ones that every partition reads (`cfg_wdata`,
+  `seg_run`, `seg_index`), which run the length of the strip; release 1.1
+  and 1.2 put blind diodes at every partition input before routing. The
+  next attempt puts diodes before global routing at the partition inputs
+  of nets that reach more than one partition. The top is therefore not
   signed off, and its own checks, its extra-rule DRC, its stricter antenna
   reading and the flat list of its margin cones have not run on release
   1.3; findings SR-1, SR-2 and SR-4 to SR-7 stay open for the top;
