@@ -178,10 +178,13 @@ again. The pass builds its workers on the guides of the violating nets,
 and a worker on a net that spans the strip covers much of the top. The
 stalls came only after the partition's pin antenna values were read and
 the blind diodes at the partition's inputs were taken out, which had
-routed those nets' diodes in the main detailed route. Putting a diode at
-each partition input of a net that reaches more than one partition before
-global routing, and measuring the rest after routing, is the next attempt;
-it needs the top to be routed again from global routing.
+routed those nets' diodes in the main detailed route. The fourth attempt puts a diode at each partition input of a net that
+reaches more than one partition before global routing (190 diodes), and
+measures the rest after routing. From run top-13's tree, its global route
+(run top-13b) gave +1.846 ns and +0.085 ns, no overflow, 2.627 m of wire
+and no antenna violation after the stage's repair (7 diodes, from 149
+violations before it). Its detailed route and later stages had not
+finished when this record was written.
 
 Before and after
 ----------------

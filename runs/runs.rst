@@ -105,6 +105,7 @@ band-13-reroute           none    LVS          n/a       n/a       n/a       n/a
 top-13-t1                 331e040 global route +0.096    0.000     +0.080    0 (GR)     not routed   n/a        n/a
 top-13                    7aad446 detailed     +2.101    0.000     +0.078    0          0 (router)   n/a        n/a
 top-13-s3                 none    ECO round    n/a       n/a       n/a       0          0 (router)   n/a        n/a
+top-13b                   HEAD    global route +1.846    0.000     +0.085    0 (GR)     not routed   n/a        n/a
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -130,4 +131,4 @@ Records
 - *Release 1.1 outline* (band-t1 to band-t3, top-t1, top-t2, band-t3-build, band-11, top-11)
 - *Release 1.1* (release-11-band, release-11-top, release-11b-band, release-11b-top)
 - *Release 1.2 ECO* (eco-12a, eco-12, eco-12-drc, drc-11-extra, release-12-band, release-12-top, release-12-eco)
-- *Release 1.3 base* (band-13-t1, band-13-t2, band-13a, band-13c, band-13, band-13-reroute, top-13-t1, top-13, top-13-s3)
+- *Release 1.3 base* (band-13-t1, band-13-t2, band-13a, band-13c, band-13, band-13-reroute, top-13-t1, top-13, top-13-s3, top-13b)

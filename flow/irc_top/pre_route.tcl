@@ -1,3 +1,43 @@
+# BROADCAST NETS
+# A net that more than one partition reads (the register write data,
+# seg_run, seg_index) runs the length of the strip. Repaired after routing,
+# its partition pins came over the antenna ratio in turn, and each round
+# stalled the detailed router in its pass over the violating nets' guides
+# (run top-13). Its partition inputs get their diodes here, so that the main
+# detailed route takes them; every other net is measured after routing.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set count 0
+foreach partition [macro_insts] {
+  if {[[$partition getMaster] getName] ne $::env(PARTITION_MASTER)} {
+    continue
+  }
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set readers 0
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq $::env(PARTITION_MASTER) && [$other isInputSignal]} {
+        incr readers
+      }
+    }
+    if {$readers < 2} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $diode "broadcast_diode_$count"]
+    [$inst findITerm A] connect $net
+    set box [$iterm getBBox]
+    $inst setLocation [$box xMin] [expr {[$box yMin] - [dbu 8]}]
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+}
+puts "diodes at partition inputs of broadcast nets: $count"
+global_connect
+detailed_placement
+
 # CLOCK WIRES
 # The tree's non-default rules double the clock wires' spacing. Under
 # partition 1, where the clock roots meet error former 1 and error-power
@@ -7,7 +47,6 @@
 # The own trunk's 20 or so nets lose theirs too: with it, the detailed
 # route of run top-close stalled in one worker of its fourth round with
 # 58 violations left, for 18 minutes before it was stopped.
-set block [ord::get_db_block]
 set rules 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

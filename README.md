@@ -134,9 +134,11 @@ Open:
   partition input of those nets in the first round, stalled in the same
   pass. The nets are the ones that every partition reads (`cfg_wdata`,
   `seg_run`, `seg_index`), which run the length of the strip; release 1.1
-  and 1.2 put blind diodes at every partition input before routing. The
-  next attempt puts diodes before global routing at the partition inputs
-  of nets that reach more than one partition. The top is therefore not
+  and 1.2 put blind diodes at every partition input before routing. A
+  fourth attempt (run top-13b, unfinished) puts 190 diodes before global
+  routing at the partition inputs of nets that reach more than one
+  partition; its global route had no overflow and no antenna violation,
+  with +1.846 ns and +0.085 ns. The top is therefore not
   signed off, and its own checks, its extra-rule DRC, its stricter antenna
   reading and the flat list of its margin cones have not run on release
   1.3; findings SR-1, SR-2 and SR-4 to SR-7 stay open for the top;
