@@ -110,7 +110,8 @@ Closed:
   synthesized from the merged RTL from two start states (24 of 24);
 - CI on a clean clone with an empty HOME: 18 of 18 steps, in 12 min 34 s
   on commit 63afc5f and in 15 min 34 s on commit cae5805 (beside a top
-  run); later commits change documents only;
+  run); later commits change documents and the top's pre-route step,
+  which CI does not reach;
 - release 1.2 (commit c753087, run record *Release 1.2 ECO*), release 1.1
   (commit 0b0b9ad, run record *Release 1.1*) and release 1.0 (commit
   79dd55a), each signed off on both levels with the release bars in its
