@@ -183,8 +183,15 @@ reaches more than one partition before global routing (190 diodes), and
 measures the rest after routing. From run top-13's tree, its global route
 (run top-13b) gave +1.846 ns and +0.085 ns, no overflow, 2.627 m of wire
 and no antenna violation after the stage's repair (7 diodes, from 149
-violations before it). Its detailed route and later stages had not
-finished when this record was written.
+violations before it). Its detailed route ended with no violation
+(+2.075 ns and +0.062 ns on its extraction), but the first ECO round's
+route, 273 nets with no antenna diodes, reached the same pass with 91
+violations and sat at 90% of it (30 violations, 6 GB) for over five
+minutes when the session's runs were stopped. The pass, not the antenna
+diodes alone, is what stalls: it follows whenever a route ends its third
+pass with some tens of violations on nets whose guides span the strip.
+Routes that converge within three passes (runs top-13-s3 and band-13)
+never reach it.
 
 Before and after
 ----------------

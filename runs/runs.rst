@@ -105,7 +105,7 @@ band-13-reroute           none    LVS          n/a       n/a       n/a       n/a
 top-13-t1                 331e040 global route +0.096    0.000     +0.080    0 (GR)     not routed   n/a        n/a
 top-13                    7aad446 detailed     +2.101    0.000     +0.078    0          0 (router)   n/a        n/a
 top-13-s3                 none    ECO round    n/a       n/a       n/a       0          0 (router)   n/a        n/a
-top-13b                   HEAD    global route +1.846    0.000     +0.085    0 (GR)     not routed   n/a        n/a
+top-13b                   709fbbf detailed     +2.075    0.000     +0.062    0          0 (router)   n/a        n/a
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The

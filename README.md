@@ -136,10 +136,13 @@ Open:
   pass. The nets are the ones that every partition reads (`cfg_wdata`,
   `seg_run`, `seg_index`), which run the length of the strip; release 1.1
   and 1.2 put blind diodes at every partition input before routing. A
-  fourth attempt (run top-13b, unfinished) puts 190 diodes before global
-  routing at the partition inputs of nets that reach more than one
-  partition; its global route had no overflow and no antenna violation,
-  with +1.846 ns and +0.085 ns. The top is therefore not
+  fourth attempt (run top-13b) puts 190 diodes before global routing at
+  the partition inputs of nets that reach more than one partition; its
+  global route had no overflow and no antenna violation (+1.846 ns and
+  +0.085 ns) and its detailed route no violation, but its first ECO
+  round's route reached the same pass and sat in it at 90% when the runs
+  were stopped. The router's pass over the violating nets' guides is the
+  limit, on nets that span the strip. The top is therefore not
   signed off, and its own checks, its extra-rule DRC, its stricter antenna
   reading and the flat list of its margin cones have not run on release
   1.3; findings SR-1, SR-2 and SR-4 to SR-7 stay open for the top;
