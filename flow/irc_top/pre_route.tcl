@@ -38,6 +38,29 @@ puts "diodes at partition inputs of broadcast nets: $count"
 global_connect
 detailed_placement
 
+# LONG NETS
+# The placement estimate of a broadcast net gave 0.77 pF on one
+# sg13g2_buf_4 and no slew miss, but routed along 3.7 mm of the strip it
+# reached the diodes at the far partitions with 2.83 ns against a limit of
+# 2.51 ns in the extraction (run top-13b, seven such pins). The first ECO
+# round then buffered those nets, routed them again across the strip, and
+# its detailed route stalled in the pass over their guides. Every net longer
+# than ECO_MAX_WIRE gets its repeaters here, cut as the ECO's limits round
+# cuts them and with the ECO's margins, so that global and detailed routing
+# take them and the ECO rounds find the long nets within their limits.
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(ECO_MAX_WIRE) -slew_margin 15 -cap_margin 15
+if {$::env(EVICT_FROM_BLOCKAGES)} {
+  evict_from_blockages
+}
+if {$::env(GRT_DPL_MAX_DISPLACEMENT) ne ""} {
+  detailed_placement -max_displacement $::env(GRT_DPL_MAX_DISPLACEMENT)
+} else {
+  detailed_placement
+}
+check_placement
+global_connect
+
 # CLOCK WIRES
 # The tree's non-default rules double the clock wires' spacing. Under
 # partition 1, where the clock roots meet error former 1 and error-power
