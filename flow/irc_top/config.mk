@@ -194,6 +194,14 @@ export ECO_ANTENNA_FIRST = 0
 # -0.530 ns at 600 um in the flow's extraction (run top-next, second round
 # from the same first).
 export ECO_MAX_WIRE = 600
+# The first round repairs setup to 2.25 ns, 0.1 ns over release 1.1's
+# +2.144 ns, which release 1.3 keeps as the top's target. At the kit's
+# 0.15 ns the flow left the worst path alone, a bit of the register
+# bridge's negate register across the strip to an error former: +2.066 ns
+# (run top-13c) and +2.102 ns (release 1.3's release run) at sign-off.
+# With 2.25 the round sized two cells and added two buffers on it, and
+# sign-off read +2.253 ns (run top-13d).
+export ECO_SETUP_MARGIN = 2.25
 # Hold is repaired in the second round, on the first round's routed clock
 # edits (see the ECO's repair step).
 export ECO_HOLD_ROUND = limits
@@ -210,7 +218,10 @@ export PORT_CLOCK = clk
 # The rounds left the accumulator's capture registers' scan inputs short of
 # hold (-0.378 ns in sign-off, run top-next): a last stage gives each
 # endpoint under the margin delay cells of its own.
-export HOLD_FIX_MARGIN = 0.08
+# Sign-off read 0.1 to 1 ps less than the stage's 0.08 ns (+0.0808 ns in
+# run top-13c, +0.0800 ns in release 1.3's release run, against release
+# 1.1's +0.0809 ns); at 0.09 ns it read +0.0873 ns (run top-13d2).
+export HOLD_FIX_MARGIN = 0.09
 export HOLD_FIX_CELL = sg13g2_dlygate4sd3_1
 # Every memory output whose net holds 60 fF or more gets a buffer at its
 # pin: the routed top's accumulator memories had outputs at 64.2 and

@@ -6,35 +6,71 @@
 # (run top-13). Its partition inputs get their diodes here, so that the main
 # detailed route takes them; every other net is measured after routing.
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+proc partition_iterms {} {
+  set found {}
+  foreach partition [macro_insts] {
+    if {[[$partition getMaster] getName] eq $::env(PARTITION_MASTER)} {
+      lappend found {*}[$partition getITerms]
+    }
+  }
+  return $found
+}
+# An unconnected-output antenna diode on net, placed at x, y (dbu) for the
+# legalizer to settle.
+proc add_diode {net name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] $name]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 set count 0
-foreach partition [macro_insts] {
-  if {[[$partition getMaster] getName] ne $::env(PARTITION_MASTER)} {
+foreach iterm [partition_iterms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  foreach iterm [$partition getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
+  set readers 0
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] eq $::env(PARTITION_MASTER) && [$other isInputSignal]} {
+      incr readers
     }
-    set readers 0
-    foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] getName] eq $::env(PARTITION_MASTER) && [$other isInputSignal]} {
-        incr readers
-      }
-    }
-    if {$readers < 2} {
-      continue
-    }
-    set inst [odb::dbInst_create $block $diode "broadcast_diode_$count"]
-    [$inst findITerm A] connect $net
-    set box [$iterm getBBox]
-    $inst setLocation [$box xMin] [expr {[$box yMin] - [dbu 8]}]
-    $inst setPlacementStatus PLACED
-    incr count
   }
+  if {$readers < 2} {
+    continue
+  }
+  set box [$iterm getBBox]
+  add_diode $net "broadcast_diode_$count" [$box xMin] [expr {[$box yMin] - [dbu 8]}]
+  incr count
 }
 puts "diodes at partition inputs of broadcast nets: $count"
+
+# GATES THAT A PARTITION DRIVES
+# A partition's output joins the top's net only on the pin's layer, Metal4,
+# so on the layers below it the gates that it drives have no diffusion of
+# their own. The flow's antenna check and sign-off's count the partition's
+# output diffusion and pass them; the stricter reading of run top-13c's GDS
+# found 53 such gates over 200 (up to 675.32 at
+# u_error_former1/u_own.data_out[3], on out_data[3] of partition 1). Each
+# gate input on a net that a partition drives gets a diode beside it, as
+# in releases 1.1 and 1.2: 568 diodes, and two gates over 200 in the
+# stricter reading (run top-13e).
+set driven 0
+foreach iterm [partition_iterms] {
+  set net [$iterm getNet]
+  if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach sink [$net getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {![$sink isInputSignal] || [$master isBlock] || [$master getName] eq $::env(ANTENNA_DIODE)} {
+      continue
+    }
+    set box [[$sink getInst] getBBox]
+    add_diode $net "driven_diode_$driven" [$box xMax] [$box yMin]
+    incr driven
+  }
+}
+puts "diodes beside gates that a partition drives: $driven"
 global_connect
 detailed_placement
 
