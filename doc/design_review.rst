@@ -496,9 +496,8 @@ Findings SR-1 to SR-9 came from one reading of the plan for release 1.3, a
 new base of both levels with release 1.2's function in the RTL and spare
 cells placed by the flow. The reading covered operation, limits, mode
 changes and the budgets. Each fix below is part of that plan. A row is
-closed once its test or run has passed on the release 1.3 databases; the
-partition's were built and signed off in run band-13, and the top's run
-top-13 did not reach sign-off, so the rows that need the top stay open.
+closed once its test or run has passed on the release 1.3 databases: the
+partition's of run band-13 and the top's of run top-13c, both signed off.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +520,7 @@ top-13 did not reach sign-off, so the rows that need the top stay open.
        change may also move a net up a layer to break an antenna.
      - spare check (contents of every group); antenna check of the next
        metal-only change
-     - closed for the partition (band-13, check-spares: two unconnected diodes in each of the 42 groups); the top's routed groups open
+     - closed (check-spares: two unconnected diodes in each of the 42 groups of band-13 and the 53 of top-13c)
    * - SR-2
      - high
      - The top's flow reads the partition's abstract without antenna values,
@@ -536,7 +535,7 @@ top-13 did not reach sign-off, so the rows that need the top stay open.
        every net.
      - sign-off antenna check of the release 1.3 top; stricter antenna
        reading of both levels' GDS (a probe, recorded)
-     - partition closed (band-13: sign-off antenna pass, stricter reading 0 gates over 200); top open (top-13 not finished)
+     - partition closed (band-13: sign-off antenna pass, stricter reading 0 gates over 200); top open: sign-off's antenna check passes on top-13c, but the stricter reading finds 53 gates over 200 (up to 675.32), all inputs driven by a partition output, which joins the net only on Metal4; with a diode beside each such gate (run top-13e, taken into the top's flow after the release) two gates stay over 200
    * - SR-3
      - high
      - On the partition's worst path (a tap register's fan-out, +0.005 ns)
@@ -559,7 +558,7 @@ top-13 did not reach sign-off, so the rows that need the top stay open.
        never a synchronizer stage.
      - spare check (reset of every spare flip-flop); scan shift and
        four-state reset simulation on the release 1.3 netlists
-     - open (partition: check-spares and scan shift pass on band-13; the top's routed checks not run)
+     - closed (check-spares, scan shift and the four-state check of the routed netlists pass on band-13 and top-13c)
    * - SR-5
      - medium
      - No spare sits in the ``reg_clk`` domain, so the register port's
@@ -567,14 +566,14 @@ top-13 did not reach sign-off, so the rows that need the top stay open.
      - One group of the top, beside the register port, has its flip-flops on
        ``reg_clk`` with that domain's released reset.
      - spare check of the top
-     - open (check-spares passed on the placed top of top-13-t1, not on a routed top)
+     - closed (top-13c, check-spares: the ``reg_clk`` group's flops on a ``reg_clk`` leaf with that domain's released reset)
    * - SR-6
      - medium
      - No group holds a delay cell, so a hold miss caused by a metal-only
        change has nothing to mend it with.
      - One delay cell in every group.
      - spare check (function mix)
-     - closed for the partition (band-13); the top's routed groups open
+     - closed (band-13 and top-13c: one delay cell in every group)
    * - SR-7
      - medium
      - A spare flip-flop marked dont-touch stops the clock tree builder
@@ -582,7 +581,7 @@ top-13 did not reach sign-off, so the rows that need the top stay open.
      - The flow keeps the spares without a dont-touch.
      - clock tree stage of the release 1.3 build; spare check (flip-flops
        on a clock leaf)
-     - closed for the partition (band-13: every spare flop on a leaf after the tree, with leaves of their own for 10 flops); top open
+     - closed (band-13 and top-13c: every spare flop on a leaf of its domain's tree)
    * - SR-8
      - low
      - The spare count was never checked against a real change.

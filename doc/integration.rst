@@ -712,8 +712,13 @@ those cones. In release 1.2 the tap registers' cone held 32 endpoints
 under 0.4 ns in the four copies, down to +0.005 ns, and the LMS operands
 into ``u_lms.product_qi`` 8 at +0.321 ns (flat run on release 1.2's
 netlists). The top's own endpoints of release 1.2 all had more than
-0.4 ns. The flat list of release 1.3's top has not been made, since that
-top has not been signed off.
+0.4 ns. In the flat run of release 1.3's release run (``make
+margin-cones``) only the tap registers' cone is left under 0.4 ns: 8
+endpoints in the four copies, the worst at +0.261 ns (+0.324 ns, 4
+endpoints, on runs band-13 and top-13c); the ``err_data`` cones above
+rest on the partition's port budget, which the flat run replaces with the
+error formers' real paths. The top's own endpoints all have more than
+2 ns.
 
 Changes as ECOs
 ~~~~~~~~~~~~~~~

@@ -683,30 +683,34 @@ The five stay listed in README, since the partition is frozen.
 Checks on release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's partition was built and signed off in run band-13 (run
-record *Release 1.3 base*). Its own checks ran on that database, each with
-its bad input:
+Release 1.3's partition was first built and signed off in run band-13 and
+its top in run top-13c, stage by stage in the working folder; both levels
+were then built again from an empty folder in the release run (runs
+release-13-band and release-13-top, run record *Release 1.3 base*), whose
+``make signoff`` ran every own check below, each with its bad input but the
+hand-off views (see the table):
 
-=========================== ==================================================================
-check                       band-13
-=========================== ==================================================================
-level geometry              every item; utilization 0.682 of the free core
-scan shift                  both chains, 872 and 871 flops with the 84 spare flops; the three
-                            faults caught
-spare cells                 343 of 343 items: 42 groups, every logic cell within 125.2 um;
-                            the ten faults of ``check-spares-bad`` caught
-stricter antenna reading    no gate over 200 (a probe)
-margin list                 12 setup endpoints under 0.4 ns in three cones (integration notes)
-=========================== ==================================================================
+=========================== ====================================== ======================================
+check                       band-13 and top-13c                    release run
+=========================== ====================================== ======================================
+level geometry              every item but the top's utilization,  the same; top 0.482
+                            0.485 (pending); partition 0.682
+scan shift                  both partition chains (872 and 871     every chain of both levels; faults caught
+                            flops with the 84 spare flops), their
+                            three faults caught; the top's nine
+                            chains
+spare cells                 343 of 343 and 431 of 431 items;       343 and 431 items, 125.2 and 143.8 um; ten faults caught
+                            farthest logic cell 125.2 and 144.0 um
+flat timing, both corners   setup +0.324 ns, hold +0.270 ns (slow) setup +0.261 ns, hold +0.266 ns (slow), hold +0.080 ns (fast); bad input caught
+margin list (flat)          4 endpoints in one cone, +0.324 ns     8 endpoints in one cone, +0.261 ns
+four-state, routed          pass                                   10 of 10 items, bad input caught
+hand-off views              pass                                   partition 36 of 38: slow setup 8.3 ps from sign-off's (5 ps allowed); top not reached; faults not run
+stream comparison           not run on top-13c                     97,600 samples, 0 mismatches; bad input caught
+stricter antenna reading    partition 0 gates over 200; top 53     not run (not part of ``make signoff``)
+                            gates over 200, up to 675.32
+=========================== ====================================== ======================================
 
 The spare check's 54 small levels, good and bad, run in CI with its ten
-faults on the placed partition (commit 63afc5f, 18 of 18 steps). The
-routed netlists' four-state check (``make reset-xprop-routed``, with its
-bad input) was first run on release 1.2's routed netlists, where it passed
-10 of 10 items and the copy without the bridge's SWEEP_DONE reset failed.
-The checks that read the top (flat timing at both corners, the top's scan
-shift, the four-state check of the routed netlists, the stream
-comparison, the hand-off views, TopMetal2 spacing and
-``check-spares-top`` on the routed top) have not run on release 1.3,
-because its top was not finished. Loop latency (11 cycles, and a limit of
-10 fails) passed on the merged RTL in the same CI run.
+faults on the placed partition (commit 295930b, 18 of 18 steps). Loop
+latency (11 cycles, and a limit of 10 fails) passed on the merged RTL in
+the release run and in CI.

@@ -12,7 +12,8 @@ made on files that were changed before they were committed, and which cannot
 be repeated from the history, and "HEAD" the commit that adds the row.
 "sign-off (1)" is a run of the electrical check alone, "LVS" of sign-off's LVS check alone. "GR trial" is the outline trial, a global route of the placement with
 ideal clocks. "sign-off (7)" is a run of seven of sign-off's checks (``--only``), "sign-off (4)"
-of four (slack, clocks, electrical, antenna). "DRC extra" is sign-off's DRC
+of four (slack, clocks, electrical, antenna), "sign-off (3)" of three (slack,
+electrical, antenna). "DRC extra" is sign-off's DRC
 check alone (``--only drc``) with the kit's extra rules: drc-11-extra on the
 top's GDS of run release-11b-top, eco-12-drc on that of run eco-12a.
 
@@ -106,6 +107,14 @@ top-13-t1                 331e040 global route +0.096    0.000     +0.080    0 (
 top-13                    7aad446 detailed     +2.101    0.000     +0.078    0          0 (router)   n/a        n/a
 top-13-s3                 none    ECO round    n/a       n/a       n/a       0          0 (router)   n/a        n/a
 top-13b                   709fbbf detailed     +2.075    0.000     +0.062    0          0 (router)   n/a        n/a
+top-13c                   7eb0fc1 global route +1.777    0.000     +0.081    0          not routed   n/a        n/a
+top-13c                   7eb0fc1 detailed     +2.178    0.000     +0.068    0          0 (router)   n/a        n/a
+top-13c                   7eb0fc1 sign-off     +2.066    0.000     +0.081    0          0            30,554     540,729
+top-13d                   7eb0fc1 sign-off (3) +2.253    0.000     +0.080    0          not read     n/a        n/a
+top-13d2                  7eb0fc1 sign-off (3) +2.251    0.000     +0.087    0          not read     n/a        n/a
+top-13e                   none    sign-off (3) +2.034    0.000     +0.079    0          not read     n/a        n/a
+release-13-band           7eb0fc1 sign-off     +0.098    0.000     +0.081    0          0            27,387     375,604
+release-13-top            7eb0fc1 sign-off     +2.102    0.000     +0.080    0          0            30,458     538,215
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -131,4 +140,4 @@ Records
 - *Release 1.1 outline* (band-t1 to band-t3, top-t1, top-t2, band-t3-build, band-11, top-11)
 - *Release 1.1* (release-11-band, release-11-top, release-11b-band, release-11b-top)
 - *Release 1.2 ECO* (eco-12a, eco-12, eco-12-drc, drc-11-extra, release-12-band, release-12-top, release-12-eco)
-- *Release 1.3 base* (band-13-t1, band-13-t2, band-13a, band-13c, band-13, band-13-reroute, top-13-t1, top-13, top-13-s3, top-13b)
+- *Release 1.3 base* (band-13-t1, band-13-t2, band-13a, band-13c, band-13, band-13-reroute, top-13-t1, top-13, top-13-s3, top-13b, top-13c, top-13d, top-13d2, top-13e, release-13-band, release-13-top)

@@ -17,18 +17,27 @@ the north-west, the two turned bank memories in the south corners, the
 logic between them and in the strip, and the 42 spare groups in red. The
 top keeps release 1.1's floorplan (run record *Release 1.1*).
 
-**Status: release 1.3, a new base of both levels, is being built. The partition is signed off (run band-13, `SIGNOFF PASS`, 29 checks), the top is not (run top-13 stalled in its last antenna stage).**
+![irc_top routed](runs/irc_top_final_1.3.png)
+
+The routed `irc_top` of run top-13c: the four partitions in a row, the
+two turned accumulator memories in the west column, the south strip with
+the top's logic, and its 53 spare groups in red.
+
+**Status: release 1.3 (commit 7eb0fc1) is signed off on both levels in its release run (`make signoff` on a clean clone, runs release-13-band and release-13-top: `SIGNOFF PASS` and the release bars on both; the top's first sign-off in the run failed only its record check, and the partition's hand-off views missed their timing item, 8.3 ps from sign-off's slack against 5 ps). Open: the top's setup and hold against release 1.1's (+2.102 ns and +0.0800 ns against +2.144 ns and +0.0809 ns), 53 of the top's gates over 200 in the stricter antenna reading, and the items below.**
 
 Release 1.3 merges release 1.2's STATUS bits 5 (SWEEP_DONE) and 6
 (SEQ_BUSY) into the RTL, model, bench and cases (commit 53f81ea), adds spare
 cells that the flow places in both levels (42 groups in the partition, 53
-in the top), gives the partition setup margin for changes in metal, and
-keeps an antenna margin on every net of both levels. The floorplans are
-release 1.1's. The release 1.3 figures below come from run band-13, the
-partition built stage by stage in one build folder with the flow of
-commits 331e040 to 6aeeafd (its last stage), and from the top's unfinished
-run top-13 (run record *Release 1.3 base*). `make signoff` from a clean
-checkout has not been run on release 1.3 yet.
+in the top), gives the partition setup margin for changes in metal, keeps
+an antenna margin on every net of both levels, and gives the top's long
+nets repeaters before global routing (commit 7eb0fc1). The floorplans are
+release 1.1's. Release 1.3's build is commit 7eb0fc1; its release run
+(run record *Release 1.3 base*, section "The release run") is `make
+signoff` on a clean clone of that commit, brought forward before the top's
+sign-off to commit 36058a3, which adds only the top's recorded figures and
+its picture. The figures below are the release run's unless a row names
+another run. Runs band-13 and top-13c are the same flow built stage by
+stage in the working folder, where the top's path to sign-off was found.
 
 Release 1.2 is commit c753087 (runs release-12-band, release-12-top and
 release-12-eco), an ECO of release 1.1's routed top, signed off with its
@@ -41,32 +50,29 @@ Release 1.2's sign-off is not run again. Release 1.1 is commit 0b0b9ad
 (runs release-11b-band and release-11b-top), both levels signed off, the
 top within its die-area goal at 6,498,876 um2.
 
-The figures below are release 1.3's partition (run band-13, flow of commit
-6aeeafd) unless a row names another run; the top's are release 1.2's until
-release 1.3's top is signed off.
-
 ## Targets and results
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.126 ns (release 1.2: +0.005 ns), top not signed off (release 1.2's ECO top +2.154 ns), at sign-off | band-13, top-13 | met |
-| partition setup margin (release 1.3 target) | at least +0.050 ns | +0.126 ns, worst on an input port's budget (`err_data[2]`); the tap registers' cone at +0.324 ns | band-13 | met |
-| hold, every corner | 50 ps uncertainty, release 1.3: partition at least +0.050 ns | partition +0.081 ns, top not signed off (+0.082 ns in release 1.2), at sign-off in both modes | band-13, top-13 | met |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.098 ns, top +2.102 ns, at sign-off | release-13-band, release-13-top | met |
+| partition setup margin (release 1.3 target) | at least +0.050 ns | +0.098 ns (release 1.2: +0.005 ns), worst on an input port's budget (`err_data[2]`); the tap registers' cone at +0.261 ns in the flat run | release-13-band, flat timing | met |
+| top setup (release 1.3 target) | at least release 1.1's +2.144 ns | +2.102 ns, a bit of the register bridge's `negate` register across the strip to error former 3; run top-13c +2.066 ns | release-13-top, top-13c | open (see below) |
+| hold, every corner | 50 ps uncertainty; release 1.3: partition at least +0.050 ns, top at least release 1.1's +0.081 ns | partition +0.081 ns, top +0.080 (0.07997) ns, at sign-off in both modes | release-13-band, release-13-top | partition met; top open (release 1.1: +0.0809 ns) |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on the merged RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition 0.044%, top not signed off (0.09% in release 1.2), at sign-off | band-13, top-13 | met |
-| power | none given | partition 17.91 mW, top not measured (87.03 mW in release 1.2) with its partitions and memories, in the workload | band-13, top-13 | recorded |
-| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | band-13, top-13 | met |
-| utilization | 52% start | partition 0.682 of the free core; top 0.446 in release 1.2 | check-levels on band-13 and top-13 | top open (see pending) |
+| static IR drop | 1.5% per level | partition 0.044%, top 0.082%, at sign-off | release-13-band, release-13-top | met |
+| power | none given | partition 17.91 mW, top 94.93 mW with its partitions and memories, in the workload | release-13-band, release-13-top | recorded |
+| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-13-band, release-13-top | met |
+| utilization | 52% start | partition 0.682 of the free core; top 0.482 | check-levels in the release run | top open (see pending) |
 | channels between partitions | 30 um at most | 12.96 um, three channels | check-levels | met |
 | top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels | met within 10% |
-| cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,396 per partition and not counted (28,908 in release 1.2) top, spares included | band-13, top-13 | over the estimate (see the plan), under the ceilings |
-| spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um | 42 groups, farthest logic cell 125.2 um; top 53 groups, farthest 144.0 um on the placed top | check-spares on band-13 and top-13 | met |
-| antennas, stricter reading (a probe) | no gate over 200 | partition 0 gates over 200; top not read | strict-antenna on band-13 and top-13 | not read_STATE |
-| sky130 against routed IHP streams | zero mismatches | 97,600 samples, 0 mismatches, on release 1.2's routed netlists; not run on release 1.3 | workload-compare on top-13 | 97,600 samples, 0 mismatches, on release 1.2's routed netlists; not run on release 1.3_STATE |
-| functional tests | bench passes | 16 of 16 items on the merged RTL; gate-level runs on the synthesized and routed netlists | band-13, top-13 | met |
-| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches; partition 100% and 100% | coverage run on the merged RTL, band-13 | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | band-13, mutants run on the merged RTL | met |
+| cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,387 per partition and 30,458 top, spares and repeaters included; synthesized 26,944 and 23,999 | release-13-band, release-13-top | over the estimate (see the plan), under the ceilings |
+| spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um | 42 groups, farthest logic cell 125.2 um; top 53 groups, farthest 143.8 um | check-spares in the release run | met |
+| antennas, stricter reading (a probe) | no gate over 200 | partition 0 gates over 200 (band-13); top 53 gates over 200, up to 675.32, all driven by partition outputs (top-13c) | strict-antenna on band-13 and top-13c | top open (see below) |
+| sky130 against routed IHP streams | zero mismatches | 97,600 samples over 33,888 cycles, 0 mismatches, on the release run's routed netlists against the sky130 netlists of the merged RTL | workload-compare in the release run | met |
+| functional tests | bench passes | 16 of 16 items on the merged RTL; gate-level runs on the synthesized and routed netlists | release-13-band, release-13-top | met |
+| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches; partition 100% and 100% | coverage run on the merged RTL, release-13-band | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-13-band, release-13-top | met |
 
 Release 1.2's figures (runs release-12-band and release-12-eco): partition
 +0.005 ns and +0.083 ns, 16.40 mW, 26,701 placed cells; ECO top +2.154 ns
@@ -77,28 +83,38 @@ release-11b-top): +2.144 ns, +0.081 ns, 87.02 mW, 28,875 placed cells.
 
 Closed:
 
-- release 1.3's partition (run band-13, run record *Release 1.3 base*):
-  `SIGNOFF PASS`, 29 checks, with its figures recorded (`--record`); setup
-  +0.126 ns against the release's target of +0.050 ns (release 1.2:
-  +0.005 ns), the tap registers' cone at +0.324 ns, from timing-driven
-  placement and a 0.3 ns repair margin; hold +0.081 ns; 42 spare groups
-  (`check-spares-band`, 343 of 343 items, every logic cell within
-  125.2 um, its ten faults caught); no gate over 200 in the stricter
-  antenna reading; scan shift through both chains with the 84 spare flops;
-  level geometry, utilization 0.682;
+- release 1.3 (build commit 7eb0fc1): `make signoff` on a clean clone
+  (runs release-13-band and release-13-top, 268 min 54 s) built both
+  levels to GDS, signed both off (`SIGNOFF PASS`, partition 30
+  checks, top 30 and 31 with the release bars), ran the top's DRC with the kit's extra rules
+  (`PASS` in 89 min 29 s on four threads) and the own checks (22 of 26 steps passed; the four failed are the top's first sign-off (its record only, see the run record), the top's utilization (pending), and the partition's hand-off views with their bad inputs (below));
+- the partition's margin (release 1.3 target +0.050 ns): +0.098 ns
+  in the release run and +0.126 ns in run band-13 (release 1.2:
+  +0.005 ns), from timing-driven placement and a 0.3 ns repair margin;
+  the tap registers' cone, release 1.2's worst, at +0.261 ns in the flat
+  run;
+- the top's closure: with the partition's pin antenna values read and no
+  blind diodes at its inputs, four attempts stalled in the detailed
+  router's pass over the violating nets' guides, on the nets that every
+  partition reads; their far ends broke the slew limit once routed
+  (2.83 ns against 2.51 ns) although their placement estimate did not,
+  and each ECO round's repair rebuilt them across the strip. Repeaters on
+  every net over 600 um before global routing (commit 7eb0fc1) let every
+  route converge (run top-13c: first ECO round 164 nets, last antenna
+  stage 69 diodes in two rounds), and the top signed off;
 - spare cells inserted by the flow after synthesis in both levels (stage
   `2_6_spares`), fixed before global placement, with the flops on leaves of
   the ungated tree, the reset of the flops around them and a place in the
-  chains; the grid and counts are derived in the design specification
-  (*Spare cells*) and each group is listed in the integration notes, with
-  how a metal-only change uses them and the cones that take base-layer
-  changes only; sign-off's equiv and rtl passed on placed trials of both
-  levels with spares;
+  chains; `check-spares` passes on both routed levels (343 and 431 items)
+  and catches its ten faults; the grid and counts are derived in the
+  design specification (*Spare cells*) and each group is listed in the
+  integration notes, with how a metal-only change uses them and the cones
+  that take base-layer changes only;
 - both levels' antenna stages give a diode to every gate pin over 0.9 of
   its limit, with a memory's or the partition's own metal behind a pin
   added; the top reads the partition's LEF with its pins' antenna values,
-  which the hand-off LEF carries too, and no longer puts a diode at every
-  partition input unmeasured;
+  which the hand-off LEF carries too; the partition's stricter antenna
+  reading has no gate over 200 (release 1.2: five);
 - release 1.2's change of function, STATUS bits 5 (SWEEP_DONE) and 6
   (SEQ_BUSY), specified in the interface specification as the block's
   behaviour and merged into the project's own RTL, model, bench and cases,
@@ -108,10 +124,8 @@ Closed:
   mutants (29 of 30, and 18 of 20 in control logic, with release 1.1's
   three survivors below), and all twelve runs on the sky130 netlists
   synthesized from the merged RTL from two start states (24 of 24);
-- CI on a clean clone with an empty HOME: 18 of 18 steps, in 12 min 34 s
-  on commit 63afc5f and in 15 min 34 s on commit cae5805 (beside a top
-  run); later commits change documents and the top's pre-route step,
-  which CI does not reach;
+- review findings SR-1 and SR-3 to SR-9 of release 1.3 (design review);
+- CI on a clean clone with an empty HOME: 18 of 18 steps in 13 min 18 s on commit 295930b, whose flow and sources are release 1.3's;
 - release 1.2 (commit c753087, run record *Release 1.2 ECO*), release 1.1
   (commit 0b0b9ad, run record *Release 1.1*) and release 1.0 (commit
   79dd55a), each signed off on both levels with the release bars in its
@@ -125,42 +139,51 @@ Closed:
 
 Open:
 
-- release 1.3's top: its flow (run top-13) placed, built its tree and
-  routed with no violation (setup +2.101 ns and hold +0.078 ns before the
-  ECO rounds), but the detailed router stalled twice in its fourth pass,
-  which works on tiles of the violating nets' guides: in the first ECO
-  round (with that round's antenna diodes, taken out since) and in the
-  second round of the last antenna stage (24 gate pins on 17 nets, stopped
-  at 90% with 21 violations and 11 GB); a third attempt, diodes at every
-  partition input of those nets in the first round, stalled in the same
-  pass. The nets are the ones that every partition reads (`cfg_wdata`,
-  `seg_run`, `seg_index`), which run the length of the strip; release 1.1
-  and 1.2 put blind diodes at every partition input before routing. A
-  fourth attempt (run top-13b) puts 190 diodes before global routing at
-  the partition inputs of nets that reach more than one partition; its
-  global route had no overflow and no antenna violation (+1.846 ns and
-  +0.085 ns) and its detailed route no violation, but its first ECO
-  round's route reached the same pass and sat in it at 90% when the runs
-  were stopped. The router's pass over the violating nets' guides is the
-  limit, on nets that span the strip. The top is therefore not
-  signed off, and its own checks, its extra-rule DRC, its stricter antenna
-  reading and the flat list of its margin cones have not run on release
-  1.3; findings SR-1, SR-2 and SR-4 to SR-7 stay open for the top;
-- `make signoff` from a clean checkout of release 1.3, which is what closes
-  the release;
-- top utilization 0.445 in release 1.1 and 0.446 in release 1.2 against
-  the starting figure of 0.52, which the south strip's routing height sets
-  (pending list);
+- the top's setup against release 1.1's +2.144 ns, a target of release
+  1.3: +2.102 ns in the release run and +2.066 ns in run top-13c, on a
+  bit of the register bridge's `negate` register that crosses the strip
+  to an error former through four repeaters (top-13c: 158 fF of wire on
+  the register's own output); the flow repairs setup only to its margin
+  (0.15 ns in the first ECO round). Hold is +0.0800 ns against release
+  1.1's +0.0809 ns, at the last hold stage's margin of 0.08 ns. Runs top-13d and top-13d2, from run
+  top-13c's detailed route with the first ECO round repairing setup to
+  2.25 ns and the last hold stage's margin at 0.09 ns, read +2.251 ns and
+  +0.087 ns in three of sign-off's checks (slack, electrical, antenna).
+  The top's configuration takes both settings after the release, so the
+  tree now builds release 1.3 with them; no clean build with them has
+  been signed off yet;
+- the top's stricter antenna reading (a probe): 53 gates over 200, up to
+  675.32, all inputs on nets that a partition output drives; that output
+  joins the top's net only on Metal4, so the gate has no diffusion on the
+  layers below, which the flow's and sign-off's antenna checks count.
+  Releases 1.1 and 1.2 put a diode beside each such gate before routing;
+  release 1.3 dropped it with the blind diodes at the partition's inputs
+  (finding SR-2 stays open). A trial with those diodes (run top-13e, 568 of
+  them, from run top-13c's tree) read two gates over 200 (587.50 and
+  223.29), and the top's pre-route step takes them after the release; no
+  clean build with them has been signed off yet;
+- the partition's hand-off views (`make handoff`) in the release run:
+  read alone in OpenSTA, its netlist, SPEF and hand-off SDC give setup
+  +0.1065 ns at the slow corner where sign-off reads +0.0982 ns, 8.3 ps
+  apart against the check's 5 ps; the hand-off SDC takes one port
+  reference register over all three corners where sign-off takes one a
+  corner, and the worst path is on an input port's budget (`err_data[2]`).
+  Every other item passed (36 of 38), and on run band-13 all 38 did.
+  `make handoff-bad` could not run its faults, since it starts from those
+  views;
+- top utilization 0.482 (release 1.2: 0.446) against the starting
+  figure of 0.52, which the south strip's routing height sets (pending
+  list);
 - the memory pin-access count was not seen to fail on any bad input (see
   the verification plan), so only the routed layouts show the turned
   memories' pins reached;
 - the rule that SWEEP_DONE's set wins over a clearing STATUS write in the
   same cycle is not tested, since the ports do not show the cycle of a
   write; a clear that wins passes the bench;
-- `scan_out[0]` and `scan_out[8]` of the routed tops (releases 1.1 and 1.2)
-  stay unknown after reset in functional mode, since chains 0 and 8 end on
-  the register crossing's holding registers, which have no reset; the
-  four-state check counts `scan_out` of the routed netlists as data;
+- `scan_out[0]` and `scan_out[8]` of the routed tops stay unknown after
+  reset in functional mode, since chains 0 and 8 end on the register
+  crossing's holding registers, which have no reset; the four-state check
+  counts `scan_out` of the routed netlists as data;
 - the next ECO's goals (`eco/goals.py`) bound only what sign-off counts and
   count each net once, but a net that the patch reads and that also feeds
   several partitions is still counted twice (103, 32 and 315 against the
@@ -194,14 +217,17 @@ The project needs the machine's `signoff` command (sign-off), OpenROAD with
 ORFS, Yosys, Verilator, Icarus, KLayout and the IHP SG13G2 and sky130 kits at
 `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-The tree builds release 1.3. Earlier releases are built from their release
-commits:
+Release 1.3 is built by its release commit, 7eb0fc1. The tree after it
+carries changes of the top's flow that no clean build has signed off yet
+(see the open items), so `make signoff` at the tip builds release 1.3
+with them. Earlier releases are built from their release commits:
 
 | release | commit | release runs |
 | --- | --- | --- |
 | 1.0 | 79dd55a | release-band, release-top |
 | 1.1 | 0b0b9ad | release-11b-band, release-11b-top (the first release runs, release-11-band and release-11-top, were made on 617c831) |
 | 1.2 | c753087 | release-12-band, release-12-top, release-12-eco |
+| 1.3 | 7eb0fc1 | release-13-band, release-13-top |
 
 Those commits still build, but none of them passes the lock comparison now
 that the lock holds the merged bench, so their sign-off stands as recorded
@@ -228,7 +254,7 @@ other item must pass.
 | `make place-band`, `make place-top` | each level through placement |
 | `make route-band`, `make route-top` | each level to GDS, through the ECO rounds |
 | `make abstract-band` | the partition's LEF and one Liberty per corner, each in its own session |
-| `make signoff` | both levels to GDS, the partition's sign-off beside the top's flow, the top's sign-off beside its DRC with the kit's extra rules (`make drc-extra-top`), then the own checks and the spare checks one at a time, at most about 14 threads at once (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s in release 1.2 with its ECO branch) |
+| `make signoff` | both levels to GDS, the partition's sign-off beside the top's flow, the top's sign-off beside its DRC with the kit's extra rules (`make drc-extra-top`), then the own checks and the spare checks one at a time, at most about 14 threads at once (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s in release 1.2 with its ECO branch, 268 min 54 s in release 1.3) |
 | `make release-verdicts` | the sign-off command with the release bars on both levels |
 | `make strict-antenna-band`, `make strict-antenna-top` | the stricter antenna reading of each level's GDS, a probe |
 | `make check-spares-band`, `make check-spares-top`, `make check-spares-bad` | the spare check on each level's final DEF and netlist, and on faults put into the partition's |
