@@ -85,9 +85,14 @@ Closed:
 
 - release 1.3 (build commit 7eb0fc1): `make signoff` on a clean clone
   (runs release-13-band and release-13-top, 268 min 54 s) built both
-  levels to GDS, signed both off (`SIGNOFF PASS`, partition 30
-  checks, top 30 and 31 with the release bars), ran the top's DRC with the kit's extra rules
-  (`PASS` in 89 min 29 s on four threads) and the own checks (22 of 26 steps passed; the four failed are the top's first sign-off (its record only, see the run record), the top's utilization (pending), and the partition's hand-off views with their bad inputs (below));
+  levels to GDS, signed both off (`SIGNOFF PASS`: the partition with
+  30 checks; the top with 30 once its figures were recorded on the same
+  database, and 31 with the release bars; the partition 30 with them), ran the
+  top's DRC with the kit's extra rules (`PASS` in 89 min 29 s on four
+  threads) and the own checks: 22 of 26 steps passed, and the four that
+  failed are the top's first sign-off (its record only, see the run
+  record), the top's utilization (pending), and the partition's hand-off
+  views with their bad inputs (below);
 - the partition's margin (release 1.3 target +0.050 ns): +0.098 ns
   in the release run and +0.126 ns in run band-13 (release 1.2:
   +0.005 ns), from timing-driven placement and a 0.3 ns repair margin;
@@ -145,17 +150,18 @@ Open:
   to an error former through four repeaters (top-13c: 158 fF of wire on
   the register's own output); the flow repairs setup only to its margin
   (0.15 ns in the first ECO round). Hold is +0.0800 ns against release
-  1.1's +0.0809 ns, at the last hold stage's margin of 0.08 ns. Runs top-13d and top-13d2, from run
-  top-13c's detailed route with the first ECO round repairing setup to
+  1.1's +0.0809 ns, at the last hold stage's margin of 0.08 ns. Runs
+  top-13d and top-13d2, from run top-13c's detailed route with the first ECO round repairing setup to
   2.25 ns and the last hold stage's margin at 0.09 ns, read +2.251 ns and
   +0.087 ns in three of sign-off's checks (slack, electrical, antenna).
   The top's configuration takes both settings after the release, so the
-  tree now builds release 1.3 with them; no clean build with them has
-  been signed off yet;
+  tree's tip builds the top with them; no clean build with them has been
+  signed off yet;
 - the top's stricter antenna reading (a probe): 53 gates over 200, up to
   675.32, all inputs on nets that a partition output drives; that output
   joins the top's net only on Metal4, so the gate has no diffusion on the
-  layers below, which the flow's and sign-off's antenna checks count.
+  layers below; the flow's and sign-off's antenna checks count the
+  partition's output diffusion and pass them.
   Releases 1.1 and 1.2 put a diode beside each such gate before routing;
   release 1.3 dropped it with the blind diodes at the partition's inputs
   (finding SR-2 stays open). A trial with those diodes (run top-13e, 568 of
