@@ -130,7 +130,10 @@ Closed:
   three survivors below), and all twelve runs on the sky130 netlists
   synthesized from the merged RTL from two start states (24 of 24);
 - review findings SR-1 and SR-3 to SR-9 of release 1.3 (design review);
-- CI on a clean clone with an empty HOME: 18 of 18 steps in 13 min 18 s on commit 295930b, whose flow and sources are release 1.3's;
+- CI on a clean clone with an empty HOME: 18 of 18 steps in 13 min 18 s on
+  commit 295930b, whose flow and sources are release 1.3's, and in
+  14 min 24 s on commit cc39285, the tip's flow (later commits change
+  README only);
 - release 1.2 (commit c753087, run record *Release 1.2 ECO*), release 1.1
   (commit 0b0b9ad, run record *Release 1.1*) and release 1.0 (commit
   79dd55a), each signed off on both levels with the release bars in its
