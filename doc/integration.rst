@@ -272,25 +272,29 @@ In the table, NAME is the level.
        two or more pins has parasitics. The total capacitance rises from
        fast to slow. OpenSTA reads each file without a warning.
    * - SDC
-     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - ``NAME_MODE_CORNER.sdc`` for ``func`` and ``shift`` at ``slow``,
+       ``typ`` and ``fast`` (six files)
      - The level's constraints, read with ``SIGNOFF_MODE`` set to the mode
-       on the routed database and the parasitics of all three corners, then
-       written out by ``write_sdc``.
+       on the routed database with one corner and its parasitics loaded,
+       then written out by ``write_sdc``. The port budgets count from the
+       clock arrival of a reference register, which sign-off picks at each
+       corner alone, so each corner has its own file.
      - Plain SDC commands only, and every port, pin, cell and clock named is
-       in ``NAME.v``. ``scan_en`` is held at 0 in ``func`` and at 1 in
-       ``shift``.
+       in ``NAME.v``. ``scan_en`` is held at 0 in every ``func`` file and
+       at 1 in every ``shift`` file.
 
 The top's netlist instantiates ``irc_band`` four times, and the partition's
 own views describe it.
 
 We also time each level from its views alone. OpenSTA reads ``NAME.v``, the
-SPEF and the SDC of one mode, in one session per mode and corner, and the
-worst setup and hold slack must equal sign-off's within 5 ps. Hold agrees to
-the picosecond at every corner and in both modes at both levels. Setup
-agrees exactly at the slow corner in ``func`` and elsewhere differs by at
-most 1.8 ps (the partition at the fast corner), because the port budgets of
-the written SDC count from one reference register for all corners, where
-sign-off picks one for each corner.
+SPEF and the SDC of one mode and corner, in one session per mode and corner,
+and the worst setup and hold slack must equal sign-off's within 5 ps. On
+release 1.3's routed databases (run release-13-band and release-13-top) the
+per-corner files give sign-off's setup and hold to the picosecond in every
+mode and corner at both levels (the partition +0.098241 ns at the slow
+corner). The single SDC for all three corners that the release run wrote
+took its port reference register from the three corners together and read
++0.1065 ns there, 8.3 ps from sign-off.
 
 ``make handoff-bad`` puts 18 faults, one view at a time, into copies of the
 partition's views (a wrong LEF size, a flipped pin direction, a stray

@@ -33,6 +33,9 @@ HANDOFF_KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --allow-empty '$(HANDOFF_ALLOW_EMPTY)' --lef $(HANDOFF_KIT_LEFS)
 
+# One SDC for each mode and corner, as NAME_func_slow.sdc.
+HANDOFF_SDC_VIEWS = $(foreach mode,func shift,$(foreach corner,slow typ fast,_$(mode)_$(corner).sdc))
+
 # handoff_level LEVEL DATABASE SIGNOFF VIEWS_READ CHECK_ARGUMENTS
 # VIEWS_READ are the partition's views that the top's Liberty reads, by
 # corner (%).
@@ -59,13 +62,19 @@ $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v &: $(2
 $(HANDOFF)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef $(4) flow/scripts/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
 	$$(call handoff_session,$(HANDOFF)/$(1),$(1),$(2),handoff_liberty.tcl,liberty_$$*,CORNERS=$$*)
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+# Each SDC is written in a session with its corner alone loaded, as
+# sign-off reads one corner at a time, so that the port budgets count from
+# the reference register that sign-off picks at that corner.
+$(HANDOFF)/$(1)/$(1)_func_%.sdc: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef \
     $(wildcard constraints/$(1)/*.sdc) flow/scripts/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
-	$$(call handoff_session,$(HANDOFF)/$(1),$(1),$(2),handoff_sdc.tcl,sdc_$$*,CORNERS="slow typ fast" HANDOFF_MODE=$$*)
+	$$(call handoff_session,$(HANDOFF)/$(1),$(1),$(2),handoff_sdc.tcl,sdc_func_$$*,CORNERS=$$* HANDOFF_MODE=func)
+$(HANDOFF)/$(1)/$(1)_shift_%.sdc: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef \
+    $(wildcard constraints/$(1)/*.sdc) flow/scripts/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
+	$$(call handoff_session,$(HANDOFF)/$(1),$(1),$(2),handoff_sdc.tcl,sdc_shift_$$*,CORNERS=$$* HANDOFF_MODE=shift)
 
 # The views alone must give sign-off's slack in each mode and corner, and
 # the level's own Liberty must read back.
-$(HANDOFF)/$(1)/checks/timing_%.txt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc \
+$(HANDOFF)/$(1)/checks/timing_%.txt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%.sdc \
     $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).lib) \
     flow/scripts/handoff_timing.tcl $(HANDOFF_SCRIPTS)
 	mkdir -p $$(@D)
@@ -73,7 +82,7 @@ $(HANDOFF)/$(1)/checks/timing_%.txt: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)
 	  HANDOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNERS=$$(word 2,$$(subst _, ,$$*)))
 
 HANDOFF_VIEWS_$(1) = $(foreach view,.gds .lef .v .pg.v _slow.lib _typ.lib _fast.lib _slow.spef _typ.spef _fast.spef \
-  _func.sdc _shift.sdc,$(HANDOFF)/$(1)/$(1)$(view))
+  $(HANDOFF_SDC_VIEWS),$(HANDOFF)/$(1)/$(1)$(view))
 HANDOFF_TIMING_$(1) = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF)/$(1)/checks/timing_$(mode)_$(corner).txt))
 
 $(HANDOFF)/$(1)/checks/views.txt: $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_TIMING_$(1)) $(3)/report.json scripts/handoff_check.py

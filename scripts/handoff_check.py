@@ -10,9 +10,10 @@ from collections import Counter
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
 
-# The port budgets of the hand-off SDC count from one reference register
-# chosen over all three corners, where sign-off chooses one per corner. The
-# two registers' clock arrivals lie a few picoseconds apart.
+# Each hand-off SDC is written for one mode and corner with that corner
+# alone loaded, so its port budgets count from the reference register that
+# sign-off picks there. What is left between the views' slack and
+# sign-off's is the rounding of the written SDC and SPEF.
 SLACK_TOLERANCE_NS = 0.005
 
 SDC_COMMANDS = {
@@ -361,7 +362,7 @@ def main():
     report = Report(level)
 
     for suffix in (".gds", ".lef", ".v", ".pg.v") + tuple(f"_{c}.lib" for c in CORNERS) \
-            + tuple(f"_{c}.spef" for c in CORNERS) + tuple(f"_{m}.sdc" for m in MODES):
+            + tuple(f"_{c}.spef" for c in CORNERS) + tuple(f"_{m}_{c}.sdc" for m in MODES for c in CORNERS):
         path = view(suffix)
         if os.path.exists(path):
             report.note(f"size/{level}{suffix}", f"{os.path.getsize(path) / 1e6:.2f} MB")
@@ -621,20 +622,20 @@ def main():
     if logical and kit is not None:
         module = logical[level]
         cases = {}
-        for mode in MODES:
-            path = view(f"_{mode}.sdc")
+        for mode, corner in [(m, c) for m in MODES for c in CORNERS]:
+            path = view(f"_{mode}_{corner}.sdc")
             try:
                 text = open(path).read().replace("\\\n", " ")
                 lines = [l.strip() for l in text.splitlines() if l.strip() and not l.startswith("#")]
             except OSError as error:
-                report.result(f"sdc/{mode}/read", False, str(error))
+                report.result(f"sdc/{mode}/{corner}/read", False, str(error))
                 continue
 
             def contained(lines=lines):
                 strange = [l for l in lines if l.split()[0] not in SDC_COMMANDS]
                 return not strange, (f"{len(lines)} commands, all plain SDC" if not strange else
                                      f"not plain SDC: {listed(strange, 3)}")
-            report.run(f"sdc/{mode}/self-contained", contained)
+            report.run(f"sdc/{mode}/{corner}/self-contained", contained)
 
             def objects(lines=lines):
                 clocks = set()
@@ -658,13 +659,16 @@ def main():
                             missing.add(f"{kind} {name}")
                 return not missing, ("every port, pin, cell and clock named is in the netlist" if not missing
                                      else f"not found: {listed(missing)}")
-            report.run(f"sdc/{mode}/objects", objects)
+            report.run(f"sdc/{mode}/{corner}/objects", objects)
             found = re.findall(r"set_case_analysis (\d) \[get_ports \{scan_en\}\]", "\n".join(lines))
-            cases[mode] = found
+            cases[mode, corner] = found
 
         def modes():
-            good = cases.get("func") == ["0"] and cases.get("shift") == ["1"]
-            return good, f"scan_en held at {cases.get('func')} in func and {cases.get('shift')} in shift"
+            wrong = [f"{mode} {corner} {found}" for (mode, corner), found in sorted(cases.items())
+                     if found != {"func": ["0"], "shift": ["1"]}[mode]]
+            good = len(cases) == len(MODES) * len(CORNERS) and not wrong
+            return good, (f"scan_en held at 0 in func and 1 in shift in all {len(cases)} files" if good else
+                          f"{len(cases)} files read; scan_en held otherwise in: {listed(wrong)}")
         report.run("sdc/modes", modes)
 
     # TIMING

@@ -23,8 +23,8 @@ FAULTS = {
     "spef_name": ["spef/slow/names"],
     "spef_missing": ["spef/slow/coverage"],
     "spef_corner": ["spef/corners"],
-    "sdc_source": ["sdc/func/self-contained"],
-    "sdc_object": ["sdc/func/objects"],
+    "sdc_source": ["sdc/func/slow/self-contained"],
+    "sdc_object": ["sdc/func/fast/objects"],
     "sdc_mode": ["sdc/modes"],
     "report_database": ["provenance/database"],
     "timing_period": ["timing/func/slow"],
@@ -126,11 +126,11 @@ def main():
             os.remove(view("_typ.spef"))
             os.symlink(os.path.realpath(view("_slow.spef")), view("_typ.spef"))
         elif fault == "sdc_source":
-            edit(view("_func.sdc"), r"\A", "source /opt/signoff/sdc.tcl\n")
+            edit(view("_func_slow.sdc"), r"\A", "source /opt/signoff/sdc.tcl\n")
         elif fault == "sdc_object":
-            edit(view("_func.sdc"), r"\[get_ports \{(\w+)\}\]", r"[get_ports {\1_stray}]")
+            edit(view("_func_fast.sdc"), r"\[get_ports \{(\w+)\}\]", r"[get_ports {\1_stray}]")
         elif fault == "sdc_mode":
-            edit(view("_shift.sdc"), r"set_case_analysis 1 \[get_ports \{scan_en\}\]",
+            edit(view("_shift_typ.sdc"), r"set_case_analysis 1 \[get_ports \{scan_en\}\]",
                  "set_case_analysis 0 [get_ports {scan_en}]")
         elif fault == "report_database":
             with open(arguments.report) as stream:
@@ -141,7 +141,7 @@ def main():
             with open(report, "w") as stream:
                 json.dump(signoff, stream)
         elif fault == "timing_period":
-            edit(view("_func.sdc"), r"create_clock -name clk -period 10\.0+ ", "create_clock -name clk -period 9.500000 ")
+            edit(view("_func_slow.sdc"), r"create_clock -name clk -period 10\.0+ ", "create_clock -name clk -period 9.500000 ")
             os.remove(os.path.join(folder, "checks", "timing_func_slow.txt"))
 
     with open(os.path.join(arguments.out, "expected.txt"), "w") as stream:

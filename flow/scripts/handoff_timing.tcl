@@ -11,7 +11,7 @@ add_partition_views
 read_kit
 read_verilog $folder/$name.v
 link_design $name
-read_sdc $folder/${name}_$mode.sdc
+read_sdc $folder/${name}_${mode}_$corner.sdc
 read_handoff_parasitics
 
 # Sign-off's analysis settings beside the constraints
