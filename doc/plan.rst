@@ -575,8 +575,11 @@ bridge, where a second pair of offset rows adds 10 groups between x = 65
 and 617 um. The accumulator band has 26.5 um between its capture
 registers, which the top fixes at its memories' pins, so its four groups
 are 24 um wide in four rows, 206 um apart. One group stands beside the
-register port (60, 49 um) with its flops on ``reg_clk`` and the reset of
-that domain. That is 53 groups and 1,060 cells, and the farthest row point
+register port with its flops on ``reg_clk`` and the reset of that domain.
+It stands at (60, 87 um), level with the middle of the port's pin column
+(19.7 to 154.1 um), so that every ``reg_*`` pin lies within 150 um of it
+(about 127 um at most). At (60, 49 um), where release 1.3 placed it,
+``reg_rdata[31]`` lay 164.8 um away. That is 53 groups and 1,060 cells, and the farthest row point
 lies 144.0 um from a group.
 
 Release 1.2's change (43 gates, two flip-flops and two buffers, integration

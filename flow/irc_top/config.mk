@@ -94,7 +94,7 @@ export SCAN_SYNC_FIRST = *.stage1$$*
 # stages.
 export SPARE_GRID = {10.08 11.34 4203.84 192.78 38 1} {65.28 11.34 617.28 192.78 5 2} \
   {238.53 195.46 264.99 1019.94 1 4 24}
-export SPARE_DOMAIN_GROUPS = {60 50 reg_clk}
+export SPARE_DOMAIN_GROUPS = {60 87 reg_clk}
 export SPARE_ROW_WIDTH = 40
 export SPARE_REACH = 145
 export SPARE_CLOCK = clk
