@@ -503,6 +503,7 @@ def check(arguments):
     spread_limit = float(single(shared, "group_spread")[0])
     tie_loads = int(single(shared, "tie_loads")[0])
     neighbours = int(single(shared, "reset_neighbours")[0])
+    share = float(single(shared, "reset_share")[0])
 
     # GROUPS
     groups = defaultdict(dict)
@@ -826,14 +827,18 @@ def check(arguments):
             spot = design.centre(name)
             ranked = sorted((abs(c[0] - spot[0]) + abs(c[1] - spot[1]), net, other)
                             for c, net, other in qualified[own_domain])[:neighbours]
+            if not ranked:
+                wrong.append(f"{name}/RESET_B: no {own_domain} flop with a released reset to compare with")
+                continue
             votes = Counter(net for _, net, _ in ranked)
-            if trace["net"] not in votes:
-                common = votes.most_common(1)[0][0] if votes else "none"
-                wrong.append(f"{name}/RESET_B from {source_name(trace)}, but the {len(ranked)} nearest "
-                             f"{own_domain} flops take {common}")
+            taken = votes[trace["net"]]
+            reach = f"{len(ranked)} nearest {own_domain} flops, the last at {ranked[-1][0]:.1f} um"
+            if taken <= share * len(ranked):
+                split = ", ".join(f"{count} on {net}" for net, count in votes.most_common(3))
+                wrong.append(f"{name}/RESET_B on {trace['net']}, the source of only {taken} of the {reach} "
+                             f"(more than {share * len(ranked):g} needed; {split})")
             else:
-                notes.append(f"{name} from {source_name(trace)} ({votes[trace['net']]} of the "
-                             f"{len(ranked)} nearest flops)")
+                notes.append(f"{name} from {source_name(trace)} ({taken} of the {reach})")
         report(f"{group}/reset", not wrong and bool(spares), "; ".join(notes) if not wrong else "; ".join(wrong[:3]))
 
         # Chain

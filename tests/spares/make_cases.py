@@ -644,6 +644,20 @@ def synthetic_cases():
     model.connect(t02["flop_1"], "SCD", "moved_q_0")
     model.connect(t02["flop_1"], "Q", "moved_q_1")
     model.connect(t01["flop_0"], "SCD", "moved_q_1")
+
+    # A minority of the nearest flops on another release stage, with one
+    # spare flop, and a bare majority of them, which passes.
+    model = case("reset_minority", top, "g01/reset")
+    for name in ["strip_reg_0", "strip_reg_1", "strip_reg_2", t01["flop_0"]]:
+        model.connect(name, "RESET_B", "control_rst_n")
+    model = case("reset_even_split", top, "g01/reset")
+    for name in ["strip_reg_0", "strip_reg_1", "strip_reg_2", "strip_reg_3", t01["flop_0"]]:
+        model.connect(name, "RESET_B", "control_rst_n")
+    model = top.copy()
+    cases.append(("good_reset_majority", model, "pass", "-"))
+    for name in ["strip_reg_0", "strip_reg_1", "strip_reg_2"]:
+        model.connect(name, "RESET_B", "control_rst_n")
+
     model = case("reg_group_far", top, "g02/clock")
     for name in t02.values():
         model.move(name, model.components[name][2] + 440, model.components[name][3] - 60)
