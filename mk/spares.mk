@@ -14,8 +14,8 @@ SPARES_CHECK = python3 scripts/check_spares.py --lef $(SPARES_LEF)
 spares_dir = $(if $(filter band,$(1)),$(SPARES_BAND_DIR),$(SPARES_TOP_DIR))
 spares_view = $(if $(filter 6_final,$(SPARES_STAGE)),$(call spares_dir,$(1)),$(SPARES_OUT)/irc_$(1)/$(SPARES_STAGE))
 
-.PHONY: spares-export-band spares-export-top check-spares-band check-spares-top check-spares-bad check-spares-bad-placed \
-  check-spares-cases
+.PHONY: spares-export-band spares-export-top check-spares-band check-spares-top check-spares-bad check-spares-bad-band \
+  check-spares-bad-top check-spares-bad-placed check-spares-cases
 spares-export-band spares-export-top: spares-export-%:
 ifneq ($(SPARES_STAGE),6_final)
 	rm -f $(call spares_view,$*)/$(SPARES_STAGE).def $(call spares_view,$*)/$(SPARES_STAGE).v
@@ -30,26 +30,29 @@ check-spares-band check-spares-top: check-spares-%: spares-export-%
 	  --groups $(SPARES_OUT)/irc_$*_$(SPARES_STAGE)_groups.txt > $(SPARES_OUT)/irc_$*_$(SPARES_STAGE).txt; \
 	  status=$$?; cat $(SPARES_OUT)/irc_$*_$(SPARES_STAGE).txt; exit $$status
 
-# Faults put into copies of the partition's DEF and netlist. Each must fail
-# with its own message, which the unchanged level must not give.
+# Faults put into copies of a level's DEF and netlist: the partition's
+# items and, in the top, the reset vote and the reg_clk group's place. Each
+# must fail with its own message, which the unchanged level must not give.
 SPARES_BAD = $(SPARES_OUT)/bad_$(SPARES_STAGE)
-check-spares-bad: spares-export-band
-	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
-	python3 tests/spares/make_cases.py faults $(call spares_view,band)/$(SPARES_STAGE).def \
-	  $(call spares_view,band)/$(SPARES_STAGE).v $(SPARES_BAD)
-	-$(SPARES_CHECK) --level irc_band --targets $(SPARES_TARGETS) --def $(call spares_view,band)/$(SPARES_STAGE).def \
-	  --netlist $(call spares_view,band)/$(SPARES_STAGE).v --groups $(SPARES_BAD)/groups.txt > $(SPARES_BAD)/level.txt
-	grep -q "^[0-9]* passed, [0-9]* failed" $(SPARES_BAD)/level.txt
-	test -s $(SPARES_BAD)/expected.txt
-	while IFS='|' read fault expected; do \
-	  if $(SPARES_CHECK) --level irc_band --targets $(SPARES_TARGETS) --def $(SPARES_BAD)/$$fault/irc_band.def \
-	      --netlist $(SPARES_BAD)/$$fault/irc_band.v --groups $(SPARES_BAD)/$$fault/groups.txt \
-	      > $(SPARES_BAD)/$$fault.txt; then echo "not caught: $$fault"; exit 1; fi; \
-	  grep "^FAIL" $(SPARES_BAD)/$$fault.txt | grep -qF "$$expected" || { echo "caught otherwise: $$fault"; exit 1; }; \
-	  ! grep "^FAIL" $(SPARES_BAD)/level.txt | grep -qF "$$expected" || { echo "the level itself gives: $$expected"; exit 1; }; \
+check-spares-bad: check-spares-bad-band
+check-spares-bad-band check-spares-bad-top: check-spares-bad-%: spares-export-%
+	rm -rf $(SPARES_BAD)/irc_$* && mkdir -p $(SPARES_BAD)/irc_$*
+	-$(SPARES_CHECK) --level irc_$* --targets $(SPARES_TARGETS) --def $(call spares_view,$*)/$(SPARES_STAGE).def \
+	  --netlist $(call spares_view,$*)/$(SPARES_STAGE).v --groups $(SPARES_BAD)/irc_$*/groups.txt \
+	  > $(SPARES_BAD)/irc_$*/level.txt
+	grep -q "^[0-9]* passed, [0-9]* failed" $(SPARES_BAD)/irc_$*/level.txt
+	python3 tests/spares/make_cases.py faults $(call spares_view,$*)/$(SPARES_STAGE).def \
+	  $(call spares_view,$*)/$(SPARES_STAGE).v $(SPARES_BAD)/irc_$* $(SPARES_BAD)/irc_$*/groups.txt
+	test -s $(SPARES_BAD)/irc_$*/expected.txt
+	bad=$(SPARES_BAD)/irc_$*; while IFS='|' read fault expected; do \
+	  if $(SPARES_CHECK) --level irc_$* --targets $(SPARES_TARGETS) --def $$bad/$$fault/irc_$*.def \
+	      --netlist $$bad/$$fault/irc_$*.v --groups $$bad/$$fault/groups.txt > $$bad/$$fault.txt; then \
+	    echo "not caught: $$fault"; exit 1; fi; \
+	  grep "^FAIL" $$bad/$$fault.txt | grep -qF "$$expected" || { echo "caught otherwise: $$fault"; exit 1; }; \
+	  ! grep "^FAIL" $$bad/level.txt | grep -qF "$$expected" || { echo "the level itself gives: $$expected"; exit 1; }; \
 	  echo "caught $$fault: $$expected"; \
-	done < $(SPARES_BAD)/expected.txt
-	@echo "check_spares caught every fault of $(SPARES_BAD)/expected.txt"
+	done < $$bad/expected.txt
+	@echo "check_spares caught every fault of $(SPARES_BAD)/irc_$*/expected.txt"
 
 # The placed partition, which CI builds.
 check-spares-bad-placed:

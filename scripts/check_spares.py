@@ -188,7 +188,10 @@ def read_def(path, problems):
         if match is None or direction is None:
             problems.append(f"PINS: {line[:80]}")
             continue
-        ports[unescape(match.group(1))] = {"net": unescape(match.group(2)), "direction": direction.group(1)}
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
+        ports[unescape(match.group(1))] = {"net": unescape(match.group(2)), "direction": direction.group(1),
+                                           "place": (int(place.group(1)) / unit, int(place.group(2)) / unit)
+                                           if place else None}
     if len(ports) != sections["PINS"]["declared"]:
         problems.append(f"PINS declares {sections['PINS']['declared']}, {len(ports)} read")
 
@@ -532,6 +535,7 @@ def check(arguments):
 
     # FUNCTIONAL FLOPS
     domain_targets = {values[0]: values for values in own.get("domain", [])}
+    beside = {values[0]: (float(values[1]), values[2:]) for values in own.get("port", [])}
     clock_ports = set(domain_targets)
     domain_cache = {}
 
@@ -807,6 +811,21 @@ def check(arguments):
             wrong.append("no flops")
         domains[group] = domain
         report(f"{group}/clock", not wrong, "; ".join(notes) if not wrong else "; ".join(wrong[:3]))
+
+        # Port
+        if domain in beside:
+            reach, patterns = beside[domain]
+            pins = sorted(name for name in ports if any(fnmatch.fnmatchcase(name, p) for p in patterns))
+            unplaced = [name for name in pins if ports[name]["place"] is None]
+            if not pins or unplaced or group not in centres:
+                report(f"{group}/port", False, f"no pins match {' '.join(patterns)}" if not pins
+                       else f"pin {unplaced[0]} has no place in the DEF" if unplaced else "the group is not placed")
+            else:
+                x, y = centres[group]
+                spans = sorted((abs(ports[n]["place"][0] - x) + abs(ports[n]["place"][1] - y), n) for n in pins)
+                report(f"{group}/port", spans[-1][0] <= reach,
+                       f"{spans[-1][1]} is {spans[-1][0]:.1f} um from the group (limit {reach:g} um), "
+                       f"the nearest of the {len(pins)} {' '.join(patterns)} pins {spans[0][1]} at {spans[0][0]:.1f} um")
 
         # Reset
         wrong = []

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -340,6 +341,77 @@ def level_faults(model):
     return faults
 
 
+# FAULTS OF THE TOP
+def target_values(level, key):
+    for line in TARGETS.read_text().splitlines():
+        words = line.split("#", 1)[0].split()
+        if words[:2] == [level, key]:
+            yield words[2:]
+
+
+def pin_places(model):
+    places = {}
+    for statement in model.def_middle.split(";"):
+        name = re.search(r"- (\S+) \+ NET", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        if name and place:
+            places[unescape(name.group(1))] = (int(place.group(1)) / 1000, int(place.group(2)) / 1000)
+    return places
+
+
+def top_faults(model, listing):
+    groups = groups_of(model)
+    domain_of = {}
+    centre_of = {}
+    for line in Path(listing).read_text().splitlines()[1:]:
+        words = line.split()
+        domain_of[words[0]] = words[3]
+        centre_of[words[0]] = (float(words[1]), float(words[2]))
+    faults = []
+
+    # A minority of the nearest flops moved to a far release stage's reset,
+    # and the spare flop with them.
+    neighbours = int(next(target_values("*", "reset_neighbours"))[0])
+    minority = (neighbours - 1) // 2
+    group = [g for g in groups if domain_of.get(g) == "clk"][-1]
+    spare = groups[group]["flop_0"]
+    spot = model.components[spare][2:4]
+
+    def distance(name):
+        entry = model.components[name]
+        return abs(entry[2] - spot[0]) + abs(entry[3] - spot[1])
+
+    sources = [net for values in target_values("irc_top", "reset") if values[:2] == ["clk", "net"]
+               for net in values[2:] if model.nets.get(net)]
+    if not sources:
+        raise SystemExit("make_cases: no released reset net of the targets in the top")
+    far = max(sources, key=lambda net: min(distance(i) for i, _ in model.nets[net] if i in model.components))
+    flops = sorted((name for name, entry in model.components.items()
+                    if entry[0].startswith("sg13g2_sdfrbpq") and not name.startswith("spare_")
+                    and (name, "RESET_B") in model.pin_net), key=distance)
+    fault = model.copy()
+    for name in flops[:minority] + [spare]:
+        fault.connect(name, "RESET_B", far)
+    faults.append(("reset_minority", fault, f"FAIL {group}/reset: {spare}/RESET_B on {far}, the source of only"))
+
+    # The reg_clk group taken 200 um east, level with the port's northmost pin.
+    for domain, _, *patterns in target_values("irc_top", "port"):
+        places = pin_places(model)
+        pins = [name for name in places if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        group = next((g for g in groups if domain_of.get(g) == domain), None)
+        if not pins or group is None:
+            raise SystemExit(f"make_cases: no {domain} group or no pins {' '.join(patterns)} in the top")
+        top_y = max(places[name][1] for name in pins)
+        lowest = min(pins, key=lambda name: places[name][1])
+        shift = (200.0, top_y - centre_of[group][1])
+        fault = model.copy()
+        for name in groups[group].values():
+            entry = fault.components[name]
+            fault.move(name, round(entry[2] + shift[0], 3), round(entry[3] + shift[1], 3))
+        faults.append((f"{domain}_group_moved", fault, f"FAIL {group}/port: {lowest} is"))
+    return faults
+
+
 # SYNTHETIC LEVELS
 class Builder:
     def __init__(self, design, width, height):
@@ -352,10 +424,10 @@ class Builder:
     def cell(self, name, master, x, y, **pins):
         self.model.add(name, master, x, y, **pins)
 
-    def port(self, name, direction, net=None):
+    def port(self, name, direction, net=None, place=None):
         net = net or name
         self.model.nets.setdefault(net, []).append(("PIN", name))
-        self.ports.append((name, direction, net))
+        self.ports.append((name, direction, net, place))
 
     def group(self, prefix, x, y, clock, reset, scan_in, scan_enable):
         """A spare group in rows at (x, y); returns the chain's net after it."""
@@ -398,12 +470,13 @@ class Builder:
         model.def_head = (f"VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN {model.design} ;\n"
                           f"UNITS DISTANCE MICRONS 1000 ;\n"
                           f"DIEAREA ( 0 0 ) ( {round(self.width * 1000)} {round(self.height * 1000)} ) ;\n")
-        pins = [f"    - {escape_def(name)} + NET {escape_def(net)} + DIRECTION {direction} + USE SIGNAL ;\n"
-                for name, direction, net in self.ports]
+        pins = [f"    - {escape_def(name)} + NET {escape_def(net)} + DIRECTION {direction} + USE SIGNAL"
+                + (f" + PLACED ( {round(place[0] * 1000)} {round(place[1] * 1000)} ) N" if place else "") + " ;\n"
+                for name, direction, net, place in self.ports]
         model.def_middle = f"PINS {len(pins)} ;\n" + "".join(pins) + "END PINS\n"
         model.net_use = {}
         buses = {}
-        for name, direction, _ in self.ports:
+        for name, direction, _, _ in self.ports:
             match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
             base = match.group(1) if match else name
             buses.setdefault(base, [direction, []])[1].append(int(match.group(2)) if match else None)
@@ -411,7 +484,7 @@ class Builder:
         for base, (direction, bits) in buses.items():
             width = f"[{max(bits)}:0] " if bits[0] is not None else ""
             lines.append(f" {direction.lower()} {width}{base};")
-        port_nets = {net for _, _, net in self.ports}
+        port_nets = {net for _, _, net, _ in self.ports}
         for net in sorted(set(model.nets) - port_nets):
             lines.append(f" wire {verilog_name(net)};")
         for name, (master, *_rest) in model.components.items():
@@ -456,8 +529,11 @@ def band_case(tree):
 def top_case():
     """A top-like level: a partition in the clk chain, release stages, and a reg_clk group."""
     level = Builder("irc_top", 600, 200)
-    for name in ("clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en", "scan_mode", "scan_in[0]", "scan_in[1]"):
+    for name in ("clk", "rst_n", "scan_en", "scan_mode", "scan_in[0]", "scan_in[1]"):
         level.port(name, "INPUT")
+    for index, (name, direction) in enumerate((("reg_clk", "INPUT"), ("reg_rst_n", "INPUT"), ("reg_req", "INPUT"),
+                                                ("reg_ack", "OUTPUT"))):
+        level.port(name, direction, place=(0.15, 120 + 3.36 * index))
     level.port("scan_out[0]", "OUTPUT", "net")
     level.port("scan_out[1]", "OUTPUT", "net1")
     level.model.components["u_band0"] = ["irc_band", "FIXED", 300, 100, "N"]
@@ -658,6 +734,11 @@ def synthetic_cases():
     for name in ["strip_reg_0", "strip_reg_1", "strip_reg_2"]:
         model.connect(name, "RESET_B", "control_rst_n")
 
+    model = case("reg_group_off_port", top, "g02/port")
+    for name in t02.values():
+        model.move(name, model.components[name][2] + 120, model.components[name][3])
+    model = case("reg_pin_unplaced", top, "g02/port")
+    model.def_middle = re.sub(r"(- reg_req \+ .*?) \+ PLACED \( \d+ \d+ \) N", r"\1", model.def_middle)
     model = case("reg_group_far", top, "g02/clock")
     for name in t02.values():
         model.move(name, model.components[name][2] + 440, model.components[name][3] - 60)
@@ -710,17 +791,20 @@ def main(arguments):
         listing += damaged_cases(folder, listing)
         (folder / "expected.txt").write_text("".join(f"{' '.join(entry)}\n" for entry in listing))
         print(f"make_cases: {len(listing)} cases in {folder}")
-    elif len(arguments) == 4 and arguments[0] == "faults":
+    elif len(arguments) in (4, 5) and arguments[0] == "faults":
         folder = Path(arguments[3])
         folder.mkdir(parents=True, exist_ok=True)
         model = read_level(arguments[1], arguments[2])
+        if model.design == "irc_top" and len(arguments) < 5:
+            sys.exit("make_cases: the top's faults need the level's group listing")
+        faults = top_faults(model, arguments[4]) if model.design == "irc_top" else level_faults(model)
         with open(folder / "expected.txt", "w") as listing:
-            for name, fault, expected in level_faults(model):
+            for name, fault, expected in faults:
                 fault.write(folder / name, model.design)
                 listing.write(f"{name}|{expected}\n")
         print(f"make_cases: faults of {arguments[1]} in {folder}")
     else:
-        sys.exit("usage: make_cases.py cases FOLDER | make_cases.py faults DEF NETLIST FOLDER")
+        sys.exit("usage: make_cases.py cases FOLDER | make_cases.py faults DEF NETLIST FOLDER [GROUPS]")
 
 
 if __name__ == "__main__":
