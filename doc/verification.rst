@@ -398,10 +398,10 @@ check                   what it reads and judges                       bad input
 ``check_spares``        every spare group of a level's DEF and         ten faults put into copies of the
                         netlist: cells, tie-offs, open outputs, the    partition's DEF and netlist (a group
                         flops' clock leaf and chain, a reset source    removed, a flop off the tree, an input
-                        that more than half of the eight nearest       floating and others), two in the top's (a
-                        flops of the clock share, every ``reg_*`` pin  spare reset shared by a minority, the
-                        within 150 um of the ``reg_clk`` group, and    ``reg_clk`` group moved off the port), and
-                        the farthest logic cell from a group           60 small levels drawn at run time
+                        that no other source outvotes among the eight  floating and others), two in the top's (a
+                        nearest flops of the clock, every ``reg_*``    spare reset shared by a minority, the
+                        pin within 150 um of the ``reg_clk`` group,    ``reg_clk`` group moved off the port), and
+                        and the farthest logic cell from a group       60 small levels drawn at run time
 ======================= ============================================== ==========================================
 
 The reset simulation passed all 24 of its items on the RTL and on both

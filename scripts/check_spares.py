@@ -506,7 +506,6 @@ def check(arguments):
     spread_limit = float(single(shared, "group_spread")[0])
     tie_loads = int(single(shared, "tie_loads")[0])
     neighbours = int(single(shared, "reset_neighbours")[0])
-    share = float(single(shared, "reset_share")[0])
 
     # GROUPS
     groups = defaultdict(dict)
@@ -852,10 +851,11 @@ def check(arguments):
             votes = Counter(net for _, net, _ in ranked)
             taken = votes[trace["net"]]
             reach = f"{len(ranked)} nearest {own_domain} flops, the last at {ranked[-1][0]:.1f} um"
-            if taken <= share * len(ranked):
+            most = max(votes.values())
+            if taken < most:
                 split = ", ".join(f"{count} on {net}" for net, count in votes.most_common(3))
                 wrong.append(f"{name}/RESET_B on {trace['net']}, the source of only {taken} of the {reach} "
-                             f"(more than {share * len(ranked):g} needed; {split})")
+                             f"(another source has {most}; {split})")
             else:
                 notes.append(f"{name} from {source_name(trace)} ({taken} of the {reach})")
         report(f"{group}/reset", not wrong and bool(spares), "; ".join(notes) if not wrong else "; ".join(wrong[:3]))

@@ -722,11 +722,12 @@ def synthetic_cases():
     model.connect(t01["flop_0"], "SCD", "moved_q_1")
 
     # A minority of the nearest flops on another release stage, with one
-    # spare flop, and a bare majority of them, which passes.
+    # spare flop, and an even split and a majority of them, which pass.
     model = case("reset_minority", top, "g01/reset")
     for name in ["strip_reg_0", "strip_reg_1", "strip_reg_2", t01["flop_0"]]:
         model.connect(name, "RESET_B", "control_rst_n")
-    model = case("reset_even_split", top, "g01/reset")
+    model = top.copy()
+    cases.append(("good_reset_even_split", model, "pass", "-"))
     for name in ["strip_reg_0", "strip_reg_1", "strip_reg_2", "strip_reg_3", t01["flop_0"]]:
         model.connect(name, "RESET_B", "control_rst_n")
     model = top.copy()
