@@ -188,7 +188,10 @@ def read_def(path, problems):
         if match is None or direction is None:
             problems.append(f"PINS: {line[:80]}")
             continue
-        ports[unescape(match.group(1))] = {"net": unescape(match.group(2)), "direction": direction.group(1)}
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
+        ports[unescape(match.group(1))] = {"net": unescape(match.group(2)), "direction": direction.group(1),
+                                           "place": (int(place.group(1)) / unit, int(place.group(2)) / unit)
+                                           if place else None}
     if len(ports) != sections["PINS"]["declared"]:
         problems.append(f"PINS declares {sections['PINS']['declared']}, {len(ports)} read")
 
@@ -531,6 +534,7 @@ def check(arguments):
 
     # FUNCTIONAL FLOPS
     domain_targets = {values[0]: values for values in own.get("domain", [])}
+    beside = {values[0]: (float(values[1]), values[2:]) for values in own.get("port", [])}
     clock_ports = set(domain_targets)
     domain_cache = {}
 
@@ -807,6 +811,21 @@ def check(arguments):
         domains[group] = domain
         report(f"{group}/clock", not wrong, "; ".join(notes) if not wrong else "; ".join(wrong[:3]))
 
+        # Port
+        if domain in beside:
+            reach, patterns = beside[domain]
+            pins = sorted(name for name in ports if any(fnmatch.fnmatchcase(name, p) for p in patterns))
+            unplaced = [name for name in pins if ports[name]["place"] is None]
+            if not pins or unplaced or group not in centres:
+                report(f"{group}/port", False, f"no pins match {' '.join(patterns)}" if not pins
+                       else f"pin {unplaced[0]} has no place in the DEF" if unplaced else "the group is not placed")
+            else:
+                x, y = centres[group]
+                spans = sorted((abs(ports[n]["place"][0] - x) + abs(ports[n]["place"][1] - y), n) for n in pins)
+                report(f"{group}/port", spans[-1][0] <= reach,
+                       f"{spans[-1][1]} is {spans[-1][0]:.1f} um from the group (limit {reach:g} um), "
+                       f"the nearest of the {len(pins)} {' '.join(patterns)} pins {spans[0][1]} at {spans[0][0]:.1f} um")
+
         # Reset
         wrong = []
         notes = []
@@ -826,14 +845,19 @@ def check(arguments):
             spot = design.centre(name)
             ranked = sorted((abs(c[0] - spot[0]) + abs(c[1] - spot[1]), net, other)
                             for c, net, other in qualified[own_domain])[:neighbours]
+            if not ranked:
+                wrong.append(f"{name}/RESET_B: no {own_domain} flop with a released reset to compare with")
+                continue
             votes = Counter(net for _, net, _ in ranked)
-            if trace["net"] not in votes:
-                common = votes.most_common(1)[0][0] if votes else "none"
-                wrong.append(f"{name}/RESET_B from {source_name(trace)}, but the {len(ranked)} nearest "
-                             f"{own_domain} flops take {common}")
+            taken = votes[trace["net"]]
+            reach = f"{len(ranked)} nearest {own_domain} flops, the last at {ranked[-1][0]:.1f} um"
+            most = max(votes.values())
+            if taken < most:
+                split = ", ".join(f"{count} on {net}" for net, count in votes.most_common(3))
+                wrong.append(f"{name}/RESET_B on {trace['net']}, the source of only {taken} of the {reach} "
+                             f"(another source has {most}; {split})")
             else:
-                notes.append(f"{name} from {source_name(trace)} ({votes[trace['net']]} of the "
-                             f"{len(ranked)} nearest flops)")
+                notes.append(f"{name} from {source_name(trace)} ({taken} of the {reach})")
         report(f"{group}/reset", not wrong and bool(spares), "; ".join(notes) if not wrong else "; ".join(wrong[:3]))
 
         # Chain
