@@ -340,7 +340,7 @@ flat-timing-fast:
 SIGNOFF_STEPS = check-levels-band check-levels-top check-topmetal2 \
   scan-shift-band scan-shift-top scan-shift-bad flat-timing margin-cones flat-timing-fast flat-timing-bad \
   reset-xprop reset-xprop-routed reset-xprop-routed-bad loop-latency workload-compare workload-compare-bad \
-  handoff handoff-bad check-spares-band check-spares-top check-spares-bad
+  handoff handoff-bad check-spares-band check-spares-top check-spares-bad check-spares-bad-top
 
 # run_step NAME [TARGETS] makes TARGETS, or NAME alone, with its log in
 # build/signoff_steps/NAME.log.
