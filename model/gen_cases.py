@@ -664,6 +664,25 @@ def case_registers():
     return case
 
 
+def case_mu_bound():
+    delays = [6, 4, 9, 3]
+    scene = Scene(59, delays=delays, level=5000.0, noise=4.0)
+    case = Case('mu_bound', 'MU_SHIFT of 24, 25 and 26 around the bound of the rounded step, written before and during traffic',
+                scene)
+    # A product stays within 2^19, so from a shift of 21 up every rounded step
+    # is zero and the taps must stay at their reset value.
+    case.pre = startup(delays, 0, [24, 25, 26, 25])
+    case.pre += [read(band_address(k, LMS)) for k in range(BANDS)]
+    case.traffic(400)
+
+    # Each band moves to a neighbouring value of the bound
+    case.gap([band_write(0, LMS, lms_word(True, 25)), band_write(1, LMS, lms_word(True, 24)),
+              band_write(2, LMS, lms_word(True, 25)), band_write(3, LMS, lms_word(True, 26))])
+    case.traffic(400)
+    case.post = [read(band_address(k, LMS)) for k in range(BANDS)] + read_live_taps()
+    return case
+
+
 # MAIN
 
 def converge_figure(case, result):
@@ -711,7 +730,7 @@ def negate_figure(case, result):
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [case_workload, case_converge, case_delay_short, case_delay_long, case_segments,
-                case_mismatch, case_gaps, case_registers, case_short, case_negate]
+                case_mismatch, case_gaps, case_registers, case_short, case_negate, case_mu_bound]
     for builder in builders:
         case = builder()
         result = simulate(case)

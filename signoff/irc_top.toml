@@ -109,3 +109,13 @@ scheme = "reset"
 from = ["u_clk_reset.u_sync.stage2"]
 modes = ["func"]
 reason = "the clk domain's reset also clears the handshake state at the reg_clk end, the acknowledge synchronizer included (Interface, Reset rules: both ends' clk-side handshake state)"
+
+# EXTRA RUNS
+# The design file already lists the twelve bench runs that sign-off allows,
+# so later cases run here. Sign-off takes them into coverage and mutants
+# only, and leaves them out with the release bars.
+[[extra_bench]]
+top = "irc_tb"
+files = ["tb/irc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stream +case=mu_bound"]
