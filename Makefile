@@ -145,7 +145,7 @@ early-top: synth-top
 # CI
 # Each step prints PASS or FAIL with its time in seconds, and the last line
 # counts them. The spare check's bad input reads the placed partition.
-CI_STEPS = model-test check-cases bench coverage mutants loop-latency loop-latency-bad early-band \
+CI_STEPS = model-test check-cases bench coverage mutants loop-latency loop-latency-bad sweep-done sweep-done-bad early-band \
   check-spares-cases ci-check-spares-bad check-floorplan-band check-floorplan-bad early-top ci-floorplan-top \
   reset-xprop reset-xprop-bad check-levels-bad check-topmetal2-bad
 
@@ -178,6 +178,31 @@ loop-latency-bad:
 	! python3 scripts/loop_latency.py --limit 10 > build/loop_latency/bad.txt
 	grep -q "^FAIL loop latency .* above the limit of 10" build/loop_latency/bad.txt
 	@echo "loop_latency failed on a limit of 10 cycles"
+
+# SWEEP_DONE PRIORITY
+# The register bridge alone, with the set of SWEEP_DONE and a clearing STATUS
+# write placed in the same cycle.
+SWEEP_DONE_SOURCES = tests/sweep_done/sweep_done_tb.sv rtl/ihp/irc_sync.v rtl/ihp/irc_clock_gate.v tb/ihp_sim_cells.v
+
+.PHONY: sweep-done sweep-done-bad
+sweep-done:
+	mkdir -p build/sweep_done
+	iverilog -g2012 -s sweep_done_tb -o build/sweep_done/good.vvp $(SWEEP_DONE_SOURCES) rtl/core/irc_reg_bridge.v
+	vvp -n build/sweep_done/good.vvp > build/sweep_done/good.txt
+	cat build/sweep_done/good.txt
+	grep -q "^PASS sweep_done: 8 checks" build/sweep_done/good.txt
+
+# A copy of the bridge in which the clear wins must fail both same-cycle
+# checks and pass the other six.
+sweep-done-bad:
+	mkdir -p build/sweep_done
+	python3 tests/sweep_done/clear_wins.py rtl/core/irc_reg_bridge.v build/sweep_done/irc_reg_bridge.v
+	iverilog -g2012 -s sweep_done_tb -o build/sweep_done/bad.vvp $(SWEEP_DONE_SOURCES) build/sweep_done/irc_reg_bridge.v
+	vvp -n build/sweep_done/bad.vvp > build/sweep_done/bad.txt
+	cat build/sweep_done/bad.txt
+	test $$(grep -c "^FAIL set and clear in the same cycle" build/sweep_done/bad.txt) -eq 2
+	grep -q "^FAIL sweep_done: 2 of 8 checks failed" build/sweep_done/bad.txt
+	@echo "sweep_done failed on the bridge in which the clear wins"
 
 # FOUR-STATE RESET
 .PHONY: reset-xprop reset-xprop-bad
