@@ -80,7 +80,13 @@ reset_clk      short             ``rst_n`` alone at its minimum length, in mid-t
 reset_reg      short             ``reg_rst_n`` alone, likewise (DR-8)
 reset_both     short             both resets together, likewise, with one pair in scan mode
 status         negate            overlaps in opposite phase, as after a reset on an odd sample count: error power with NEGATE clear, then convergence with NEGATE set (R2-2); then the tests of SWEEP_DONE and SEQ_BUSY (see *Sweep status tests*)
+stream         mu_bound          MU_SHIFT of 24, 25 and 26 in every band, written before and during traffic, with ADAPT on; every rounded step is zero, so the live taps must read zero at the end
 ============== ================= ============================================================
+
+The design file holds the twelve runs that sign-off allows, so the
+``mu_bound`` run is listed as an extra bench run in the top's sign-off
+configuration. Sign-off's coverage and mutants checks run it, but its bench
+check and the release bars do not.
 
 Reset runs
 ~~~~~~~~~~
@@ -359,6 +365,40 @@ cycles or on a missing measurement, and ``make loop-latency-bad`` shows it
 failing against a limit of 10. It measured 8 cycles on the output phase and 11
 on the other, on every band and both ports.
 
+SWEEP_DONE against a clearing write
+-----------------------------------
+
+A STATUS write with bit 5 set clears SWEEP_DONE unless the bit is set in the
+same cycle, where the set wins. The ports do not show the cycle in which a
+write is performed, so the testbench cannot place a set in it.
+``tests/sweep_done/sweep_done_tb.sv`` therefore simulates the register bridge
+alone in Icarus (``make sweep-done``), with the sequencer's status inputs held
+idle and the set input driven for exactly one cycle. Each trial starts from
+reset, raises the write at the same edge and reads STATUS through the
+bridge's handshake once all has settled. A first trial with the bit already
+set takes the cycle of the write from the bit's own fall, and the others
+place the set relative to that cycle:
+
+=============================================== ===============
+trial                                           bit 5 read back
+=============================================== ===============
+no set, no write                                0
+set alone                                       1
+clear alone, bit set before                     0
+set one cycle before the write                  0
+set in the cycle of the write, bit set before   1
+set in the cycle of the write, bit clear before 1
+set one cycle after the write                   1
+=============================================== ===============
+
+The test also fails when the fall is not seen inside the transfer.
+``make sweep-done-bad`` copies the bridge to ``build/sweep_done/`` with the
+clear ahead of the set and requires exactly the two same-cycle trials to
+fail. Both targets are CI steps. On the working tree the write clears the
+bit at the 13th edge after reset, all eight checks pass, and the copy fails
+the two same-cycle trials alone. The test reads the bridge's register that
+holds bit 5 by its hierarchical name, so it is tied to the RTL's naming.
+
 Checks on the netlists and the layout
 -------------------------------------
 
@@ -380,6 +420,8 @@ check                   what it reads and judges                       bad input
 ``check_topmetal2``     5 um between TopMetal2 lines wider than 5 um   two 6 um lines 3 um apart
                         that run side by side for over 50 um
 ``loop_latency``        the adaptation loop's latency on the RTL       a limit of 10 cycles
+``sweep_done``          SWEEP_DONE against a clearing STATUS write in  a copy of the register bridge in which
+                        the same cycle, on the register bridge's RTL   the clear wins
 ``compare_streams``     ``det_*`` of the sustained workload on the     one flipped bit in band 2 at cycle 12,000
                         sky130 and the routed IHP netlists, cycle by
                         cycle
@@ -627,8 +669,9 @@ on a zero sum, the clear on bit 6, ACC_CLEAR not clearing, SEQ_BUSY equal to
 RUNNING or only while an update is pending, either reset wrong, an update
 judged again at re-arming, the set at the start of the update, band 3
 written one entry off), each failed the bench. A clearing write that wins
-over the set in the same cycle passes it: the ports do not show the cycle in
-which a write is performed, so the rule that the set wins is not tested.
+over the set in the same cycle passes it, because the ports do not show the
+cycle in which a write is performed. That rule is tested on the register
+bridge alone (see *SWEEP_DONE against a clearing write*).
 The ordering checks assume that the cycle in which a request is sampled
 grows with the time it is raised, which the synchronizers give in
 simulation but the specification does not state.
