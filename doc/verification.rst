@@ -88,6 +88,17 @@ The design file holds the twelve runs that sign-off allows, so the
 configuration. Sign-off's coverage and mutants checks run it, but its bench
 check and the release bars do not.
 
+On the working tree, ``--only lock,design,bench`` passed with its 16 items
+(the ``mu_bound`` run not among them), and ``--only coverage`` gave 891 of
+891 lines and 393 of 393 branches, as before. ``--only mutants`` caught 29
+of 30 and 18 of 20 in the default draw, the same three survivors as before,
+and 28 of 30 and 19 of 20 with ``--seed 2``, where the ``mu_bound`` run
+caught the MU_SHIFT bound turned from 25 to 24 (27 of 30 by the design
+file's runs alone). All were run on three threads. The second draw's other
+survivors (``u_band1.u_fir.x_valid`` never reset, the value after
+``command_is_read <= command_read`` stuck at 1 in ``u_band1.u_regs``, and
+the reset of ``u_reg_port.u_ack_sync`` stuck at 1) have no test yet.
+
 Reset runs
 ~~~~~~~~~~
 
@@ -260,6 +271,12 @@ The added tests catch these faults:
      - every update with a negative product adds one to the tap, where the
        rounded step of the design specification is zero, so ``det_data`` and
        the live taps leave the model
+   * - no rounding constant at a MU_SHIFT of 25 (bit 0 of the constant 25
+       inverted in the rounding term, so its bound is 24)
+     - ``mu_bound``, MU_SHIFT of 25 in band 0 after the mid-stream write
+     - the step of a negative product is -1 where it should be zero, so
+       band 0's live taps read 0x36 to 0x56 at the end instead of zero
+       (``--seed 2``, where this mutant used to survive)
    * - the ``reg_clk`` domain leaves reset one edge after ``reg_rst_n`` rises
        instead of two (``u_reg_reset.u_sync.stage1`` stuck at 1, top)
      - ``reset_reg``, first request after ``reg_rst_n``
@@ -647,8 +664,9 @@ in control logic (default draw; with ``--seed 2``, 27 of 30 and 19 of 20,
 where both mutants on SEQ_BUSY were caught by ``reset_reg``). The default
 draw puts no mutant in the changed logic; its three survivors are release
 1.1's own, explained under *Survivors*. Of the second draw's survivors, the
-MU_SHIFT bound turned from 25 to 24 is a gap of the bench (MU_SHIFT 25 is
-never used) that no test closes yet. Sign-off's gate-level check runs the
+MU_SHIFT bound turned from 25 to 24 was a gap of the bench, since no run
+wrote MU_SHIFT 25. The ``mu_bound`` run now catches it, but only as an extra
+bench run, which the release bars leave out. Sign-off's gate-level check runs the
 twelve runs on the ECO's synthesized and routed netlists (run eco-12).
 
 The merged sources give the same figures (CI of commit 2341164, 4
