@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, 'eco')
-from cone_diff import Netlist, database_name, net_list, read_lef_pins, read_netlist  # noqa: E402
+from cone_diff import BUFFER, Netlist, database_name, net_list, read_lef_pins, read_netlist  # noqa: E402
 
 STATEMENT_RE = re.compile(r'(\\\S+|\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$', re.S)
 PIN_RE = re.compile(r'\.(\w+)\((.*?)\)\s*(?:,|$)', re.S)
@@ -18,7 +18,8 @@ REPEATER_RE = re.compile(r'sg13g2_buf_\d+$')
 
 # ROUTED NETLIST
 # The ECO base's routed netlist as written by OpenROAD, one statement a
-# cell: each cell's pins, and the repeaters by input and output net.
+# cell: each cell's pins, and the buffers and hold cells by input and output
+# net, each marked whether the patch step takes it for a repeater.
 def read_routed(path):
     with open(path) as handle:
         text = handle.read()
@@ -37,28 +38,30 @@ def read_routed(path):
         if not pins and match.group(3).strip():
             sys.exit('goals: unparsed cell in %s: %s' % (path, statement[:80]))
         cells[name] = pins
-        if REPEATER_RE.match(kind) and 'X' in pins:
-            repeater_inputs.setdefault(pins['A'][0], []).append(pins['X'][0])
-            repeater_outputs[pins['X'][0]] = pins['A'][0]
+        if BUFFER.match(kind) and 'X' in pins:
+            repeater = bool(REPEATER_RE.match(kind))
+            repeater_inputs.setdefault(pins['A'][0], []).append((pins['X'][0], repeater))
+            repeater_outputs[pins['X'][0]] = (pins['A'][0], repeater)
     return cells, repeater_inputs, repeater_outputs
 
 
-# The routed nets at and below a net through repeaters, and every routed net
-# of its signal, as the patch step finds the net that a new load joins.
-def nets_below(routed, net):
+# The routed nets at and below a net through repeaters, or through hold
+# cells as well, and every routed net of its signal, as the patch step finds
+# the net that a new load joins.
+def nets_below(routed, net, delays=False):
     found = [net]
     for member in found:
-        for output in routed[1].get(member, []):
-            if output not in found:
+        for output, repeater in routed[1].get(member, []):
+            if (repeater or delays) and output not in found:
                 found.append(output)
     return found
 
 
 def signal_nets(routed, net):
     for _ in range(32):
-        if net not in routed[2]:
+        if net not in routed[2] or not routed[2][net][1]:
             break
-        net = routed[2][net]
+        net = routed[2][net][0]
     return nets_below(routed, net)
 
 
@@ -155,7 +158,8 @@ def main():
     named = set(shared)
 
     # A removed gate found in the routed netlist gives its own nets, and
-    # every net below its outputs through repeaters. One that is not found
+    # every net below its outputs through repeaters and hold cells, which
+    # die with it. One that is not found
     # gives each of its nets twice, for a repair buffer on each.
     unnamed = 0
     missing = 0
@@ -168,7 +172,7 @@ def main():
         for pin, nets in pins.items():
             for net in nets:
                 if old.is_output(old.cells[name], pin):
-                    named.update(nets_below(routed, net))
+                    named.update(nets_below(routed, net, delays=True))
                 else:
                     named.add(net)
 
