@@ -392,9 +392,11 @@ check                   what it reads and judges                       bad input
                         memory type among them
 ``check_place``         unconstrained endpoints, macro orientation     a placed partition with one memory turned
                         and status, supplies of the placed database    to R180
-``pin_access``          the detailed router's count of memory pins     none that fails (see below)
-                        without an access point on the placed
-                        partition
+``pin_access``          the detailed router's count of memory pins     a copy of the placed partition with an
+                        without an access point on the placed          obstruction over the delay line's
+                        partition                                      ``A_ADDR[0]``
+``eco_goals``           the ECO goals' bounds on release 1.2's inputs  a plan without its changed endpoints, so
+                        against the counts of run eco-12's sign-off    that no gate is removed
 ``check_spares``        every spare group of a level's DEF and         ten faults put into copies of the
                         netlist: cells, tie-offs, open outputs, the    partition's DEF and netlist (a group
                         flops' clock leaf, reset and chain, and the    removed, a flop off the tree, an input
@@ -482,14 +484,56 @@ with one memory turned to R180 (``illegal macro: ... R180``, one failure),
 and passed the unchanged copies.
 
 The pin-access count (``make -f flow/flow.mk pin-access``) found no memory
-pin without an access point on the partition of band-t3. It was not seen
-to fail: with a routing obstruction on Metal2 and Metal3 along memory A's
-pin edge, with memory B moved over A's pins, and with the lowest routing
-layer raised to Metal3, the router still reported every pin reachable,
-since it finds access points for each orientation of a master alone. It is
-therefore no check, only the router's own figure, and the routed
-partitions (every memory pin connected in LVS, no pin without access in
-detailed routing) stand in for it.
+pin without an access point on the partition of band-t3, and on the placed
+partition of release 1.3's release run (run pin-access-13 on the database
+of run release-13-band) it found all 348 connected signal pins of the
+delay-line memory and of ``u_bank.u_ram_a`` reached, with ``#macroNoAp``
+at 0. The router writes its access points back for one
+orientation of each memory master only, so ``u_bank.u_ram_b`` (MXR90) is
+judged by the router's count alone.
+
+The router finds the access points of each memory master and orientation
+against the master's own shapes. A routing obstruction along a memory's pin
+edge, another memory moved over its pins, or the lowest routing layer raised
+to Metal3 therefore left every pin reachable in earlier trials. The bad
+input puts the obstruction into the master instead: ``make -f flow/flow.mk
+pin-access-bad`` runs the count on the level's placed database, then copies
+it to ``pin_access_bad`` under the run folder with an obstruction on Metal2
+and Metal3 over the delay-line memory's ``A_ADDR[0]``
+(``flow/scripts/pin_access_fault.tcl``), and requires the count to fail on
+that pin. The delay line's master has one instance, so no other pin is
+touched. The router stops at the first pin that it cannot reach (DRT-0073)
+before it prints ``#macroNoAp``, and the rule turns that message into its
+own line::
+
+    FAIL pin without an access point: u_delay.u_ram.u_macro/A_ADDR[0] (RM_IHPSG13_2P_1024x32_c2_bm_bist)
+
+The target runs by hand, outside CI and ``make signoff``, since the two
+counts take about nine minutes on two threads. Run pin-access-13 ran it
+on a copy of the placed partition of run release-13-band, with the copy's
+folder as ``RUN_DIR`` and ``-o RUN_DIR/3_3_place.odb`` so that the
+database is not built again. The unchanged copy passed and the bad copy failed on
+``A_ADDR[0]`` with the line above. Two limits remain. The count still
+can't see a blockage that comes from the layout around a memory rather than
+from its master, and the report's own list of pins without an access point
+and its ``#macroNoAp`` test were not reached by the bad input, since the
+router stops first.
+
+The ECO goals (``eco/goals.py``) are held to the counts of release 1.2's
+ECO sign-off (run eco-12) by ``make eco-goals``, which names release 1.2's
+build folder in ``ECO_GOALS_BUILD`` and fails where a bound lies under the
+measured count. It runs by hand, since no build of the current tree makes
+those inputs. On that folder (run eco-goals-12) it gave the bounds below,
+and ``make eco-goals-bad`` failed on a plan without its changed endpoints
+(``FAIL cells_removed: bound 0 under the measured 16``).
+
+=============== ===== ========
+figure          bound eco-12
+=============== ===== ========
+cells_added     101   47
+cells_removed   32    16
+nets_rerouted   251   182
+=============== ===== ========
 
 Antenna ratios read without diodes that a higher metal joins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -182,13 +182,37 @@ $(RUN_DIR)/reports/outline_cuts.txt: $(RUN_DIR)/3_3_place.odb flow/scripts/outli
 	$(call stage,3_4_outline_trial,flow/scripts/outline_trial.tcl)
 outline-trial: $(RUN_DIR)/reports/outline_cuts.txt
 
-# The detailed router's access points on every memory signal pin.
+# The detailed router's access points on every memory signal pin. The
+# router stops at the first pin that it cannot reach (DRT-0073), before it
+# prints its count, so the rule names that pin itself.
+PIN_ACCESS_LOG = $(RUN_DIR)/logs/3_4_pin_access.log
 $(RUN_DIR)/reports/pin_access.txt: $(RUN_DIR)/3_3_place.odb flow/scripts/pin_access.tcl
-	$(call stage,3_4_pin_access,flow/scripts/pin_access.tcl)
-	grep "^#macro" $(RUN_DIR)/logs/3_4_pin_access.log >> $@
+	mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
+	$(OPENROAD) flow/scripts/pin_access.tcl > $(PIN_ACCESS_LOG) 2>&1 || { \
+	  sed -n 's/^\[ERROR DRT-0073\] No access point for \(.*\)\.$$/FAIL pin without an access point: \1/p' \
+	    $(PIN_ACCESS_LOG) | grep . || tail -n 20 $(PIN_ACCESS_LOG); false; }
+	grep "^#macro" $(PIN_ACCESS_LOG) >> $@
 	grep -q "^#macroNoAp *= 0$$" $@ || { cat $@; false; }
 	cat $@
 pin-access: $(RUN_DIR)/reports/pin_access.txt
+
+# A copy of the placed database in which one connected memory pin has an
+# obstruction over it must fail on that pin, after the unchanged database
+# has passed. The copy is read as placed, not built again.
+PIN_ACCESS_BAD = $(RUN_DIR)/pin_access_bad
+PIN_ACCESS_FAULT_MACRO ?= u_delay.u_ram.u_macro
+PIN_ACCESS_FAULT_PIN ?= A_ADDR[0]
+.PHONY: pin-access-bad
+pin-access-bad: $(RUN_DIR)/reports/pin_access.txt flow/scripts/pin_access_fault.tcl
+	rm -rf $(PIN_ACCESS_BAD)
+	mkdir -p $(PIN_ACCESS_BAD)
+	$(call stage,pin_access_fault,flow/scripts/pin_access_fault.tcl,PIN_ACCESS_FAULT_DB=$(PIN_ACCESS_BAD)/3_3_place.odb \
+	  PIN_ACCESS_FAULT_MACRO='$(PIN_ACCESS_FAULT_MACRO)' PIN_ACCESS_FAULT_PIN='$(PIN_ACCESS_FAULT_PIN)')
+	! $(MAKE) --no-print-directory -f flow/flow.mk RUN_DIR=$(PIN_ACCESS_BAD) -o $(PIN_ACCESS_BAD)/3_3_place.odb \
+	  pin-access > $(PIN_ACCESS_BAD)/check.txt 2>&1
+	cat $(PIN_ACCESS_BAD)/check.txt
+	grep -qF "FAIL pin without an access point: $(PIN_ACCESS_FAULT_MACRO)/$(PIN_ACCESS_FAULT_PIN) " $(PIN_ACCESS_BAD)/check.txt
+	@echo "pin access failed on $(PIN_ACCESS_FAULT_MACRO)/$(PIN_ACCESS_FAULT_PIN) under an obstruction"
 
 $(RUN_DIR)/reports/3_3_place.png: $(RUN_DIR)/3_3_place.odb flow/scripts/picture.tcl flow/scripts/picture.py
 	$(call stage,picture,flow/scripts/picture.tcl,PICTURE_STAGE=3_3_place)
