@@ -823,7 +823,15 @@ configuration's goals bound each, from ``eco/goals.py``. The base layers
 can't be among the items kept, since the ECO adds cells. Release 1.2's
 goals also bounded fill cells and diodes, which sign-off does not count,
 and counted the patch's nets twice (run record *Release 1.2 ECO*).
-``eco/goals.py`` now bounds only what sign-off counts, for the next ECO.
+``eco/goals.py`` now bounds only what sign-off counts, for the next ECO,
+and counts each net once by its name in the ECO base's routed netlist. A
+net that the patch reads is one net even where a removed gate or a shared
+partition net holds it too, and a new flip-flop's output counts as a new
+net only. ``make eco-goals`` compares the bounds with the counts of an
+earlier ECO's sign-off and fails where a bound lies under one. On release
+1.2's inputs the bounds are 101 cells added, 32 removed and 251 nets routed
+again (run eco-goals-12), against the 47, 16 and 182 that sign-off counted
+in run eco-12.
 
 The ECO top's DRC with the kit's extra rules ran from a configuration of
 its own with ``--only drc``. The project's own checks ran on the ECO top
