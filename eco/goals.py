@@ -81,6 +81,7 @@ def main():
     old = Netlist(read_netlist(args.old), 'irc_top', directions)
     routed = read_routed(args.routed)
     routed_cells = routed[0]
+    routed_nets = {net for pins in routed_cells.values() for nets in pins.values() for net in nets}
 
     # FUNCTIONAL PATCH
     # New cells: the copied gates and flip-flops, and at most one buffer for
@@ -159,8 +160,8 @@ def main():
 
     # A removed gate found in the routed netlist gives its own nets, and
     # every net below its outputs through repeaters and hold cells, which
-    # die with it. One that is not found
-    # gives each of its nets twice, for a repair buffer on each.
+    # die with it. One that is not found gives each of its nets twice, for
+    # a repair buffer on each.
     unnamed = 0
     missing = 0
     for name in sorted(exclusive):
@@ -180,12 +181,16 @@ def main():
     # every net of the signal is counted already it adds none.
     readable = {}
     for key, count in routed_reads.items():
-        cell, pin = json.loads(key)['iterm']
-        pins = routed_cells.get(cell)
-        if pins is None or pin not in pins:
+        ref = json.loads(key)
+        if 'iterm' in ref:
+            cell, pin = ref['iterm']
+            net = routed_cells.get(cell, {}).get(pin, [None])[0]
+        else:
+            net = ref.get('net', ref.get('port'))
+        if net not in routed_nets:
             unnamed += count
             continue
-        nets = signal_nets(routed, pins[pin][0])
+        nets = signal_nets(routed, net)
         if len(nets) == 1:
             named.add(nets[0])
         else:
