@@ -484,8 +484,9 @@ sign-off counts.
      - The release 1.2 record and README say so, and release 1.2's
        sign-off is not run again. ``eco/goals.py`` now bounds only the
        patch's cells and buffers, its removed cells, and its nets with the
-       shared partition nets, each net once. On release 1.2's inputs it
-       gives 103, 32 and 315.
+       shared partition nets, each net once by its routed name. On release
+       1.2's inputs it gives 101, 32 and 251 (run eco-goals-12), and
+       ``make eco-goals-bad`` fails on a bound under the measured counts.
      - sign-off goals of the next ECO, derived before its run
      - open
 

@@ -171,15 +171,26 @@ commit no longer passes the lock comparison once the testbench lock holds
 the merged bench. ``eco/goals.py`` now bounds only what sign-off counts.
 Run on release 1.2's inputs (the synthesized top of run release-12-top,
 and the plan and the list of partition nets of run release-12-eco) it
-gives:
+first gave 103, 32 and 315. Those bounds still counted some nets twice,
+though none of the patch's 56 routed reads lies on one of the 52 nets that
+feed several partitions: 19 of the reads are nets that the 16 removed
+gates also hold, each removed net was counted again for a repair buffer,
+and the two new flip-flops' outputs were counted as routed reads. Counted
+once each, by the net's name in the ECO base's routed netlist, the bounds
+are those of the last column (``make eco-goals``, run eco-goals-12):
 
-=============== ============ ========== =======
-figure          old bound    new bound  eco-12
-=============== ============ ========== =======
-cells_added     1,716        103        47
-cells_removed   2,390        32         16
-nets_rerouted   578          315        182
-=============== ============ ========== =======
+=============== ============ =================== ================ =======
+figure          old bound    bound (first count) bound (each net  eco-12
+                                                 once)
+=============== ============ =================== ================ =======
+cells_added     1,716        103                 101              47
+cells_removed   2,390        32                  32               16
+nets_rerouted   578          315                 251              182
+=============== ============ =================== ================ =======
+
+About 62 of the 182 nets that sign-off counted lie outside the patch's and
+the antenna steps' own lists, nets that the router moved to make room. The
+goals do not model them and cover them only through their slack.
 
 Results
 -------

@@ -129,6 +129,10 @@ Closed:
   mutants (29 of 30, and 18 of 20 in control logic, with release 1.1's
   three survivors below), and all twelve runs on the sky130 netlists
   synthesized from the merged RTL from two start states (24 of 24);
+- the rule that SWEEP_DONE's set wins over a clearing STATUS write in the
+  same cycle, tested on the register bridge alone (`make sweep-done`, in
+  CI), which a copy with the clear ahead of the set fails on exactly its
+  two same-cycle checks (`make sweep-done-bad`);
 - review findings SR-1 and SR-3 to SR-9 of release 1.3 (design review);
 - CI on a clean clone with an empty HOME: 18 of 18 steps in 13 min 18 s on
   commit 295930b, whose flow and sources are release 1.3's, and in
@@ -183,26 +187,28 @@ Open:
 - top utilization 0.482 (release 1.2: 0.446) against the starting
   figure of 0.52, which the south strip's routing height sets (pending
   list);
-- the memory pin-access count was not seen to fail on any bad input (see
-  the verification plan), so only the routed layouts show the turned
-  memories' pins reached;
-- the rule that SWEEP_DONE's set wins over a clearing STATUS write in the
-  same cycle is not tested, since the ports do not show the cycle of a
-  write; a clear that wins passes the bench;
+- the memory pin-access count fails on an obstruction put into a memory's
+  own master (`pin-access-bad`, run pin-access-13), but a blockage made by
+  the layout around a memory is not seen by it, and the second bank
+  memory (MXR90) is judged only by the router's count; it runs by hand,
+  not in CI or `make signoff`;
 - `scan_out[0]` and `scan_out[8]` of the routed tops stay unknown after
   reset in functional mode, since chains 0 and 8 end on the register
   crossing's holding registers, which have no reset; the four-state check
   counts `scan_out` of the routed netlists as data;
-- the next ECO's goals (`eco/goals.py`) bound only what sign-off counts and
-  count each net once, but a net that the patch reads and that also feeds
-  several partitions is still counted twice (103, 32 and 315 against the
-  measured 47, 16 and 182 on release 1.2's inputs);
-- the bench never sets MU_SHIFT to 25, so a mutant of that bound survives
-  a second draw of the top's mutants;
-- the spare check reads "around them" loosely: a spare flop's reset must be
-  the source of one of its eight nearest flops, not of most of them, and
-  the `reg_clk` group is judged by the nearest `reg_clk` flop rather than by
-  the port's pins;
+- the next ECO's goals (`eco/goals.py`) count each net once by its routed
+  name (101, 32 and 251 against the measured 47, 16 and 182 on release
+  1.2's inputs, run eco-goals-12); the nets that the router moves to make
+  room are not modelled, so the goals bound them only through their slack,
+  and `make eco-goals` catches only a bound under release 1.2's counts;
+- the case `mu_bound` (MU_SHIFT 24 to 26) runs only as an extra bench run
+  of the top's sign-off configuration, because the design file already
+  holds the twelve runs that sign-off allows; sign-off's bench check and
+  the release bars leave it out, so at a release the mutant of the
+  MU_SHIFT bound at 25 (second draw, `--seed 2`) still counts as a
+  survivor, with three other survivors of that draw untested
+  (`u_band1.u_fir.x_valid` never reset, `command_is_read` stuck at 1 in
+  `u_band1.u_regs`, the reset of `u_reg_port.u_ack_sync` stuck at 1);
 - the partition's last repairs route again two nets that sign-off's
   extraction found shorted where the router and the kit's deck passed them
   (`LIMITS_REROUTE_NETS`); the cause inside the layout was not found;
@@ -245,6 +251,7 @@ in their release runs and is not run again.
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test and the case check, `signoff run --only lock,design,bench`, coverage
 and mutants on `irc_top`, the loop-latency script and its bad input, the
+SWEEP_DONE priority test and its bad input, the
 partition through placement with its placement check and early sign-off,
 the spare check's cases and its bad inputs on the placed partition, the
 floorplan check and its bad input, the top's early sign-off on its
@@ -266,10 +273,13 @@ other item must pass.
 | `make signoff` | both levels to GDS, the partition's sign-off beside the top's flow, the top's sign-off beside its DRC with the kit's extra rules (`make drc-extra-top`), then the own checks and the spare checks one at a time, at most about 14 threads at once (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s in release 1.2 with its ECO branch, 268 min 54 s in release 1.3) |
 | `make release-verdicts` | the sign-off command with the release bars on both levels |
 | `make strict-antenna-band`, `make strict-antenna-top` | the stricter antenna reading of each level's GDS, a probe |
-| `make check-spares-band`, `make check-spares-top`, `make check-spares-bad` | the spare check on each level's final DEF and netlist, and on faults put into the partition's |
+| `make check-spares-band`, `make check-spares-top`, `make check-spares-bad`, `make check-spares-bad-top` | the spare check on each level's final DEF and netlist, and on faults put into the partition's and the top's |
 | `make margin-cones-band`, `make margin-cones` | the setup endpoints under 0.4 ns, by cone, of the partition and of the flat run |
 | `make synth-sky130-band`, `make synth-sky130-top`, `make sim-sky130` | the sky130 reference, and the bench runs on its netlists |
-| `make handoff`, `make handoff-bad` | the hand-off views of both levels, and their checks on bad inputs |
+| `make handoff`, `make handoff-bad` | the hand-off views of both levels (an SDC for each mode and corner), and their checks on bad inputs |
+| `make sweep-done`, `make sweep-done-bad` | the register bridge's SWEEP_DONE set against a clearing write in the same cycle, and the same on a copy where the clear wins |
+| `make -f flow/flow.mk pin-access-bad RUN_DIR=...` | the memory pin-access count on a placed level and on a copy with one memory pin obstructed |
+| `make eco-goals`, `make eco-goals-bad` | the ECO goals against an earlier ECO's sign-off counts, with `ECO_GOALS_BUILD` naming that build |
 | `make sky130-netlists` | the sky130 reference netlists of both levels |
 | `make workload-compare`, `make workload-compare-bad` | the sustained workload on the sky130 and routed IHP netlists, compared cycle by cycle |
 | `make ci` | everything CI runs |
