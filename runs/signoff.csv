@@ -1,18 +1,18 @@
 name,figure,value
 irc_band,bench_cycles,12076
 irc_band,bench_throughput_mbps,12800
-irc_band,cell_area_um2,375679
+irc_band,cell_area_um2,375604
 irc_band,core_area_um2,1.17758e+06
 irc_band,die_area_um2,1.22486e+06
 irc_band,excepted_endpoints,0
 irc_band,exceptions,2
-irc_band,hold_slack_ns,0.081069
+irc_band,hold_slack_ns,0.080662
 irc_band,period_ns,10
-irc_band,power_mw,17.9128
-irc_band,setup_slack_ns,0.125607
+irc_band,power_mw,17.9133
+irc_band,setup_slack_ns,0.098241
 irc_band,synth_cells,26944
 irc_band,timed_endpoints,10430
-irc_band,wire_length_um,1.38476e+06
+irc_band,wire_length_um,1.38521e+06
 irc_top,bench_cycles,12076
 irc_top,bench_throughput_mbps,12800
 irc_top,cell_area_um2,538215
