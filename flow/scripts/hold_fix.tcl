@@ -185,6 +185,14 @@ set delay_master [$db findMaster $::env(HOLD_FIX_CELL)]
 set added 0
 foreach pin $endpoints {
   set name [get_full_name $pin]
+
+  # An output port's hold rests on the budget that the chip's timing
+  # takes on, as a memory pin's rests on the memory, so neither gets a
+  # delay cell here.
+  if {[$block findBTerm $name] ne "NULL"} {
+    puts [format "hold endpoint %s: an output port at %.3f ns, left" $name [hold_slack $pin]]
+    continue
+  }
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq ""} {
     error "hold endpoint $name has no pin in the database"
