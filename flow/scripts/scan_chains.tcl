@@ -107,11 +107,29 @@ foreach clock [lsort -unique [lmap chain $scan_plan { dict get $chain clock }]] 
 }
 
 # SPARE RESETS
-# A spare flop takes the reset net that most of the eight nearest flops of
-# its clock take. Synchronizer and release-stage flops (SPARE_RESET_SKIP)
-# and flops without a reset don't count: a spare on a stage's own output
-# would toggle in shift, and one on a synchronizer would be released a
-# cycle early.
+# A spare flop takes the reset that most of the eight nearest flops of its
+# clock take, counted by the source behind the reset buffers, and then the
+# net that most of those flops sit on. Counted by net, a source whose flops
+# sit on three branches of its tree lost to another with one branch (run
+# release-13-top, group g36). Synchronizer and release-stage flops
+# (SPARE_RESET_SKIP) and flops without a reset don't count: a spare on a
+# stage's own output would toggle in shift, and one on a synchronizer would
+# be released a cycle early.
+proc reset_source {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[pin_of [$driver getInst] A] getNet]
+  }
+}
+
 set skip {}
 if {[info exists ::env(SPARE_RESET_SKIP)]} {
   set skip $::env(SPARE_RESET_SKIP)
@@ -144,7 +162,7 @@ dict for {clock flops} $by_clock {
       }
     }
     if {!$tied} {
-      lappend neighbours [concat [center $inst] [list $net]]
+      lappend neighbours [concat [center $inst] [list $net [reset_source $net]]]
     }
   }
   foreach inst $flops {
@@ -153,11 +171,24 @@ dict for {clock flops} $by_clock {
     }
     lassign [center $inst] x y
     set ranked [lsort -integer -index 0 [lmap entry $neighbours {
-      list [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}] [lindex $entry 2]
+      list [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}] {*}[lrange $entry 2 3]
     }]]
+    set nearest [lrange $ranked 0 7]
+    set sources [dict create]
+    foreach entry $nearest {
+      dict incr sources [lindex $entry 2]
+    }
+    set source ""
+    dict for {candidate count} $sources {
+      if {$source eq "" || $count > [dict get $sources $source]} {
+        set source $candidate
+      }
+    }
     set votes [dict create]
-    foreach entry [lrange $ranked 0 7] {
-      dict incr votes [lindex $entry 1]
+    foreach entry $nearest {
+      if {[lindex $entry 2] eq $source} {
+        dict incr votes [lindex $entry 1]
+      }
     }
     set best ""
     dict for {net count} $votes {
