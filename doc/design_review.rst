@@ -536,7 +536,7 @@ partition's of run band-13 and the top's of run top-13c, both signed off.
        every net.
      - sign-off antenna check of the release 1.3 top; stricter antenna
        reading of both levels' GDS (a probe, recorded)
-     - partition closed (band-13: sign-off antenna pass, stricter reading 0 gates over 200); top open: sign-off's antenna check passes on top-13c, but the stricter reading finds 53 gates over 200 (up to 675.32), all inputs driven by a partition output, which joins the net only on Metal4; with a diode beside each such gate (run top-13e, taken into the top's flow after the release) two gates stay over 200
+     - closed in release 1.3.1: partition (band-13: sign-off antenna pass, stricter reading 0 gates over 200) and top (release-131-top: sign-off antenna pass, stricter reading 0 gates flagged). Release 1.3's top (top-13c) had 53 gates over 200, all inputs driven by a partition output, which joins the net only on Metal4; release 1.3.1's top flow puts a diode beside each such gate before global routing
    * - SR-3
      - high
      - On the partition's worst path (a tap register's fan-out, +0.005 ns)

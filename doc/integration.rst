@@ -529,7 +529,7 @@ databases keep them there. The top's accumulator band (``spare_g07`` to
      - centre (um)
      - clock
    * - ``spare_g00``
-     - 60.00, 49.14
+     - 60.00, 86.94
      - ``reg_clk``
      - ``spare_g27``
      - 1389.60, 102.06

@@ -821,3 +821,32 @@ The spare check's 54 small levels, good and bad, run in CI with its ten
 faults on the placed partition (commit 295930b, 18 of 18 steps). Loop
 latency (11 cycles, and a limit of 10 fails) passed on the merged RTL in
 the release run and in CI.
+
+Checks on release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1's release run (runs release-131-band and release-131-top,
+run record *Release 1.3.1*) ran every own check in ``make signoff`` on the
+new databases:
+
+=========================== ==================================================
+check                       release run
+=========================== ==================================================
+level geometry              every item but the top's utilization, 0.488
+                            (pending); partition 0.682
+scan shift                  every chain of both levels (the top's longest
+                            1,318 flops); faults caught
+flat timing, both corners   setup +0.261 ns, hold +0.118 ns (slow); hold
+                            +0.081 ns (fast); bad input caught
+margin list (flat)          8 endpoints in one cone, +0.261 ns
+four-state                  24 of 24 items on the synthesized netlists, 10 of
+                            10 on the routed ones; bad inputs caught
+TopMetal2 spacing           pass
+loop latency                11 cycles
+stream comparison           97,600 samples over 33,888 cycles, 0 mismatches;
+                            bad input caught
+hand-off views              running when this table was written
+spare cells                 running when this table was written
+stricter antenna reading    0 gates flagged on either level's GDS (a probe,
+                            run after the release run on its databases)
+=========================== ==================================================

@@ -115,6 +115,14 @@ top-13d2                  7eb0fc1 sign-off (3) +2.251    0.000     +0.087    0  
 top-13e                   none    sign-off (3) +2.034    0.000     +0.079    0          not read     n/a        n/a
 release-13-band           7eb0fc1 sign-off     +0.098    0.000     +0.081    0          0            27,387     375,604
 release-13-top            7eb0fc1 sign-off     +2.102    0.000     +0.080    0          0            30,458     538,215
+handoff-13                f605154 hand-off     +0.098    n/a       +0.081    n/a        n/a          n/a        n/a
+spares-13                 e3ed1cc spare check  n/a       n/a       n/a       n/a        n/a          n/a        n/a
+pin-access-13             193638c pin access   n/a       n/a       n/a       n/a        n/a          n/a        n/a
+eco-goals-12              50b4568 ECO goals    n/a       n/a       n/a       n/a        n/a          n/a        n/a
+top-131-t1                41df01b placement    n/a       n/a       n/a       n/a        not routed   n/a        n/a
+hold-131                  890b955 hold stage   n/a       n/a       n/a       n/a        0 (router)   n/a        n/a
+release-131-band          890b955 sign-off     +0.098    0.000     +0.081    0          0            27,387     375,604
+release-131-top           890b955 sign-off     +2.264    0.000     +0.082    0          0            31,134     544,270
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -141,3 +149,5 @@ Records
 - *Release 1.1* (release-11-band, release-11-top, release-11b-band, release-11b-top)
 - *Release 1.2 ECO* (eco-12a, eco-12, eco-12-drc, drc-11-extra, release-12-band, release-12-top, release-12-eco)
 - *Release 1.3 base* (band-13-t1, band-13-t2, band-13a, band-13c, band-13, band-13-reroute, top-13-t1, top-13, top-13-s3, top-13b, top-13c, top-13d, top-13d2, top-13e, release-13-band, release-13-top)
+- *Release 1.3.1* (handoff-13, spares-13, top-131-t1, hold-131, release-131-band, release-131-top)
+- *Lindau-IRC verification plan* (pin-access-13, eco-goals-12)

@@ -23,21 +23,25 @@ The routed `irc_top` of run top-13c: the four partitions in a row, the
 two turned accumulator memories in the west column, the south strip with
 the top's logic, and its 53 spare groups in red.
 
-**Status: release 1.3 (commit 7eb0fc1) is signed off on both levels in its release run (`make signoff` on a clean clone, runs release-13-band and release-13-top: `SIGNOFF PASS` and the release bars on both; the top's first sign-off in the run failed only its record check, and the partition's hand-off views missed their timing item, 8.3 ps from sign-off's slack against 5 ps). Open: the top's setup and hold against release 1.1's (+2.102 ns and +0.0800 ns against +2.144 ns and +0.0809 ns), 53 of the top's gates over 200 in the stricter antenna reading, and the items below.**
+**Status: release 1.3.1 (commit 890b955) is signed off on both levels in its release run (`make signoff` on a clean clone, runs release-131-band and release-131-top), with the top's setup and hold at least release 1.1's (+2.264 ns and +0.0818 ns against +2.144 ns and +0.0809 ns). The top's first sign-off in the run failed only its record check (excepted endpoints 7,142 against 7,138 recorded from release 1.3); it was signed off again on the same database with `--record`. Open: the top's utilization (pending) and the items below.**
 
 Release 1.3 merges release 1.2's STATUS bits 5 (SWEEP_DONE) and 6
 (SEQ_BUSY) into the RTL, model, bench and cases (commit 53f81ea), adds spare
 cells that the flow places in both levels (42 groups in the partition, 53
 in the top), gives the partition setup margin for changes in metal, keeps
 an antenna margin on every net of both levels, and gives the top's long
-nets repeaters before global routing (commit 7eb0fc1). The floorplans are
-release 1.1's. Release 1.3's build is commit 7eb0fc1; its release run
-(run record *Release 1.3 base*, section "The release run") is `make
-signoff` on a clean clone of that commit, brought forward before the top's
-sign-off to commit 36058a3, which adds only the top's recorded figures and
-its picture. The figures below are the release run's unless a row names
-another run. Runs band-13 and top-13c are the same flow built stage by
-stage in the working folder, where the top's path to sign-off was found.
+nets repeaters before global routing (commit 7eb0fc1, run record *Release
+1.3 base*). Release 1.3.1 (commit 890b955, run record *Release 1.3.1*)
+is the same RTL, partition flow and floorplans with the top's flow
+repairing setup to 2.25 ns and hold to 0.09 ns in its last rounds, a diode
+beside every top gate that a partition output drives, the `reg_clk`
+spare group level with the register port's pins, and a hand-off SDC for
+each mode and corner. Its release run is `make signoff` on a clean clone
+of that commit, whose build had been started at commit 5f41c62 and
+brought forward, before the top's flow, to commit 890b955, which changes
+only the top's configuration, the last hold stage, the hand-off views and
+the own checks (run record, section "The release run"). The figures
+below are the release run's unless a row names another run.
 
 Release 1.2 is commit c753087 (runs release-12-band, release-12-top and
 release-12-eco), an ECO of release 1.1's routed top, signed off with its
@@ -54,26 +58,28 @@ top within its die-area goal at 6,498,876 um2.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.098 ns, top +2.102 ns, at sign-off | release-13-band, release-13-top | met |
-| partition setup margin (release 1.3 target) | at least +0.050 ns | +0.098 ns (release 1.2: +0.005 ns), worst on an input port's budget (`err_data[2]`); the tap registers' cone at +0.261 ns in the flat run | release-13-band, flat timing | met |
-| top setup (release 1.3 target) | at least release 1.1's +2.144 ns | +2.102 ns, a bit of the register bridge's `negate` register across the strip to error former 3; run top-13c +2.066 ns | release-13-top, top-13c | open (see below) |
-| hold, every corner | 50 ps uncertainty; release 1.3: partition at least +0.050 ns, top at least release 1.1's +0.081 ns | partition +0.081 ns, top +0.080 (0.07997) ns, at sign-off in both modes | release-13-band, release-13-top | partition met; top open (release 1.1: +0.0809 ns) |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.098 ns, top +2.264 ns, at sign-off | release-131-band, release-131-top | met |
+| partition setup margin (release 1.3 target) | at least +0.050 ns | +0.098 ns (release 1.2: +0.005 ns), worst on an input port's budget (`err_data[2]`); the tap registers' cone at +0.261 ns in the flat run | release-131-band, flat timing | met |
+| top setup (release 1.3 target) | at least release 1.1's +2.144 ns | +2.264 ns, a bit of the register bridge's `negate` register across the strip to error former 1 (release 1.3: +2.102 ns) | release-131-top | met |
+| hold, every corner | 50 ps uncertainty; release 1.3: partition at least +0.050 ns, top at least release 1.1's +0.081 ns | partition +0.081 ns, top +0.0818 ns (at a memory input, `u_accum.u_ram_a` `A_DIN[23]`), at sign-off in both modes | release-131-band, release-131-top | met (release 1.1: +0.0809 ns) |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on the merged RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition 0.044%, top 0.082%, at sign-off | release-13-band, release-13-top | met |
-| power | none given | partition 17.91 mW, top 94.93 mW with its partitions and memories, in the workload | release-13-band, release-13-top | recorded |
-| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-13-band, release-13-top | met |
-| utilization | 52% start | partition 0.682 of the free core; top 0.482 | check-levels in the release run | top open (see pending) |
+| static IR drop | 1.5% per level | partition 0.044%, top 0.081%, at sign-off | release-131-band, release-131-top | met |
+| power | none given | partition 17.91 mW, top 95.64 mW with its partitions and memories, in the workload | release-131-band, release-131-top | recorded |
+| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-131-band, release-131-top | met |
+| utilization | 52% start | partition 0.682 of the free core; top 0.488 | check-levels in the release run | top open (see pending) |
 | channels between partitions | 30 um at most | 12.96 um, three channels | check-levels | met |
 | top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels | met within 10% |
-| cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,387 per partition and 30,458 top, spares and repeaters included; synthesized 26,944 and 23,999 | release-13-band, release-13-top | over the estimate (see the plan), under the ceilings |
-| spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um | 42 groups, farthest logic cell 125.2 um; top 53 groups, farthest 143.8 um | check-spares in the release run | met |
-| antennas, stricter reading (a probe) | no gate over 200 | partition 0 gates over 200 (band-13); top 53 gates over 200, up to 675.32, all driven by partition outputs (top-13c) | strict-antenna on band-13 and top-13c | top open (see below) |
+| cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,387 per partition and 31,134 top, spares, repeaters and diodes included; synthesized 26,944 and 23,999 | release-131-band, release-131-top | over the estimate (see the plan), under the ceilings |
+| spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um, flops on the reset of the logic around them | 42 groups in the partition, 53 in the top; the stricter reading of the spares' resets and of the `reg_clk` group's place was still running in the release run when this row was written | check-spares in the release run | see below |
+| antennas, stricter reading (a probe) | no gate over 200 | partition 0 gates over 200 (band-13, the same partition); top 0 gates over 200, no gate flagged at all (release 1.3's flow: 53, up to 675.32) | strict-antenna on band-13 and release-131-top | met |
 | sky130 against routed IHP streams | zero mismatches | 97,600 samples over 33,888 cycles, 0 mismatches, on the release run's routed netlists against the sky130 netlists of the merged RTL | workload-compare in the release run | met |
-| functional tests | bench passes | 16 of 16 items on the merged RTL; gate-level runs on the synthesized and routed netlists | release-13-band, release-13-top | met |
-| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches; partition 100% and 100% | coverage run on the merged RTL, release-13-band | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-13-band, release-13-top | met |
+| functional tests | bench passes | 16 of 16 items on the merged RTL; gate-level runs on the synthesized and routed netlists | release-131-band, release-131-top | met |
+| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches; partition 100% and 100% | coverage run on the merged RTL, release-131-band, release-131-top | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-131-band, release-131-top | met |
 
+Release 1.3's figures (runs release-13-band and release-13-top): partition
+the same; top +2.102 ns and +0.0800 ns, 94.93 mW, 30,458 placed cells.
 Release 1.2's figures (runs release-12-band and release-12-eco): partition
 +0.005 ns and +0.083 ns, 16.40 mW, 26,701 placed cells; ECO top +2.154 ns
 and +0.082 ns, 87.03 mW, 28,908 placed cells. Release 1.1's top (run
@@ -83,16 +89,27 @@ release-11b-top): +2.144 ns, +0.081 ns, 87.02 mW, 28,875 placed cells.
 
 Closed:
 
-- release 1.3 (build commit 7eb0fc1): `make signoff` on a clean clone
-  (runs release-13-band and release-13-top, 268 min 54 s) built both
-  levels to GDS, signed both off (`SIGNOFF PASS`: the partition with
-  30 checks; the top with 30 once its figures were recorded on the same
-  database, and 31 with the release bars; the partition 30 with them), ran the
-  top's DRC with the kit's extra rules (`PASS` in 89 min 29 s on four
-  threads) and the own checks: 22 of 26 steps passed, and the four that
-  failed are the top's first sign-off (its record only, see the run
-  record), the top's utilization (pending), and the partition's hand-off
-  views with their bad inputs (below);
+- release 1.3.1 (commit 890b955): `make signoff` on a clean clone (runs
+  release-131-band and release-131-top) built both levels
+  to GDS, signed both off (`SIGNOFF PASS`: the partition with 30 checks,
+  its record compared; the top with 30 once its figures were recorded on
+  the same database) and the release bars on both (`make release-verdicts`: partition 30 checks, top 31, in 25 min 34 s), ran the
+  top's DRC with the kit's extra rules (`PASS` in 80 min 54 s on four threads) and the own checks:
+  every step up to the stream comparison passed but the top's first
+  sign-off (its record) and the top's utilization (pending); the hand-off
+  and spare steps were still running when this was written;
+- the top's setup and hold against release 1.1's, a target of release
+  1.3: +2.264 ns and +0.0818 ns against +2.144 ns and +0.0809 ns, from the
+  first ECO round repairing setup to 2.25 ns and the last hold stage to
+  0.09 ns (release 1.3: +2.102 ns and +0.0800 ns);
+- the hand-off SDC, written for each mode and corner with that corner
+  alone loaded, gives sign-off's setup and hold to the picosecond at both
+  levels (run handoff-13 on release 1.3's databases, 46 and 48 items, and
+  all 18 faults caught); release 1.3's single SDC read the
+  partition's slow setup 8.3 ps from sign-off's;
+- release 1.3 (commit 7eb0fc1, runs release-13-band and release-13-top),
+  signed off on both levels with the release bars, its record and
+  hand-off views failing as its run record says;
 - the partition's margin (release 1.3 target +0.050 ns): +0.098 ns
   in the release run and +0.126 ns in run band-13 (release 1.2:
   +0.005 ns), from timing-driven placement and a 0.3 ns repair margin;
@@ -115,6 +132,11 @@ Closed:
   design specification (*Spare cells*) and each group is listed in the
   integration notes, with how a metal-only change uses them and the cones
   that take base-layer changes only;
+- the top's stricter antenna reading (a probe): no gate over 200 on the
+  release's GDS (run release-131-top, 22 min 30 s on four threads), where
+  release 1.3's flow left 53 (run top-13c), all inputs on nets that a
+  partition output drives; the flow now puts a diode beside each such gate
+  before global routing (572), and finding SR-2 is closed;
 - both levels' antenna stages give a diode to every gate pin over 0.9 of
   its limit, with a memory's or the partition's own metal behind a pin
   added; the top reads the partition's LEF with its pins' antenna values,
@@ -133,7 +155,7 @@ Closed:
   same cycle, tested on the register bridge alone (`make sweep-done`, in
   CI), which a copy with the clear ahead of the set fails on exactly its
   two same-cycle checks (`make sweep-done-bad`);
-- review findings SR-1 and SR-3 to SR-9 of release 1.3 (design review);
+- review findings SR-1 to SR-9 of release 1.3 (design review), SR-2 with release 1.3.1;
 - CI on a clean clone with an empty HOME: 18 of 18 steps in 13 min 18 s on
   commit 295930b, whose flow and sources are release 1.3's, and in
   14 min 24 s on commit cc39285, the tip's flow (later commits change
@@ -151,40 +173,11 @@ Closed:
 
 Open:
 
-- the top's setup against release 1.1's +2.144 ns, a target of release
-  1.3: +2.102 ns in the release run and +2.066 ns in run top-13c, on a
-  bit of the register bridge's `negate` register that crosses the strip
-  to an error former through four repeaters (top-13c: 158 fF of wire on
-  the register's own output); the flow repairs setup only to its margin
-  (0.15 ns in the first ECO round). Hold is +0.0800 ns against release
-  1.1's +0.0809 ns, at the last hold stage's margin of 0.08 ns. Runs
-  top-13d and top-13d2, from run top-13c's detailed route with the first ECO round repairing setup to
-  2.25 ns and the last hold stage's margin at 0.09 ns, read +2.251 ns and
-  +0.087 ns in three of sign-off's checks (slack, electrical, antenna).
-  The top's configuration takes both settings after the release, so the
-  tree's tip builds the top with them; no clean build with them has been
-  signed off yet;
-- the top's stricter antenna reading (a probe): 53 gates over 200, up to
-  675.32, all inputs on nets that a partition output drives; that output
-  joins the top's net only on Metal4, so the gate has no diffusion on the
-  layers below; the flow's and sign-off's antenna checks count the
-  partition's output diffusion and pass them.
-  Releases 1.1 and 1.2 put a diode beside each such gate before routing;
-  release 1.3 dropped it with the blind diodes at the partition's inputs
-  (finding SR-2 stays open). A trial with those diodes (run top-13e, 568 of
-  them, from run top-13c's tree) read two gates over 200 (587.50 and
-  223.29), and the top's pre-route step takes them after the release; no
-  clean build with them has been signed off yet;
-- the partition's hand-off views (`make handoff`) in the release run:
-  read alone in OpenSTA, its netlist, SPEF and hand-off SDC give setup
-  +0.1065 ns at the slow corner where sign-off reads +0.0982 ns, 8.3 ps
-  apart against the check's 5 ps; the hand-off SDC takes one port
-  reference register over all three corners where sign-off takes one a
-  corner, and the worst path is on an input port's budget (`err_data[2]`).
-  Every other item passed (36 of 38), and on run band-13 all 38 did.
-  `make handoff-bad` could not run its faults, since it starts from those
-  views;
-- top utilization 0.482 (release 1.2: 0.446) against the starting
+- the spare check's stricter reading on the release's top: at placement
+  it failed one spare flop (g36, on band 2's reset where six of its eight
+  nearest flops take band 1's), since the release's flow votes a spare's
+  reset by net; the tip votes by source (commit d8d1dfc), unsigned;
+- top utilization 0.488 (release 1.2: 0.446) against the starting
   figure of 0.52, which the south strip's routing height sets (pending
   list);
 - the memory pin-access count fails on an obstruction put into a memory's
@@ -232,10 +225,10 @@ The project needs the machine's `signoff` command (sign-off), OpenROAD with
 ORFS, Yosys, Verilator, Icarus, KLayout and the IHP SG13G2 and sky130 kits at
 `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-Release 1.3 is built by its release commit, 7eb0fc1. The tree after it
-carries changes of the top's flow that no clean build has signed off yet
-(see the open items), so `make signoff` at the tip builds release 1.3
-with them. Earlier releases are built from their release commits:
+Release 1.3.1 is built by its release commit, 890b955. The tree after it
+votes the spare flops' resets by source (commit d8d1dfc), which no clean
+build has signed off yet, so `make signoff` at the tip builds release
+1.3.1 with it. Earlier releases are built from their release commits:
 
 | release | commit | release runs |
 | --- | --- | --- |
@@ -243,10 +236,11 @@ with them. Earlier releases are built from their release commits:
 | 1.1 | 0b0b9ad | release-11b-band, release-11b-top (the first release runs, release-11-band and release-11-top, were made on 617c831) |
 | 1.2 | c753087 | release-12-band, release-12-top, release-12-eco |
 | 1.3 | 7eb0fc1 | release-13-band, release-13-top |
+| 1.3.1 | 890b955 | release-131-band, release-131-top |
 
-Those commits still build, but none of them passes the lock comparison now
-that the lock holds the merged bench, so their sign-off stands as recorded
-in their release runs and is not run again.
+Releases 1.0 to 1.2 still build, but none of them passes the lock
+comparison now that the lock holds the merged bench, so their sign-off
+stands as recorded in their release runs and is not run again.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test and the case check, `signoff run --only lock,design,bench`, coverage
@@ -293,5 +287,5 @@ other item must pass.
 - `doc/verification.rst`: testbench runs, the case format and coverage
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/integration.rst`: notes for chip integration and the sky130 reference
-- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`, *Release 1.1* `runs/release-1.1.rst`, *Release 1.2 ECO* `runs/eco-1.2.rst`, *Release 1.3 base* `runs/release-1.3.rst`)
+- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`, *Release 1.1* `runs/release-1.1.rst`, *Release 1.2 ECO* `runs/eco-1.2.rst`, *Release 1.3 base* `runs/release-1.3.rst`, *Release 1.3.1* `runs/release-1.3.1.rst`)
 - `eco/`: the ECO scripts, and release 1.2's patches and design file in `eco/release-1.2`
