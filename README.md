@@ -12,16 +12,17 @@ synthesized reference.
 
 ![irc_band routed](runs/irc_band_final_1.3.png)
 
-The routed `irc_band` of release 1.3 (run band-13): the delay-line memory in
+The routed `irc_band` of release 1.3 (run band-13, the same floorplan and flow as release 1.3.1's): the delay-line memory in
 the north-west, the two turned bank memories in the south corners, the
 logic between them and in the strip, and the 42 spare groups in red. The
 top keeps release 1.1's floorplan (run record *Release 1.1*).
 
-![irc_top routed](runs/irc_top_final_1.3.png)
+![irc_top routed](runs/irc_top_final_1.3.1.png)
 
-The routed `irc_top` of run top-13c: the four partitions in a row, the
-two turned accumulator memories in the west column, the south strip with
-the top's logic, and its 53 spare groups in red.
+The routed `irc_top` of release 1.3.1 (run release-131-top): the four
+partitions in a row, the two turned accumulator memories in the west
+column, the south strip with the top's logic, and its 53 spare groups in
+red.
 
 **Status: release 1.3.1 (commit 890b955) is signed off on both levels in its release run (`make signoff` on a clean clone, runs release-131-band and release-131-top), with the top's setup and hold at least release 1.1's (+2.264 ns and +0.0818 ns against +2.144 ns and +0.0809 ns). The top's first sign-off in the run failed only its record check (excepted endpoints 7,142 against 7,138 recorded from release 1.3); it was signed off again on the same database with `--record`. Open: the top's utilization (pending) and the items below.**
 
