@@ -845,8 +845,10 @@ TopMetal2 spacing           pass
 loop latency                11 cycles
 stream comparison           97,600 samples over 33,888 cycles, 0 mismatches;
                             bad input caught
-hand-off views              running when this table was written
-spare cells                 running when this table was written
+hand-off views              46 and 48 items, sign-off's slack to the
+                            picosecond; 18 faults and the top's two caught
+spare cells                 343 of 343 and 431 of 432 items (g36's reset,
+                            see the run record); faults caught in both levels
 stricter antenna reading    0 gates flagged on either level's GDS (a probe,
                             run after the release run on its databases)
 =========================== ==================================================

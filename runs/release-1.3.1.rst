@@ -141,11 +141,41 @@ memory input that the hold stage leaves::
     setup/func/slow_1p08V_125C 2.264 ns (at least 0), u_reg_bridge.negate[1]$_DFFE_PN0P_/Q to u_error_former1/w0_i[16]$_DFF_PN0_/D
     hold/func/fast_1p32V_m40C 0.081828 ns (at least 0), u_accum.ram_wdata[23]$_DFF_PN0_/Q to u_accum.u_ram_a.u_macro/A_DIN[23]
 
-The own checks in the run passed up to the stream comparison (flat timing
-+0.261 ns and +0.118 ns at the slow corner, +0.081 ns hold at the fast
-one, 97,600 samples with 0 mismatches), with the top's utilization
-failing as pending (0.488); the hand-off and spare steps were still
-running when this section was written.
+``make signoff`` took 213 min 0 s and passed 24 of its 27 steps::
+
+    PASS route-band (1072 s)
+    PASS signoff-band (1385 s)
+    PASS route-top (4872 s)
+    FAIL signoff-top (1183 s)
+    FAIL  record       16 of 17 items passed, 0 s
+    PASS drc-extra-top (4854 s)
+    FAIL check-levels-top (2 s)
+    PASS handoff (434 s)
+    FAIL check-spares-top (5 s)
+    signoff: 24 passed, 3 failed
+
+(the other steps, all passing, left out). The three failures are the top's
+first sign-off (its record, above), the top's utilization (0.488, in
+``signoff/pending``) and the top's spare check, 431 of 432 items::
+
+    FAIL g36/reset: spare_g36_flop_0/RESET_B on u_chn_pin2.rst_n, the source of only 2 of the 8 nearest clk flops, the last at 27.2 um (another source has 6; 6 on u_chn_pin1.rst_n, 2 on u_chn_pin2.rst_n)
+    PASS g00/port: reg_clk is 127.1 um from the group (limit 150 um), the nearest of the 81 reg_* pins reg_wdata[24] at 59.9 um
+
+The spare flop sits at the boundary between bands 1 and 2, and the
+release's flow still votes by the net at the pin (see the last section).
+The placed database of the same build had shown the same miss.
+
+The own checks' figures: scan shift through every chain of both levels
+(the top's longest 1,318 flops) with its faults caught; flat timing
++0.261 ns setup and +0.118 ns hold at the slow corner and +0.081 ns hold
+at the fast one, with its bad input caught; eight setup endpoints under
+0.4 ns in one cone (the tap registers' products, +0.261 ns); the
+four-state checks 24 of 24 and 10 of 10 items; loop latency 11 cycles;
+TopMetal2 spacing passed; the stream comparison 97,600 samples over 33,888
+cycles with 0 mismatches; the hand-off views 46 and 48 items, giving
+sign-off's slack to the picosecond (the top's slow setup +2.263968 ns),
+with all 18 faults and both partition faults of the top caught; the spare
+check's faults caught in both levels.
 
 Before and after
 ----------------

@@ -24,7 +24,7 @@ partitions in a row, the two turned accumulator memories in the west
 column, the south strip with the top's logic, and its 53 spare groups in
 red.
 
-**Status: release 1.3.1 (commit 890b955) is signed off on both levels in its release run (`make signoff` on a clean clone, runs release-131-band and release-131-top), with the top's setup and hold at least release 1.1's (+2.264 ns and +0.0818 ns against +2.144 ns and +0.0809 ns). The top's first sign-off in the run failed only its record check (excepted endpoints 7,142 against 7,138 recorded from release 1.3); it was signed off again on the same database with `--record`. Open: the top's utilization (pending) and the items below.**
+**Status: release 1.3.1 (commit 890b955) is signed off on both levels in its release run (`make signoff` on a clean clone, runs release-131-band and release-131-top), with the top's setup and hold at least release 1.1's (+2.264 ns and +0.0818 ns against +2.144 ns and +0.0809 ns). The release bars pass on both levels (30 and 31 checks). The top's first sign-off in the run failed only its record check (excepted endpoints 7,142 against 7,138 recorded from release 1.3); it was signed off again on the same database with `--record`. `make signoff` passed 24 of 27 steps. Open: the top's utilization (pending), one spare flop's reset in the top's stricter spare check, and the items below.**
 
 Release 1.3 merges release 1.2's STATUS bits 5 (SWEEP_DONE) and 6
 (SEQ_BUSY) into the RTL, model, bench and cases (commit 53f81ea), adds spare
@@ -72,7 +72,7 @@ top within its die-area goal at 6,498,876 um2.
 | channels between partitions | 30 um at most | 12.96 um, three channels | check-levels | met |
 | top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels | met within 10% |
 | cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,387 per partition and 31,134 top, spares, repeaters and diodes included; synthesized 26,944 and 23,999 | release-131-band, release-131-top | over the estimate (see the plan), under the ceilings |
-| spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um, flops on the reset of the logic around them | 42 groups in the partition, 53 in the top; the stricter reading of the spares' resets and of the `reg_clk` group's place was still running in the release run when this row was written | check-spares in the release run | see below |
+| spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um, flops on the reset of the logic around them | 42 groups, farthest logic cell within 150 um, 343 of 343 items; top 53 groups, farthest logic cell 143.6 um, every `reg_*` pin within 127.1 um of the `reg_clk` group, 431 of 432 items (g36's flop 0 on band 2's reset where six of its eight nearest flops take band 1's) | check-spares in the release run | partition met; top open (see below) |
 | antennas, stricter reading (a probe) | no gate over 200 | partition 0 gates over 200 (band-13, the same partition); top 0 gates over 200, no gate flagged at all (release 1.3's flow: 53, up to 675.32) | strict-antenna on band-13 and release-131-top | met |
 | sky130 against routed IHP streams | zero mismatches | 97,600 samples over 33,888 cycles, 0 mismatches, on the release run's routed netlists against the sky130 netlists of the merged RTL | workload-compare in the release run | met |
 | functional tests | bench passes | 16 of 16 items on the merged RTL; gate-level runs on the synthesized and routed netlists | release-131-band, release-131-top | met |
@@ -96,9 +96,9 @@ Closed:
   its record compared; the top with 30 once its figures were recorded on
   the same database) and the release bars on both (`make release-verdicts`: partition 30 checks, top 31, in 25 min 34 s), ran the
   top's DRC with the kit's extra rules (`PASS` in 80 min 54 s on four threads) and the own checks:
-  every step up to the stream comparison passed but the top's first
-  sign-off (its record) and the top's utilization (pending); the hand-off
-  and spare steps were still running when this was written;
+  24 of 27 steps passed in 213 min 0 s, and the three that failed are
+  the top's first sign-off (its record only), the top's utilization
+  (pending) and the top's spare check (one spare flop's reset, below);
 - the top's setup and hold against release 1.1's, a target of release
   1.3: +2.264 ns and +0.0818 ns against +2.144 ns and +0.0809 ns, from the
   first ECO round repairing setup to 2.25 ns and the last hold stage to
@@ -106,7 +106,8 @@ Closed:
 - the hand-off SDC, written for each mode and corner with that corner
   alone loaded, gives sign-off's setup and hold to the picosecond at both
   levels (run handoff-13 on release 1.3's databases, 46 and 48 items, and
-  all 18 faults caught); release 1.3's single SDC read the
+  all 18 faults caught; in the release run 46 and 48 items, the top's
+  slow setup +2.263968 ns in both, and all faults caught); release 1.3's single SDC read the
   partition's slow setup 8.3 ps from sign-off's;
 - release 1.3 (commit 7eb0fc1, runs release-13-band and release-13-top),
   signed off on both levels with the release bars, its record and
@@ -128,8 +129,9 @@ Closed:
 - spare cells inserted by the flow after synthesis in both levels (stage
   `2_6_spares`), fixed before global placement, with the flops on leaves of
   the ungated tree, the reset of the flops around them and a place in the
-  chains; `check-spares` passes on both routed levels (343 and 431 items)
-  and catches its ten faults; the grid and counts are derived in the
+  chains; `check-spares` reads each spare flop's reset against its eight
+  nearest flops and the `reg_clk` group against the register port's pins,
+  and catches its ten faults in the partition and two in the top; the grid and counts are derived in the
   design specification (*Spare cells*) and each group is listed in the
   integration notes, with how a metal-only change uses them and the cones
   that take base-layer changes only;
@@ -174,10 +176,13 @@ Closed:
 
 Open:
 
-- the spare check's stricter reading on the release's top: at placement
-  it failed one spare flop (g36, on band 2's reset where six of its eight
-  nearest flops take band 1's), since the release's flow votes a spare's
-  reset by net; the tip votes by source (commit d8d1dfc), unsigned;
+- the spare check's stricter reading on the release's top: 431 of 432
+  items; `spare_g36_flop_0` takes band 2's reset where six of its eight
+  nearest flops take band 1's, because the release's flow votes a spare's
+  reset by the net at the pin and band 1's flops sit on several branches
+  of its tree; the tip votes by source (commit d8d1dfc), and its placed
+  top passes all 432 items (run top-131-t1), but no clean build of it has
+  been signed off;
 - top utilization 0.488 (release 1.2: 0.446) against the starting
   figure of 0.52, which the south strip's routing height sets (pending
   list);
@@ -265,7 +270,7 @@ other item must pass.
 | `make place-band`, `make place-top` | each level through placement |
 | `make route-band`, `make route-top` | each level to GDS, through the ECO rounds |
 | `make abstract-band` | the partition's LEF and one Liberty per corner, each in its own session |
-| `make signoff` | both levels to GDS, the partition's sign-off beside the top's flow, the top's sign-off beside its DRC with the kit's extra rules (`make drc-extra-top`), then the own checks and the spare checks one at a time, at most about 14 threads at once (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s in release 1.2 with its ECO branch, 268 min 54 s in release 1.3) |
+| `make signoff` | both levels to GDS, the partition's sign-off beside the top's flow, the top's sign-off beside its DRC with the kit's extra rules (`make drc-extra-top`), then the own checks and the spare checks one at a time, at most about 14 threads at once (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s in release 1.2 with its ECO branch, 268 min 54 s in release 1.3, 213 min 0 s in release 1.3.1) |
 | `make release-verdicts` | the sign-off command with the release bars on both levels |
 | `make strict-antenna-band`, `make strict-antenna-top` | the stricter antenna reading of each level's GDS, a probe |
 | `make check-spares-band`, `make check-spares-top`, `make check-spares-bad`, `make check-spares-bad-top` | the spare check on each level's final DEF and netlist, and on faults put into the partition's and the top's |
