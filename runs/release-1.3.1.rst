@@ -82,9 +82,10 @@ The release run
 The release run is ``make signoff`` in a clean clone with an empty build
 folder. Its build was started at commit 5f41c62 (``make route-band
 abstract-band``, then ``make route-top``, eight threads), so that the
-partition's figures could be recorded before the top's sign-off; the
+partition's figures could be recorded before the top's sign-off. The
 commits brought into the clone while the partition was built changed no
-file that a stage of either level reads.
+file that a partition stage reads, and the top's configuration (the
+``reg_clk`` group's place) before the top's flow had started.
 
 The first top build stopped in its last hold stage. With the margin at
 0.09 ns, 29 endpoints lay under it, among them the output port

@@ -107,7 +107,8 @@ Closed:
   alone loaded, gives sign-off's setup and hold to the picosecond at both
   levels (run handoff-13 on release 1.3's databases, 46 and 48 items, and
   all 18 faults caught; in the release run 46 and 48 items, the top's
-  slow setup +2.263968 ns in both, and all faults caught); release 1.3's single SDC read the
+  slow setup +2.263968 ns from the views as from sign-off, and all faults
+  caught); release 1.3's single SDC read the
   partition's slow setup 8.3 ps from sign-off's;
 - release 1.3 (commit 7eb0fc1, runs release-13-band and release-13-top),
   signed off on both levels with the release bars, its record and
@@ -159,10 +160,10 @@ Closed:
   CI), which a copy with the clear ahead of the set fails on exactly its
   two same-cycle checks (`make sweep-done-bad`);
 - review findings SR-1 to SR-9 of release 1.3 (design review), SR-2 with release 1.3.1;
-- CI on a clean clone with an empty HOME: 18 of 18 steps in 13 min 18 s on
-  commit 295930b, whose flow and sources are release 1.3's, and in
-  14 min 24 s on commit cc39285, the tip's flow (later commits change
-  README only);
+- CI on a clean clone with an empty HOME: 20 of 20 steps in 11 min 11 s
+  on commit e4dbbd3, whose flow and checks are release 1.3.1's with the
+  tip's vote of spare resets (later commits change documents only), and
+  in 16 min on commit c1573bc;
 - release 1.2 (commit c753087, run record *Release 1.2 ECO*), release 1.1
   (commit 0b0b9ad, run record *Release 1.1*) and release 1.0 (commit
   79dd55a), each signed off on both levels with the release bars in its
