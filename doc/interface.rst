@@ -223,18 +223,28 @@ Reset rules
 ~~~~~~~~~~~
 
 ``rst_n`` resets the ``clk`` domain: all configuration, the sequencer, the
-init engine (which then runs again), the status bits, every pipeline and both
-ends' ``clk``-side handshake state. ``reg_rst_n`` resets the ``reg_clk``
-domain: ``reg_ack``, ``reg_rdata`` and the request side of the handshake. The
+init engine (which then runs again), the status bits, every pipeline and the
+``clk`` side of the handshake. ``reg_rst_n`` resets the ``reg_clk`` domain:
+``reg_ack``, ``reg_rdata`` and the ``reg_clk`` side of the handshake, its
+copy of the acknowledge included. Neither reset clears a register of the
+other domain. It reaches the other domain only as a handshake level that
+falls, and that level is taken at the other domain's clock edges. The
 address and data of the crossing are held in registers without reset and are
 qualified by the handshake levels only.
 
-- While ``rst_n`` is asserted no transfer completes: a request waits, and
-  ``reg_ack`` does not rise for it.
+- While ``rst_n`` is asserted no transfer is performed, and a waiting request
+  gets no ``reg_ack``.
+- An acknowledge that is already on its way to the ``reg_clk`` side when
+  ``rst_n`` asserts can still complete its transfer, with ``reg_ack`` rising
+  up to two ``reg_clk`` cycles after the assertion. That transfer was
+  performed before the reset, which the reset then undid, and it is not
+  performed again.
 - A transfer whose request was raised before or during a ``rst_n`` reset and
   not yet acknowledged is performed after the reset ends, on the reset
   registers. It may also have been performed before the reset, which the
-  reset then undid.
+  reset then undid. The ``clk`` side starts no transfer before the eleventh
+  ``clk`` edge after ``rst_n`` rises, so that a request dropped on an
+  acknowledge taken before the reset is seen low first.
 - A transfer that was already acknowledged is never performed again: the
   ``reg_clk`` side drops its internal request when the acknowledge arrives,
   and ``reg_ack`` stays high until ``reg_req`` falls, whatever ``rst_n`` does.

@@ -370,9 +370,12 @@ across bands (the error formers, the power link, the sequencer and the
 configuration bus) all start in the same cycle. Counting the ``clk`` edges
 after ``rst_n`` rises, the synchronizer's output rises at the second, the
 stages at the third, and the fourth is the first edge at which the domain's
-registers load. The acknowledge synchronizer of the register port, in the
-``reg_clk`` domain, is cleared by the synchronizer's output itself, because
-only its assertion matters there.
+registers load. The register port's acknowledge synchronizer is in the
+``reg_clk`` domain and is cleared by that domain's reset alone. A ``clk``
+reset reaches it only as the falling acknowledge at its first stage, and the
+register bridge starts no transfer until seven cycles after its release, by
+when the ``reg_clk`` side has dropped a request whose acknowledge it took
+just before the reset (interface specification, reset rules).
 
 Minimum reset lengths are 4 cycles of the domain's own clock for both
 ``rst_n`` and ``reg_rst_n``. Both assert every register of their domain at

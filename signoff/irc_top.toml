@@ -104,12 +104,6 @@ to = ["u_reg_reset.u_sync.stage1", "u_reg_reset.u_sync.stage2"]
 modes = ["func"]
 reason = "reg_rst_n asserts asynchronously and is released through the reg_clk domain's two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_reset.u_sync.stage2"]
-modes = ["func"]
-reason = "the clk domain's reset also clears the handshake state at the reg_clk end, the acknowledge synchronizer included (Interface, Reset rules: both ends' clk-side handshake state)"
-
 # EXTRA RUNS
 # The design file already lists the twelve bench runs that sign-off allows,
 # so later cases run here. Sign-off takes them into coverage and mutants

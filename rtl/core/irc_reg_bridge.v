@@ -88,13 +88,30 @@ module irc_reg_bridge (
     .q     (request_seen)
   );
 
+  // SETTLING AFTER RESET
+  // An acknowledge that the reg_clk side took just before a reset still
+  // drops its request up to two reg_clk periods (80 ns) after rst_n
+  // asserts, and a 4-cycle reset can be over before that. No transfer
+  // starts in the first seven cycles after the release, so that request is
+  // seen low first and the transfer is not performed again.
+  reg  [2:0]   settle;
+  wire         settled = (settle == 3'd7);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 3'd0;
+    end else if (!settled) begin
+      settle <= settle + 3'd1;
+    end
+  end
+
   // CAPTURE
   // The request fields are taken once, when the synchronized request is
   // first seen, because the reg_clk side may reload its holding registers
   // for a new transfer while an abandoned one is still being finished here.
   // The state is back in IDLE while the answer is on its way, so that cycle
   // is kept out as well.
-  assign start = (state == IDLE) && !answer && !acknowledge && request_seen;
+  assign start = (state == IDLE) && !answer && !acknowledge && request_seen && settled;
   assign executing = (state == EXECUTE);
 
   irc_clock_gate u_capture_gate (

@@ -1,8 +1,7 @@
 // Register port on the reg_clk side.
 module irc_reg_port (
   input             reg_clk,
-  input             rst_n,
-  input             clk_rst_n,    // synchronized clk reset
+  input             rst_n,        // synchronized reg_clk reset
   input             scan_en,
   input             reg_req,
   input             reg_we,
@@ -25,17 +24,14 @@ module irc_reg_port (
   wire rdata_clk;
 
   // ACKNOWLEDGE SYNCHRONIZER
-  // The clk reset clears this copy of the acknowledge as well. An acknowledge
-  // still in flight when rst_n asserts is then lost, the request stays up,
-  // and the transfer is performed again after the reset instead of being
-  // acknowledged for a write that the reset has undone.
-  wire ack_sync_rst_n = rst_n && clk_rst_n;
-
+  // Only the reg_clk reset clears it. A clk reset reaches this side as the
+  // clk side's cleared acknowledge, through the first stage alone, so every
+  // reg_clk register and clock-gate enable sees it at a reg_clk edge.
   irc_sync #(
     .RESET_VALUE (1'b0)
   ) u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (ack_sync_rst_n),
+    .rst_n (rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );

@@ -110,8 +110,7 @@ module irc_top (
   // RELEASE STAGES
   // Each stage re-times the synchronized reset beside its own loads, so that
   // no recovery path spans the strip, and all of them release at the same
-  // edge. The register port's acknowledge synchronizer stays on the
-  // synchronizer's output, because only its assertion matters there.
+  // edge.
   irc_reset_release u_release0 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
@@ -598,7 +597,6 @@ module irc_top (
   irc_reg_port u_reg_port (
     .reg_clk     (reg_clk),
     .rst_n       (reg_clk_rst_n),
-    .clk_rst_n   (clk_rst_n),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
