@@ -606,3 +606,79 @@ stays a probe that is recorded, because antennas are judged by sign-off.
 Once the testbench lock holds the merged bench, the commits of releases 1.0
 to 1.2 still build but no longer pass the lock comparison, so their
 sign-off stands as recorded in their release runs and is not run again.
+
+Release 1.4 findings
+--------------------
+
+Finding RP-1 is the reset-domain crossing that release 1.4 mends in the
+register port. Findings RP-2 to RP-4 came from one reading of the mended
+reset rules against the requirements and the plan alone, with both clocks'
+phases, every reset time and length at or above the minimum, and requests
+in the first allowed cycles worked through edge by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 18 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - RP-1
+     - medium
+     - The acknowledge synchronizer of the register port was cleared by the
+       ``clk`` domain's synchronized reset, which asserts as soon as
+       ``rst_n`` falls. Its output then fell anywhere in a ``reg_clk``
+       period and reached ``request``, ``reg_ack`` and the enables of the
+       read-data and holding-register clock gates after different delays.
+       A ``rst_n`` inside the window of the arrive edge could leave
+       ``reg_ack`` high with the request still up, so the acknowledged
+       write was performed again after the reset, and one inside the window
+       after a re-raised request could start a stale transfer.
+     - The synchronizer is cleared by the ``reg_clk`` reset alone, and a
+       ``clk`` reset reaches it as the falling acknowledge at its first
+       stage. The bridge starts no transfer before the eleventh ``clk``
+       edge after ``rst_n`` rises, so that a request dropped on an
+       acknowledge taken just before the reset is seen low first.
+     - timed reset test of the register crossing on the gate netlist with
+       its bad inputs
+     - open
+   * - RP-2
+     - low
+     - The rules said both that no ``reg_ack`` rises while ``rst_n`` is
+       asserted and that an acknowledge on its way may still complete its
+       transfer, and they called such a transfer both not yet acknowledged
+       (so performed after the reset) and not performed again.
+     - The rules give the bound in ``reg_clk`` edges (the third edge after
+       the assertion) and call a transfer unacknowledged only when it has
+       no ``reg_ack`` by then.
+     - testbench reset runs; timed reset test
+     - open
+   * - RP-3
+     - low
+     - With ``reg_clk`` stopped after the first stage had taken the
+       acknowledge, a 4-cycle ``rst_n`` ends before the request falls, and
+       the bridge performs the acknowledged write again. The plan said
+       that neither reset needs the other clock to run.
+     - The rules state that both clocks run through a reset and for three
+       ``reg_clk`` cycles after ``rst_n`` asserts, and the plan derives the
+       hold-off's margin (one ``reg_clk`` period at 25 MHz).
+     - none: a stopped clock is outside the stated operation
+     - closed (interface specification, reset rules)
+   * - RP-4
+     - low
+     - Read without the design, a ``reg_rst_n`` during a transfer that
+       waits for a memory looked able to give the next request the old
+       transfer's acknowledge and data.
+     - No fault in the design: the bridge takes the address and data once,
+       when it starts a transfer, and raises no acknowledge for one whose
+       request fell. The rules now say so.
+     - testbench ``reg_rst_n`` runs in each cycle of a transfer
+     - closed (interface specification, reset rules)
+
+Points of the reading that concern the rest of the interface (edge counts
+after an asynchronous release, the reset value of ``reg_rdata``, what counts
+as a transfer in flight, a maximum transfer time, commands refused during
+the init pass) were not taken in this release.

@@ -232,34 +232,40 @@ falls, and that level is taken at the other domain's clock edges. The
 address and data of the crossing are held in registers without reset and are
 qualified by the handshake levels only.
 
-- While ``rst_n`` is asserted no transfer is performed, and a waiting request
-  gets no ``reg_ack``.
-- An acknowledge that is already on its way to the ``reg_clk`` side when
-  ``rst_n`` asserts can still complete its transfer, with ``reg_ack`` rising
-  up to two ``reg_clk`` cycles after the assertion. That transfer was
-  performed before the reset, which the reset then undid, and it is not
-  performed again.
-- A transfer whose request was raised before or during a ``rst_n`` reset and
-  not yet acknowledged is performed after the reset ends, on the reset
-  registers. It may also have been performed before the reset, which the
-  reset then undid. The ``clk`` side starts no transfer before the eleventh
-  ``clk`` edge after ``rst_n`` rises, so that a request dropped on an
-  acknowledge taken before the reset is seen low first.
+- While ``rst_n`` is asserted the ``clk`` side performs no transfer and
+  raises no acknowledge. ``reg_ack`` can still rise for an acknowledge that
+  the ``clk`` side raised before the assertion, as the next rule states, and
+  for no other request.
+- An acknowledge raised before ``rst_n`` asserts can still complete its
+  transfer, with ``reg_ack`` rising at the latest at the third ``reg_clk``
+  edge after the assertion. That transfer was performed before the reset,
+  which the reset then undid, and it is not performed again.
+- A transfer that has no ``reg_ack`` by then is performed after the reset
+  ends, on the reset registers, whether its request was raised before or
+  during the reset. It may also have been performed before the reset, which
+  the reset then undid. The ``clk`` side starts no transfer before the
+  eleventh ``clk`` edge after ``rst_n`` rises, so that a request dropped on
+  an acknowledge taken before the reset is seen low first.
 - A transfer that was already acknowledged is never performed again: the
   ``reg_clk`` side drops its internal request when the acknowledge arrives,
   and ``reg_ack`` stays high until ``reg_req`` falls, whatever ``rst_n`` does.
 - While ``reg_rst_n`` is asserted ``reg_ack`` is low and no request is taken.
   A transfer in flight is abandoned, and whether it was performed is unknown
-  to the host. ``reg_req`` must be low when ``reg_rst_n`` is released. A
-  request held high across the release is taken as a new transfer once the
-  ``clk`` side has finished the old one.
+  to the host. The ``clk`` side finishes an abandoned transfer without an
+  acknowledge and takes the address and data of the next transfer only when
+  it starts that transfer. ``reg_req`` must be low when ``reg_rst_n`` is
+  released. A request held high across the release is taken as a new
+  transfer once the ``clk`` side has finished the old one.
 - A ``rst_n`` reset clears every ADAPT bit, so adaptation stays off until the
   host has set NEGATE and ADAPT again.
 - SWEEP_DONE and SEQ_BUSY are in the ``clk`` domain. ``rst_n`` sets both to 0
   and drops any segment-end update in flight, and the init pass then zeroes
   every entry. ``reg_rst_n`` alone changes neither bit.
 - Minimum lengths: 4 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles for
-  ``reg_rst_n``. The resets may be asserted and released in any order.
+  ``reg_rst_n``. The resets may be asserted and released in any order. Both
+  clocks run at their stated rates while either reset is asserted and for
+  three ``reg_clk`` cycles after ``rst_n`` asserts, since the bounds above
+  count their edges.
 - A request may be raised in the first ``reg_clk`` cycle after ``reg_rst_n``
   is released. Samples may arrive in the first ``clk`` cycle after ``rst_n``
   is released. Samples at the first three ``clk`` edges after ``rst_n``

@@ -372,15 +372,21 @@ after ``rst_n`` rises, the synchronizer's output rises at the second, the
 stages at the third, and the fourth is the first edge at which the domain's
 registers load. The register port's acknowledge synchronizer is in the
 ``reg_clk`` domain and is cleared by that domain's reset alone. A ``clk``
-reset reaches it only as the falling acknowledge at its first stage, and the
-register bridge starts no transfer until seven cycles after its release, by
-when the ``reg_clk`` side has dropped a request whose acknowledge it took
-just before the reset (interface specification, reset rules).
+reset reaches it only as the falling acknowledge at its first stage. Such an
+acknowledge, taken at the latest at the first ``reg_clk`` edge after the
+assertion, drops its request two edges later, 80 ns after the assertion at
+25 MHz. With a 4-cycle ``rst_n``, the request synchronizer of the register
+bridge takes its first sample after the reset 70 ns after the assertion, so
+the bridge counts seven cycles after its release before it starts a
+transfer. Its first sample that can start one is then taken at least
+120 ns after the assertion, one ``reg_clk`` period after the latest drop.
 
 Minimum reset lengths are 4 cycles of the domain's own clock for both
 ``rst_n`` and ``reg_rst_n``. Both assert every register of their domain at
-once, and the handshake is built so that neither reset needs the other
-clock to run (interface specification, reset rules). The release stages do not
+once. Each reset clears its own domain without the other clock, but the
+handshake's bounds after a ``rst_n`` assertion count ``reg_clk`` edges, so
+both clocks must run through a reset (interface specification, reset
+rules). The release stages do not
 lengthen the minimum, because the synchronizer's output clears them
 asynchronously and the release then takes three edges whatever the length of
 the pulse.
