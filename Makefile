@@ -147,7 +147,7 @@ early-top: synth-top
 # counts them. The spare check's bad input reads the placed partition.
 CI_STEPS = model-test check-cases bench coverage mutants loop-latency loop-latency-bad sweep-done sweep-done-bad early-band \
   check-spares-cases ci-check-spares-bad check-floorplan-band check-floorplan-bad early-top ci-floorplan-top \
-  reset-xprop reset-xprop-bad check-levels-bad check-topmetal2-bad
+  reset-xprop reset-xprop-bad reg-crossing reg-crossing-bad check-levels-bad check-topmetal2-bad
 
 .PHONY: ci-check-spares-bad
 ci-check-spares-bad:
@@ -203,6 +203,20 @@ sweep-done-bad:
 	test $$(grep -c "^FAIL set and clear in the same cycle" build/sweep_done/bad.txt) -eq 2
 	grep -q "^FAIL sweep_done: 2 of 8 checks failed" build/sweep_done/bad.txt
 	@echo "sweep_done failed on the bridge in which the clear wins"
+
+# TIMED RESET OF THE REGISTER CROSSING
+# The crossing's units are synthesized alone to IHP cells and simulated with
+# a setup and hold window at every flop and clock gate, with rst_n stepped
+# through the windows of the reg_clk edges of two transfers.
+REG_CROSSING_THREADS ?= 4
+.PHONY: reg-crossing reg-crossing-bad
+reg-crossing:
+	python3 scripts/reg_crossing.py --threads $(REG_CROSSING_THREADS)
+
+# The port before the mend (acknowledge synchronizer also cleared by the clk
+# reset) and the bridge without its hold-off after reset must both fail.
+reg-crossing-bad:
+	python3 scripts/reg_crossing.py --bad --threads $(REG_CROSSING_THREADS)
 
 # FOUR-STATE RESET
 .PHONY: reset-xprop reset-xprop-bad
@@ -364,7 +378,7 @@ flat-timing-fast:
 
 SIGNOFF_STEPS = check-levels-band check-levels-top check-topmetal2 \
   scan-shift-band scan-shift-top scan-shift-bad flat-timing margin-cones flat-timing-fast flat-timing-bad \
-  reset-xprop reset-xprop-routed reset-xprop-routed-bad loop-latency workload-compare workload-compare-bad \
+  reset-xprop reset-xprop-routed reset-xprop-routed-bad reg-crossing reg-crossing-bad loop-latency workload-compare workload-compare-bad \
   handoff handoff-bad check-spares-band check-spares-top check-spares-bad check-spares-bad-top
 
 # run_step NAME [TARGETS] makes TARGETS, or NAME alone, with its log in

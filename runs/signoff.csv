@@ -15,19 +15,19 @@ irc_band,timed_endpoints,10430
 irc_band,wire_length_um,1.38521e+06
 irc_top,bench_cycles,12076
 irc_top,bench_throughput_mbps,12800
-irc_top,cell_area_um2,544266
+irc_top,cell_area_um2,542823
 irc_top,core_area_um2,6.37267e+06
 irc_top,die_area_um2,6.49888e+06
 irc_top,excepted_endpoints,7142
 irc_top,exceptions,10
-irc_top,hold_slack_ns,0.081828
+irc_top,hold_slack_ns,0.090174
 irc_top,max_delays_ns,10
 irc_top,period_ns,10
-irc_top,power_mw,95.6439
-irc_top,setup_slack_ns,2.26397
-irc_top,synth_cells,23999
-irc_top,timed_endpoints,22898
-irc_top,wire_length_um,2.22368e+06
+irc_top,power_mw,95.3082
+irc_top,setup_slack_ns,2.32944
+irc_top,synth_cells,23998
+irc_top,timed_endpoints,22915
+irc_top,wire_length_um,2.22572e+06
 irc_top_eco,bench_cycles,12076
 irc_top_eco,bench_throughput_mbps,12800
 irc_top_eco,cell_area_um2,497481
