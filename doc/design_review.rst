@@ -644,7 +644,9 @@ in the first allowed cycles worked through edge by edge.
        acknowledge taken just before the reset is seen low first.
      - timed reset test of the register crossing on the gate netlist with
        its bad inputs
-     - open
+     - closed (``make reg-crossing`` 152 of 152 trials on commit ef06cae;
+       the port before the mend failed 8 and the bridge without its
+       hold-off 6)
    * - RP-2
      - low
      - The rules said both that no ``reg_ack`` rises while ``rst_n`` is
@@ -655,7 +657,8 @@ in the first allowed cycles worked through edge by edge.
        the assertion) and call a transfer unacknowledged only when it has
        no ``reg_ack`` by then.
      - testbench reset runs; timed reset test
-     - open
+     - closed (bench 16 of 16 and ``make reg-crossing`` 152 of 152 on the
+       mended RTL)
    * - RP-3
      - low
      - With ``reg_clk`` stopped after the first stage had taken the

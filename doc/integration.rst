@@ -45,10 +45,14 @@ Both are active low, assert asynchronously and are released through a
 two-flop synchronizer inside the block. The ``clk`` reset then passes one
 release stage beside each partition, so the block's ``clk`` logic leaves
 reset at the third ``clk`` edge after ``rst_n`` rises. They may be asserted and released in
-any order, and neither needs the other clock to run. ``reg_req`` must be low
-when ``reg_rst_n`` is released.
+any order. Both clocks must run while either reset is asserted and for
+three ``reg_clk`` cycles after ``rst_n`` asserts, since the register
+handshake's bounds count their edges. ``reg_req`` must be low when
+``reg_rst_n`` is released.
 
-While ``rst_n`` is asserted, ``det_valid`` is low and register requests wait.
+While ``rst_n`` is asserted, ``det_valid`` is low and register requests wait,
+except that an acknowledge already on its way can still complete its
+transfer, whose write the reset has then undone.
 While ``reg_rst_n`` is asserted, ``reg_ack`` is low and no request is taken.
 After ``rst_n`` the init engine zeroes the tap banks and the accumulators,
 512 entries at one per cycle. STATUS.INIT_DONE rises when it has finished,

@@ -88,16 +88,19 @@ The design file holds the twelve runs that sign-off allows, so the
 configuration. Sign-off's coverage and mutants checks run it, but its bench
 check and the release bars do not.
 
-On the working tree, ``--only lock,design,bench`` passed with its 16 items
-(the ``mu_bound`` run not among them), and ``--only coverage`` gave 891 of
-891 lines and 393 of 393 branches, as before. ``--only mutants`` caught 29
-of 30 and 18 of 20 in the default draw, the same three survivors as before,
-and 28 of 30 and 19 of 20 with ``--seed 2``, where the ``mu_bound`` run
-caught the MU_SHIFT bound turned from 25 to 24 (27 of 30 by the design
-file's runs alone). All were run on three threads. The second draw's other
-survivors (``u_band1.u_fir.x_valid`` never reset, the value after
-``command_is_read <= command_read`` stuck at 1 in ``u_band1.u_regs``, and
-the reset of ``u_reg_port.u_ack_sync`` stuck at 1) have no test yet.
+On commit 2e82936 (the register port's mend), ``--only lock,design,bench``
+passed with its 16 items, and ``--only mutants --seed 2`` (three threads,
+353 s) caught 28 of 30 and 19 of 20. Its survivors are
+``u_band1.u_fir.x_valid`` never reset, the value after ``command_is_read <=
+command_read`` stuck at 1 in ``u_band1.u_regs``, and ``init_entry[2]``
+inverted in ``u_band3.u_bank``; they have no test yet. The default draw was
+not run on this commit. The mend changed the draw, which no longer holds
+the reset of ``u_reg_port.u_ack_sync`` stuck at 1. That mutant, applied by
+hand to a copy, passed the bench (16 of 16) and the timed reset test (152 of
+152), so it survives. It now removes the ``reg_rst_n`` clear of the
+acknowledge synchronizer, whose input, the ``clk`` side's acknowledge, has
+fallen within three ``clk`` cycles of the request's clear, well inside the
+4-cycle ``reg_rst_n``, so no specified behaviour depends on that clear.
 
 Reset runs
 ~~~~~~~~~~
@@ -119,6 +122,53 @@ so the samples captured at the first three edges after the release must also
 leave on
 ``det_*`` six cycles later. The run fails if fewer than two such samples were
 checked, and the registers must read their reset values afterwards.
+
+Timed reset of the register crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A zero-delay RTL run resolves a reset that falls inside a flop's setup and
+hold window the same way every time, so the reset runs cannot show a
+reset-domain crossing. ``make reg-crossing`` synthesizes the crossing's units
+alone (both reset synchronizers, the control release stage, the register
+port and the bridge, connected as in ``irc_top``, with an idle sequencer and
+no partitions) to IHP cells with Yosys, and simulates the netlist in Icarus
+with models of ``sg13g2_dfrbpq_1`` and ``sg13g2_slgcp_1`` that have a setup
+and hold window of 150 ps and 50 ps. A data or enable change inside the
+window makes the output unknown, except at the first stage of a two-flop
+synchronizer, which settles to a random value with a fixed seed for each
+trial. The combinational cells have no delay.
+
+Each trial asserts ``rst_n`` for its minimum length at one offset (-300,
+-120, -60, -10 and +20 ps, +1, +10 and +25 ns) from one ``reg_clk`` edge:
+
+- ``arrive``: each of the 14 edges after a SEG_LEN write is raised, which
+  include the edge where the acknowledge arrives and the edges where the
+  first stage takes it;
+- ``stale``: each of the 5 edges after a SEG_COUNT write that is raised in
+  the cycle after ``reg_ack`` of a SEG_LEN write is seen low.
+
+The trial then reads SEG_LEN and SEG_COUNT and judges them by the reset
+rules: a write whose ``reg_ack`` rose by the third ``reg_clk`` edge after the
+assertion was undone by the reset and is not performed again, a later one is
+performed once with its own data, and no earlier transfer is repeated. It
+also fails on an unknown ``request`` or ``reg_ack`` at any ``reg_clk`` edge,
+on a transfer without ``reg_ack``, and on any line of the simulator that it
+cannot read.
+
+On commit ef06cae all 152 trials passed in 18 s on four threads. ``make
+reg-crossing-bad`` builds two bad inputs, which both failed:
+
+- the register port before the mend, with the acknowledge synchronizer
+  also cleared by the ``clk`` reset: 8 of 152 trials failed, each with
+  ``request`` and ``reg_ack`` unknown at the arrive edge or after the
+  re-raised request;
+- the bridge without its hold-off after reset: 6 of 152 failed, each with
+  an acknowledged write performed again after the reset (SEG_LEN reads 4660
+  where 256 is expected, or SEG_COUNT 5 where 1 is).
+
+The test covers the crossing's units, not the top's netlist, and it gives
+the combinational logic no delay, so it shows a reset inside a window as an
+unknown rather than as endpoints that split.
 
 Clear against the last boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
