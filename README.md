@@ -17,9 +17,9 @@ the north-west, the two turned bank memories in the south corners, the
 logic between them and in the strip, and the 42 spare groups in red. The
 top keeps release 1.1's floorplan (run record *Release 1.1*).
 
-![irc_top routed](runs/irc_top_final_1.3.1.png)
+![irc_top routed](runs/irc_top_final_1.4.png)
 
-The routed `irc_top` of release 1.3.1 (run release-131-top): the four
+The routed `irc_top` of release 1.4 (run release-14-top): the four
 partitions in a row, the two turned accumulator memories in the west
 column, the south strip with the top's logic, and its 53 spare groups in
 red.
