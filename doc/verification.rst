@@ -902,3 +902,36 @@ spare cells                 343 of 343 and 431 of 432 items (g36's reset,
 stricter antenna reading    0 gates flagged on either level's GDS (a probe,
                             run after the release run on its databases)
 =========================== ==================================================
+
+Checks on release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's build (runs release-14-band and release-14-top, run record
+*Release 1.4*) was made in phases, and the steps of ``make signoff`` ran on
+it one at a time:
+
+=========================== ==================================================
+check                       release build
+=========================== ==================================================
+level geometry              every item but the top's utilization, 0.486
+                            (pending); partition 0.682
+scan shift                  every chain of both levels (the top's longest
+                            1,318 flops); faults caught
+flat timing, both corners   setup +0.261 ns, hold +0.129 ns (slow); hold
+                            +0.081 ns (fast); bad input caught
+margin list (flat)          8 endpoints in one cone, +0.261 ns
+four-state                  24 of 24 items on the synthesized netlists, 10 of
+                            10 on the routed ones; bad inputs caught
+timed reset of the crossing 152 of 152 trials; both bad inputs caught
+TopMetal2 spacing           pass
+loop latency                11 cycles
+stream comparison           97,600 samples over 33,888 cycles, 0 mismatches;
+                            bad input caught
+hand-off views              46 and 48 items, sign-off's slack to the
+                            picosecond; faults caught
+spare cells                 343 of 343 and 432 of 432 items; faults caught
+                            in both levels
+stricter antenna reading    partition not read again (same partition); top 4
+                            gate shapes over 200 at two error-former flops
+                            (a probe, after the release build)
+=========================== ==================================================

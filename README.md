@@ -24,25 +24,35 @@ partitions in a row, the two turned accumulator memories in the west
 column, the south strip with the top's logic, and its 53 spare groups in
 red.
 
-**Status: release 1.3.1 (commit 890b955) is signed off on both levels in its release run (`make signoff` on a clean clone, runs release-131-band and release-131-top), with the top's setup and hold at least release 1.1's (+2.264 ns and +0.0818 ns against +2.144 ns and +0.0809 ns). The release bars pass on both levels (30 and 31 checks). The top's first sign-off in the run failed only its record check (excepted endpoints 7,142 against 7,138 recorded from release 1.3); it was signed off again on the same database with `--record`. `make signoff` passed 24 of 27 steps. Open: the top's utilization (pending), one spare flop's reset in the top's stricter spare check, and the items below.**
+**Status: release 1.4 (commit ef06cae) is signed off on both levels on its release build (runs release-14-band and release-14-top): `SIGNOFF PASS` with the release bars on both levels (30 and 31 checks), the top at +2.329 ns setup and +0.0902 ns hold. The build was made in phases in a clean clone, and `make signoff` was not run as one command; its steps ran one at a time on that build (run record *Release 1.4*). Of `make signoff`'s 26 own-check steps 25 passed, and the one that failed is the top's utilization (pending). The top's DRC with the kit's extra rules passed (42 min 53 s on four threads). Open: the top's utilization (pending), two flops over the limit in the stricter antenna probe, and the items below.**
 
-Release 1.3 merges release 1.2's STATUS bits 5 (SWEEP_DONE) and 6
-(SEQ_BUSY) into the RTL, model, bench and cases (commit 53f81ea), adds spare
-cells that the flow places in both levels (42 groups in the partition, 53
-in the top), gives the partition setup margin for changes in metal, keeps
-an antenna margin on every net of both levels, and gives the top's long
-nets repeaters before global routing (commit 7eb0fc1, run record *Release
-1.3 base*). Release 1.3.1 (commit 890b955, run record *Release 1.3.1*)
-is the same RTL, partition flow and floorplans with the top's flow
-repairing setup to 2.25 ns and hold to 0.09 ns in its last rounds, a diode
-beside every top gate that a partition output drives, the `reg_clk`
-spare group level with the register port's pins, and a hand-off SDC for
-each mode and corner. Its release run is `make signoff` on a clean clone
-of that commit, whose build had been started at commit 5f41c62 and
-brought forward, before the top's flow, to commit 890b955, which changes
-only the top's configuration, the last hold stage, the hand-off views and
-the own checks (run record, section "The release run"). The figures
-below are the release run's unless a row names another run.
+Release 1.4 mends a reset-domain crossing in the register port (commit
+2e82936). The acknowledge synchronizer was cleared by the `clk` domain's
+reset, whose assertion could then reach `request`, `reg_ack` and two clock
+gates' enables in mid-period, so that an acknowledged write could be
+performed again after a `rst_n` or a stale transfer performed in place of
+the host's. It is now cleared by the `reg_clk` reset alone, and the bridge
+starts no transfer before the eleventh `clk` edge after `rst_n` rises, so
+that a request dropped on an acknowledge taken just before the reset is
+seen low first (interface specification, reset rules). A timed reset test
+of the crossing (`make reg-crossing`) fails on the port before the mend
+and on the bridge without the hold-off, and passes on the release. The
+release also builds the spare flops' resets voted by source (commit
+d8d1dfc). The partition's RTL, flow and floorplan are release 1.3.1's, and
+its sign-off gave release 1.3.1's figures to the last digit.
+
+Release 1.3 merged release 1.2's STATUS bits 5 (SWEEP_DONE) and 6
+(SEQ_BUSY) into the RTL, model, bench and cases (commit 53f81ea), added
+spare cells that the flow places in both levels (42 groups in the
+partition, 53 in the top), gave the partition setup margin for changes in
+metal, kept an antenna margin on every net of both levels, and gave the
+top's long nets repeaters before global routing (commit 7eb0fc1, run record
+*Release 1.3 base*). Release 1.3.1 (commit 890b955, run record *Release
+1.3.1*) added the top's flow repairing setup to 2.25 ns and hold to 0.09 ns
+in its last rounds, a diode beside every top gate that a partition output
+drives, the `reg_clk` spare group level with the register port's pins, and
+a hand-off SDC for each mode and corner. The figures below are release
+1.4's release build's unless a row names another run.
 
 Release 1.2 is commit c753087 (runs release-12-band, release-12-top and
 release-12-eco), an ECO of release 1.1's routed top, signed off with its
@@ -59,28 +69,31 @@ top within its die-area goal at 6,498,876 um2.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.098 ns, top +2.264 ns, at sign-off | release-131-band, release-131-top | met |
-| partition setup margin (release 1.3 target) | at least +0.050 ns | +0.098 ns (release 1.2: +0.005 ns), worst on an input port's budget (`err_data[2]`); the tap registers' cone at +0.261 ns in the flat run | release-131-band, flat timing | met |
-| top setup (release 1.3 target) | at least release 1.1's +2.144 ns | +2.264 ns, a bit of the register bridge's `negate` register across the strip to error former 1 (release 1.3: +2.102 ns) | release-131-top | met |
-| hold, every corner | 50 ps uncertainty; release 1.3: partition at least +0.050 ns, top at least release 1.1's +0.081 ns | partition +0.081 ns, top +0.0818 ns (at a memory input, `u_accum.u_ram_a` `A_DIN[23]`), at sign-off in both modes | release-131-band, release-131-top | met (release 1.1: +0.0809 ns) |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.098 ns, top +2.329 ns, at sign-off | release-14-band, release-14-top | met |
+| partition setup margin (release 1.3 target) | at least +0.050 ns | +0.098 ns (release 1.2: +0.005 ns), worst on an input port's budget (`err_data[2]`); the tap registers' cone at +0.261 ns in the flat run | release-14-band, flat timing | met |
+| top setup (release 1.3 target) | at least release 1.1's +2.144 ns | +2.329 ns, a bit of the register bridge's `negate` register across the strip to error former 3 (release 1.3.1: +2.264 ns) | release-14-top | met |
+| hold, every corner | 50 ps uncertainty; release 1.3: partition at least +0.050 ns, top at least release 1.1's +0.081 ns | partition +0.081 ns, top +0.0902 ns (`u_reg_bridge.capture_wdata[29]` to `cfg_wdata[29]`), at sign-off in both modes | release-14-band, release-14-top | met (release 1.1: +0.0809 ns) |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on the merged RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition 0.044%, top 0.081%, at sign-off | release-131-band, release-131-top | met |
-| power | none given | partition 17.91 mW, top 95.64 mW with its partitions and memories, in the workload | release-131-band, release-131-top | recorded |
-| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-131-band, release-131-top | met |
-| utilization | 52% start | partition 0.682 of the free core; top 0.488 | check-levels in the release run | top open (see pending) |
+| static IR drop | 1.5% per level | partition 0.044%, top 0.082%, at sign-off | release-14-band, release-14-top | met |
+| power | none given | partition 17.91 mW, top 95.31 mW with its partitions and memories, in the workload | release-14-band, release-14-top | recorded |
+| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-14-band, release-14-top | met |
+| utilization | 52% start | partition 0.682 of the free core; top 0.486 | check-levels on the release build | top open (see pending) |
 | channels between partitions | 30 um at most | 12.96 um, three channels | check-levels | met |
 | top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels | met within 10% |
-| cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,387 per partition and 31,134 top, spares, repeaters and diodes included; synthesized 26,944 and 23,999 | release-131-band, release-131-top | over the estimate (see the plan), under the ceilings |
-| spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um, flops on the reset of the logic around them | 42 groups, farthest logic cell within 150 um, 343 of 343 items; top 53 groups, farthest logic cell 143.6 um, every `reg_*` pin within 127.1 um of the `reg_clk` group, 431 of 432 items (g36's flop 0 on band 2's reset where six of its eight nearest flops take band 1's) | check-spares in the release run | partition met; top open (see below) |
-| antennas, stricter reading (a probe) | no gate over 200 | partition 0 gates over 200 (band-13, the same partition); top 0 gates over 200, no gate flagged at all (release 1.3's flow: 53, up to 675.32) | strict-antenna on band-13 and release-131-top | met |
-| sky130 against routed IHP streams | zero mismatches | 97,600 samples over 33,888 cycles, 0 mismatches, on the release run's routed netlists against the sky130 netlists of the merged RTL | workload-compare in the release run | met |
-| functional tests | bench passes | 16 of 16 items on the merged RTL; gate-level runs on the synthesized and routed netlists | release-131-band, release-131-top | met |
-| coverage | 90% lines and branches | top 891 of 891 lines, 393 of 393 branches; partition 100% and 100% | coverage run on the merged RTL, release-131-band, release-131-top | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-131-band, release-131-top | met |
+| cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,387 per partition and 31,028 top, spares, repeaters and diodes included; synthesized 26,944 and 23,998 | release-14-band, release-14-top | over the estimate (see the plan), under the ceilings |
+| spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um, flops on the reset of the logic around them | 42 groups, farthest logic cell within 150 um, 343 of 343 items; top 53 groups, farthest logic cell 143.8 um, every `reg_*` pin within 127.1 um of the `reg_clk` group, 432 of 432 items | check-spares on the release build | met |
+| antennas, stricter reading (a probe) | no gate over 200 | partition 0 gates over 200 (band-13, the same partition); top 4 gate shapes over 200 at two flops, ratios 333.66 and 247.76 on Metal4 (release 1.3.1: none flagged) | strict-antenna on band-13 and release-14-top | top open |
+| sky130 against routed IHP streams | zero mismatches | 97,600 samples over 33,888 cycles, 0 mismatches, on the release build's routed netlists against the sky130 netlists of the same RTL | workload-compare on the release build | met |
+| functional tests | bench passes | 16 of 16 items; gate-level runs on the synthesized and routed netlists; the timed reset test of the register crossing 152 of 152 trials | release-14-band, release-14-top, reg-crossing | met |
+| coverage | 90% lines and branches | top 896 of 896 lines, 396 of 396 branches; partition 323 of 323 and 152 of 152 | release-14-band, release-14-top | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-14-band, release-14-top | met |
 
-Release 1.3's figures (runs release-13-band and release-13-top): partition
-the same; top +2.102 ns and +0.0800 ns, 94.93 mW, 30,458 placed cells.
+Release 1.3.1's figures (runs release-131-band and release-131-top):
+partition the same; top +2.264 ns and +0.0818 ns, 95.64 mW, 31,134 placed
+cells. Release 1.3's figures (runs release-13-band and release-13-top):
+partition the same; top +2.102 ns and +0.0800 ns, 94.93 mW, 30,458 placed
+cells.
 Release 1.2's figures (runs release-12-band and release-12-eco): partition
 +0.005 ns and +0.083 ns, 16.40 mW, 26,701 placed cells; ECO top +2.154 ns
 and +0.082 ns, 87.03 mW, 28,908 placed cells. Release 1.1's top (run
@@ -90,17 +103,33 @@ release-11b-top): +2.144 ns, +0.081 ns, 87.02 mW, 28,875 placed cells.
 
 Closed:
 
-- release 1.3.1 (commit 890b955): `make signoff` on a clean clone (runs
-  release-131-band and release-131-top) built both levels
-  to GDS, signed both off (`SIGNOFF PASS`: the partition with 30 checks,
-  its record compared; the top with 30 once its figures were recorded on
-  the same database) and the release bars on both (`make release-verdicts`: partition 30 checks, top 31, in 25 min 34 s), ran the
-  top's DRC with the kit's extra rules (`PASS` in 80 min 54 s on four threads) and the own checks:
-  24 of 27 steps passed in 213 min 0 s, and the three that failed are
-  the top's first sign-off (its record only), the top's utilization
-  (pending) and the top's spare check (one spare flop's reset, below);
+- release 1.4 (commit ef06cae, runs release-14-band and release-14-top):
+  the register port's reset-domain crossing mended (commit 2e82936), both
+  levels signed off (`SIGNOFF PASS`: the partition with 29 checks when its
+  figures were recorded, equal to release 1.3.1's; the top with 30) and the
+  release bars on both (`make release-verdicts`: partition 30 checks, top
+  31, in 16 min 45 s on four threads each); the own checks on the same
+  build: scan shift through every chain, flat timing +0.261 ns and
+  +0.129 ns at the slow corner and +0.081 ns hold at the fast one, the
+  margin cones (8 endpoints in one cone), the four-state checks (24 of 24 on
+  the synthesized netlists, 10 of 10 on the routed ones), the timed reset
+  test, loop latency, the stream comparison, the hand-off views (46 and 48
+  items at sign-off's slack to the picosecond), the spare checks and every
+  bad input;
+- the timed reset test of the register crossing (`make reg-crossing`, in CI
+  and `make signoff`): 152 of 152 trials on the release, with the port
+  before the mend failing 8 and the bridge without its hold-off 6
+  (`make reg-crossing-bad`); the mend's findings RP-1 to RP-4 in the design
+  review;
+- the spare check's stricter reading on both levels of the release: 343 of
+  343 and 432 of 432 items, with the spare flops' resets voted by source
+  (commit d8d1dfc; release 1.3.1 failed `g36/reset`);
+- release 1.3.1 (commit 890b955, runs release-131-band and
+  release-131-top), signed off on both levels with the release bars in its
+  release run (`make signoff`, 24 of 27 steps; run record *Release 1.3.1*);
 - the top's setup and hold against release 1.1's, a target of release
-  1.3: +2.264 ns and +0.0818 ns against +2.144 ns and +0.0809 ns, from the
+  1.3: +2.329 ns and +0.0902 ns in release 1.4 (release 1.3.1: +2.264 ns
+  and +0.0818 ns) against +2.144 ns and +0.0809 ns, from the
   first ECO round repairing setup to 2.25 ns and the last hold stage to
   0.09 ns (release 1.3: +2.102 ns and +0.0800 ns);
 - the hand-off SDC, written for each mode and corner with that corner
@@ -136,8 +165,9 @@ Closed:
   design specification (*Spare cells*) and each group is listed in the
   integration notes, with how a metal-only change uses them and the cones
   that take base-layer changes only;
-- the top's stricter antenna reading (a probe): no gate over 200 on the
-  release's GDS (run release-131-top, 22 min 30 s on four threads), where
+- the top's stricter antenna reading (a probe): no gate over 200 on
+  release 1.3.1's GDS (run release-131-top, 22 min 30 s on four threads;
+  release 1.4's top has two, see below), where
   release 1.3's flow left 53 (run top-13c), all inputs on nets that a
   partition output drives; the flow now puts a diode beside each such gate
   before global routing (572), and finding SR-2 is closed;
@@ -160,10 +190,9 @@ Closed:
   CI), which a copy with the clear ahead of the set fails on exactly its
   two same-cycle checks (`make sweep-done-bad`);
 - review findings SR-1 to SR-9 of release 1.3 (design review), SR-2 with release 1.3.1;
-- CI on a clean clone with an empty HOME: 20 of 20 steps in 11 min 11 s
-  on commit e4dbbd3, whose flow and checks are release 1.3.1's with the
-  tip's vote of spare resets (later commits change documents only), and
-  in 16 min on commit c1573bc;
+- CI on a clean clone with an empty HOME: 22 of 22 steps in 7 min 37 s
+  on commit 5b77660, whose flow and checks are release 1.4's (later commits
+  change documents only);
 - release 1.2 (commit c753087, run record *Release 1.2 ECO*), release 1.1
   (commit 0b0b9ad, run record *Release 1.1*) and release 1.0 (commit
   79dd55a), each signed off on both levels with the release bars in its
@@ -177,14 +206,7 @@ Closed:
 
 Open:
 
-- the spare check's stricter reading on the release's top: 431 of 432
-  items; `spare_g36_flop_0` takes band 2's reset where six of its eight
-  nearest flops take band 1's, because the release's flow votes a spare's
-  reset by the net at the pin and band 1's flops sit on several branches
-  of its tree; the tip votes by source (commit d8d1dfc), and its placed
-  top passes all 432 items (run top-131-t1), but no clean build of it has
-  been signed off;
-- top utilization 0.488 (release 1.2: 0.446) against the starting
+- top utilization 0.486 (release 1.3.1: 0.488, release 1.2: 0.446) against the starting
   figure of 0.52, which the south strip's routing height sets (pending
   list);
 - the memory pin-access count fails on an obstruction put into a memory's
@@ -206,9 +228,30 @@ Open:
   holds the twelve runs that sign-off allows; sign-off's bench check and
   the release bars leave it out, so at a release the mutant of the
   MU_SHIFT bound at 25 (second draw, `--seed 2`) still counts as a
-  survivor, with three other survivors of that draw untested
-  (`u_band1.u_fir.x_valid` never reset, `command_is_read` stuck at 1 in
-  `u_band1.u_regs`, the reset of `u_reg_port.u_ack_sync` stuck at 1);
+  survivor; on the release's RTL that draw no longer holds it, and its
+  survivors (`u_band1.u_fir.x_valid` never reset, `command_is_read` stuck
+  at 1 in `u_band1.u_regs`, `init_entry[2]` inverted in `u_band3.u_bank`)
+  have no test yet;
+- the mutant of release 1.3.1's second draw that kept the reset of
+  `u_reg_port.u_ack_sync` at 1, applied by hand to the release's RTL,
+  passes the bench and the timed reset test: it now removes only the
+  `reg_rst_n` clear of a synchronizer whose input has fallen long before
+  that reset ends, so no specified behaviour depends on it;
+- the stricter antenna reading of release 1.4's top GDS (a probe, 16 min
+  11 s on three threads) flags two flops of the error formers' own
+  registers, `u_error_former0/u_own.data_out[27]` (ratio 333.66) and
+  `u_error_former1/u_own.data_out[30]` (247.76), on Metal4 against the
+  reading's 200; sign-off's antenna check and the kit's deck pass them, the
+  cause was not looked into, and release 1.3.1's top had none;
+- the timed reset test covers the register crossing's units synthesized
+  alone, with no delay in the combinational cells and one phase between
+  the clocks; a probe on the top's synthesized netlist with its SDF (run
+  reset-window-probe, in the run record *Release 1.4*) agreed, but is not
+  kept; it also found that `scripts/workload_sdf.tcl` writes the SDF
+  without OpenSTA's reset-to-output arcs (`sta_preset_clear_arcs_enabled`),
+  so the workload's delayed run gives asynchronous resets no delay;
+- `make signoff` has not been run as one command on release 1.4; its build
+  was phased and its steps run one at a time (run record *Release 1.4*);
 - the partition's last repairs route again two nets that sign-off's
   extraction found shorted where the router and the kit's deck passed them
   (`LIMITS_REROUTE_NETS`); the cause inside the layout was not found;
@@ -232,10 +275,9 @@ The project needs the machine's `signoff` command (sign-off), OpenROAD with
 ORFS, Yosys, Verilator, Icarus, KLayout and the IHP SG13G2 and sky130 kits at
 `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-Release 1.3.1 is built by its release commit, 890b955. The tree after it
-votes the spare flops' resets by source (commit d8d1dfc), which no clean
-build has signed off yet, so `make signoff` at the tip builds release
-1.3.1 with it. Earlier releases are built from their release commits:
+Release 1.4 is built by its release commit, ef06cae, and later commits
+change documents only. Earlier releases are built from their release
+commits:
 
 | release | commit | release runs |
 | --- | --- | --- |
@@ -244,6 +286,7 @@ build has signed off yet, so `make signoff` at the tip builds release
 | 1.2 | c753087 | release-12-band, release-12-top, release-12-eco |
 | 1.3 | 7eb0fc1 | release-13-band, release-13-top |
 | 1.3.1 | 890b955 | release-131-band, release-131-top |
+| 1.4 | ef06cae | release-14-band, release-14-top |
 
 Releases 1.0 to 1.2 still build, but none of them passes the lock
 comparison now that the lock holds the merged bench, so their sign-off
@@ -257,7 +300,8 @@ partition through placement with its placement check and early sign-off,
 the spare check's cases and its bad inputs on the placed partition, the
 floorplan check and its bad input, the top's early sign-off on its
 synthesized netlist and its floorplan check, the four-state reset
-simulation and its bad inputs, and the bad inputs of the level and
+simulation and its bad inputs, the timed reset test of the register
+crossing and its bad inputs, and the bad inputs of the level and
 TopMetal2 checks. CI takes the partition's views from its placed database,
 so they are estimates there. The top is checked at its floorplan stage
 (`CHECK_STAGE=2_5_pdn`), where placement and scan chains are not judged
@@ -271,13 +315,14 @@ other item must pass.
 | `make place-band`, `make place-top` | each level through placement |
 | `make route-band`, `make route-top` | each level to GDS, through the ECO rounds |
 | `make abstract-band` | the partition's LEF and one Liberty per corner, each in its own session |
-| `make signoff` | both levels to GDS, the partition's sign-off beside the top's flow, the top's sign-off beside its DRC with the kit's extra rules (`make drc-extra-top`), then the own checks and the spare checks one at a time, at most about 14 threads at once (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s in release 1.2 with its ECO branch, 268 min 54 s in release 1.3, 213 min 0 s in release 1.3.1) |
+| `make signoff` | both levels to GDS, the partition's sign-off beside the top's flow, the top's sign-off beside its DRC with the kit's extra rules (`make drc-extra-top`), then the own checks and the spare checks one at a time, at most about 14 threads at once (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s in release 1.2 with its ECO branch, 268 min 54 s in release 1.3, 213 min 0 s in release 1.3.1; in release 1.4 its steps were run one at a time on a phased build) |
 | `make release-verdicts` | the sign-off command with the release bars on both levels |
 | `make strict-antenna-band`, `make strict-antenna-top` | the stricter antenna reading of each level's GDS, a probe |
 | `make check-spares-band`, `make check-spares-top`, `make check-spares-bad`, `make check-spares-bad-top` | the spare check on each level's final DEF and netlist, and on faults put into the partition's and the top's |
 | `make margin-cones-band`, `make margin-cones` | the setup endpoints under 0.4 ns, by cone, of the partition and of the flat run |
 | `make synth-sky130-band`, `make synth-sky130-top`, `make sim-sky130` | the sky130 reference, and the bench runs on its netlists |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels (an SDC for each mode and corner), and their checks on bad inputs |
+| `make reg-crossing`, `make reg-crossing-bad` | the timed reset test of the register crossing's gate netlist, and the same on the port before the mend and on the bridge without its hold-off |
 | `make sweep-done`, `make sweep-done-bad` | the register bridge's SWEEP_DONE set against a clearing write in the same cycle, and the same on a copy where the clear wins |
 | `make -f flow/flow.mk pin-access-bad RUN_DIR=...` | the memory pin-access count on a placed level and on a copy with one memory pin obstructed |
 | `make eco-goals`, `make eco-goals-bad` | the ECO goals against an earlier ECO's sign-off counts, with `ECO_GOALS_BUILD` naming that build |
@@ -294,5 +339,5 @@ other item must pass.
 - `doc/verification.rst`: testbench runs, the case format and coverage
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/integration.rst`: notes for chip integration and the sky130 reference
-- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`, *Release 1.1* `runs/release-1.1.rst`, *Release 1.2 ECO* `runs/eco-1.2.rst`, *Release 1.3 base* `runs/release-1.3.rst`, *Release 1.3.1* `runs/release-1.3.1.rst`)
-- `eco/`: the ECO scripts, and release 1.2's patches and design file in `eco/release-1.2`
+- `runs/runs.rst`: the run table, and one file for each run record (*Release 1.0* is `runs/release.rst`, *Release 1.1* `runs/release-1.1.rst`, *Release 1.2 ECO* `runs/eco-1.2.rst`, *Release 1.3 base* `runs/release-1.3.rst`, *Release 1.3.1* `runs/release-1.3.1.rst`, *Release 1.4* `runs/release-1.4.rst`)
+- `eco/`: the ECO scripts, and release 1.2's patches and design file in `eco/release-1.2`; they build release 1.2's ECO at its commit, c753087, and are outside `make signoff` and CI (release 1.4 is a new run, not an ECO)
