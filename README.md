@@ -26,20 +26,14 @@ red.
 
 **Status: release 1.4 (commit ef06cae) is signed off on both levels on its release build (runs release-14-band and release-14-top): `SIGNOFF PASS` with the release bars on both levels (30 and 31 checks), the top at +2.329 ns setup and +0.0902 ns hold. The build was made in phases in a clean clone, and `make signoff` was not run as one command; its steps ran one at a time on that build (run record *Release 1.4*). Of `make signoff`'s 26 own-check steps 25 passed, and the one that failed is the top's utilization (pending). The top's DRC with the kit's extra rules passed (42 min 53 s on four threads). Open: the top's utilization (pending), two flops over the limit in the stricter antenna probe, and the items below.**
 
-Release 1.4 mends a reset-domain crossing in the register port (commit
-2e82936). The acknowledge synchronizer was cleared by the `clk` domain's
-reset, whose assertion could then reach `request`, `reg_ack` and two clock
-gates' enables in mid-period, so that an acknowledged write could be
-performed again after a `rst_n` or a stale transfer performed in place of
-the host's. It is now cleared by the `reg_clk` reset alone, and the bridge
-starts no transfer before the eleventh `clk` edge after `rst_n` rises, so
-that a request dropped on an acknowledge taken just before the reset is
-seen low first (interface specification, reset rules). A timed reset test
-of the crossing (`make reg-crossing`) fails on the port before the mend
-and on the bridge without the hold-off, and passes on the release. The
-release also builds the spare flops' resets voted by source (commit
-d8d1dfc). The partition's RTL, flow and floorplan are release 1.3.1's, and
-its sign-off gave release 1.3.1's figures to the last digit.
+Release 1.4 clears the register port's acknowledge synchronizer with the
+`reg_clk` reset alone and has the register bridge start no transfer before
+the eleventh `clk` edge after `rst_n` rises (commit 2e82936; interface
+specification, reset rules; run record *Release 1.4*). It adds the timed
+reset test of the register crossing (`make reg-crossing`) and builds the
+spare flops' resets voted by source (commit d8d1dfc). The partition's RTL,
+flow and floorplan are release 1.3.1's, and its sign-off gave release
+1.3.1's figures to the last digit.
 
 Release 1.3 merged release 1.2's STATUS bits 5 (SWEEP_DONE) and 6
 (SEQ_BUSY) into the RTL, model, bench and cases (commit 53f81ea), added
