@@ -101,7 +101,7 @@ After each ``rst_n`` the host brings the block up as follows:
 1. Poll STATUS until INIT_DONE is set.
 2. Write DELAY and MU_SHIFT for each band, SEG_LEN and SEG_COUNT.
 3. Choose NEGATE for each error former. With ADAPT off, run a sweep, stop
-   it, wait for RUNNING to fall and read the error power. Clear the
+   it, wait for SEQ_BUSY to fall and read the error power. Clear the
    accumulators, wait for CLEAR_BUSY to fall, repeat with the NEGATE bit
    inverted and keep the setting with the lower error power. The overlaps cancel only with the right sign.
 4. Write NEGATE, set ADAPT in each band and set RUN.

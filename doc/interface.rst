@@ -72,12 +72,14 @@ Top registers
 ~~~~~~~~~~~~~
 
 Addresses are word addresses. Unlisted addresses read as zero and ignore
-writes. A write to a read-only field has no effect.
+writes. A write to a read-only field has no effect. Bits outside a register's
+fields are ignored on a write, and the clamps of SEG_LEN, SEG_COUNT and DELAY
+and the decode of TAP_CMD act on the field's bits alone.
 
 ========== ========== ====== ======= ==========================================================
 address    name       bits   reset   function
 ========== ========== ====== ======= ==========================================================
-0x000      CTRL       0      0       RUN: write 1 to start, 0 to stop; reads the last accepted value
+0x000      CTRL       0      0       RUN: write 1 to start, 0 to stop; reads the last accepted value; a RUN = 1 that has no effect (armed, running, or running to a pending stop) is not accepted
                       1      0       ACC_CLEAR: write 1 to clear the accumulators; reads 0
 0x001      STATUS     0      0       INIT_DONE, read-only
                       1      0       RUNNING: sequencer armed or running, read-only
@@ -88,7 +90,7 @@ address    name       bits   reset   function
                       6      0       SEQ_BUSY: armed, running or update in flight, read-only
 0x002      SEG_LEN    15:0   256     cycles per segment; a write below 64 stores 64
 0x003      SEG_COUNT  9:0    1       segments per sweep; 0 stores 1, above 512 stores 512
-0x004      SEG_INDEX  8:0    0       entry of the current segment, read-only
+0x004      SEG_INDEX  8:0    0       entry of the current segment, read-only; 0 after reset and while armed; after a stop, the entry of the last segment
 0x005      NEGATE     3:0    0       bit k: error former k adds the reference instead of subtracting it
 0x400+     BAND       ..     ..      band k register r at 0x400 + 0x100*k + r (table below)
 0x800+     ACCUM      31:0   0       error power of segment s, band k at 0x800 + 4*s + k, read-only
@@ -145,7 +147,7 @@ r       name      bits reset function
 0x01    DELAY     10:0 1     DELAY_k in valid samples; 0 stores 1, above 1024 stores 1024
 0x02    TAP_INDEX 8:0  0     tap-bank entry for TAP_CMD
 0x03    TAP_CMD   1:0  0     write 1: read entry TAP_INDEX into TAP_WORD; write 2: write TAP_WORD into entry TAP_INDEX; other values are ignored; reads 0
-0x04+i  TAP_WORD  31:0 0     bits 32*i+31 to 32*i of the 128-bit tap word, i = 0 to 3
+0x04+i  TAP_WORD  31:0 0     bits 32*i+31 to 32*i of the 128-bit tap word, i = 0 to 3; TAP_CMD = 2 writes the word as TAP_WORD holds it
 0x10+2t TAP_I     17:0 0     live W_I of tap t, sign-extended to 32 bits, read-only
 0x11+2t TAP_Q     17:0 0     live W_Q of tap t, sign-extended to 32 bits, read-only
 ======= ========= ==== ===== ============================================================================================================================
@@ -173,6 +175,10 @@ SEG_LEN, SEG_COUNT write while running         stored, used from the next start
 STATUS write with bit 5 set                    SWEEP_DONE cleared, unless it is set in the same cycle
 ============================================== ==============================================================
 
+A CTRL write gives both commands. RUN is taken first and ACC_CLEAR is judged
+after it, so CTRL = 2 while armed or running also stops the sequencer and
+refuses the clear, and CTRL = 3 while idle arms it and refuses the clear.
+
 An ACC_CLEAR that is accepted while a segment-end update is in flight starts
 its pass once the update has been written. SEQ_BUSY falls as CLEAR_BUSY
 rises.
@@ -188,6 +194,9 @@ another access holds waits, and the handshake waits with it.
   read of the entry being stored returns the stored word if the store is
   issued in the same cycle or earlier, and the old word otherwise. The order
   between a register read and a boundary in different cycles is free.
+- Tap write and re-arm against a stop's final store: a TAP_CMD = 2 accepted
+  after a stop, while that stop's final store is still in flight, is written
+  after the store, and a re-arm reads entry 0 after that store too.
 - Accumulator read against a segment-end update of the same entry: the
   update is atomic, so the read returns the entry either before or after the
   whole update, never between its read and its write. Which one is free.
@@ -217,7 +226,9 @@ another access holds waits, and the handshake waits with it.
   seven new pairs. The hold-off of error former k-1 uses the new value from
   the next boundary on.
 - LMS, NEGATE or DELAY write while errors are in flight: takes effect from the
-  cycle in which the register changes. The order against errors is free.
+  cycle in which the register changes. The order against errors is free. Each
+  tap update takes MU_SHIFT as it stands while its product is at S9, so a
+  write between them can give an error's two taps different step sizes.
 
 Reset rules
 ~~~~~~~~~~~

@@ -133,6 +133,7 @@ with its valid.
 Rotation index. n_k counts the valid samples of a since reset, paired or not,
 modulo 4. Counting every sample keeps the rotation tied to the channelizer's
 sample count, so a DELAY write cannot move it by an odd number of samples.
+The first valid sample of a after reset has n = 0.
 
 Rotation and difference (S5 to S6). Band k is shifted by -fs/4 and band k+1 by
 +fs/4, so both overlaps meet at DC:
@@ -256,7 +257,8 @@ word (memory A holds bits 63:0).
 Tap word. Each tap component is stored with its upper B = min(18,
 floor(64 / NUM_TAPS)) bits (18 for three taps, 16 for four). Component c (c = 2t for I,
 c = 2t+1 for Q) occupies word bits B*c+B-1 down to B*c. A load restores
-W = {stored bits, zeros}. Unused word bits are written as zero.
+W = {stored bits, zeros}. A boundary store writes the unused bits as zero,
+and TAP_CMD = 2 writes the word as TAP_WORD holds it.
 
 Boundary timing. The sequencer decides a boundary at stage S0 of some cycle
 P. Its strobe reaches the error formers during cycle P+1 and the partitions'
@@ -281,8 +283,9 @@ both paths. Error former k keeps a counter that loads DELAY_(k+1) + 11 at edge
 P+2 and counts down by one for each valid a at S5 from cycle P+2 on. A sample
 at S5 is clean when the counter is zero and no boundary strobe is present in
 that cycle. The 11 covers five samples still in flight between S0 and S5 at the
-boundary and the six older samples of the window. A segment shorter than its
-hold-off does not adapt, and its error-power entry is left unchanged.
+boundary and the six older samples of the window. The counter is zero after
+reset. A segment shorter than its hold-off does not adapt, and its
+error-power entry is left unchanged.
 
 Error power
 -----------
