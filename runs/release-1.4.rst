@@ -133,9 +133,12 @@ flops, where release 1.3.1's top had none::
     irc_top 2018.35,155.57                   Ant.b_Metal4     ratio   247.76  largest m3_ratio    138.21
 
 They are ``u_error_former0/u_own.data_out[27]`` and
-``u_error_former1/u_own.data_out[30]``, whose D inputs come from the
-detector strip. Sign-off's antenna check passed both, and the cause was
-not looked into in this release.
+``u_error_former1/u_own.data_out[30]``. Their D inputs are the partition
+outputs ``u_band0/out_data[27]`` and ``u_band1/out_data[30]``, each net
+with the flow's diode beside both of its gates (``driven_diode_76``,
+``_77``, ``_226`` and ``_227``). Sign-off's antenna check passed both, and
+why the reading counts no diode at these gates was not found in this
+release.
 
 Before and after
 ----------------

@@ -235,8 +235,11 @@ Open:
   11 s on three threads) flags two flops of the error formers' own
   registers, `u_error_former0/u_own.data_out[27]` (ratio 333.66) and
   `u_error_former1/u_own.data_out[30]` (247.76), on Metal4 against the
-  reading's 200; sign-off's antenna check and the kit's deck pass them, the
-  cause was not looked into, and release 1.3.1's top had none;
+  reading's 200; sign-off's antenna check and the kit's deck pass them.
+  Both D inputs are on partition outputs (`u_band0/out_data[27]`,
+  `u_band1/out_data[30]`) that carry the flow's diode beside each of their
+  two gates, and why the reading counts no diode at these gates was not
+  found; release 1.3.1's top had none;
 - the timed reset test covers the register crossing's units synthesized
   alone, with no delay in the combinational cells and one phase between
   the clocks; a probe on the top's synthesized netlist with its SDF (run
