@@ -33,7 +33,12 @@ assertion. The bridge therefore starts no transfer in the first seven
 cycles after its reset is released (``settle``), which puts its first
 sample that can start a transfer 120 ns after the assertion. The reset
 crossing entry from ``u_clk_reset.u_sync.stage2`` was removed, since no
-such crossing is left. A reading of the mended reset rules against the
+such crossing is left. No other register of one domain is cleared by the
+other domain's reset: the request, which ``reg_rst_n`` clears, reaches only
+the bridge's request synchronizer, the clk side's acknowledge reaches only
+the port's acknowledge synchronizer, and the holding registers and the
+bridge's read data have no reset. The partitions and the rest of the top
+are in the ``clk`` domain alone. A reading of the mended reset rules against the
 requirements and the plan (findings RP-2 to RP-4 in the design review)
 made the rules give the acknowledge's bound in ``reg_clk`` edges, state
 that both clocks run through a reset, and say what the bridge does with an
