@@ -379,7 +379,8 @@ flat-timing-fast:
 SIGNOFF_STEPS = check-levels-band check-levels-top check-topmetal2 \
   scan-shift-band scan-shift-top scan-shift-bad flat-timing margin-cones flat-timing-fast flat-timing-bad \
   reset-xprop reset-xprop-routed reset-xprop-routed-bad reg-crossing reg-crossing-bad loop-latency workload-compare workload-compare-bad \
-  handoff handoff-bad check-spares-band check-spares-top check-spares-bad check-spares-bad-top
+  handoff handoff-bad check-spares-band check-spares-top check-spares-bad check-spares-bad-top \
+  strict-antenna-band strict-antenna-top strict-antenna-bad
 
 # run_step NAME [TARGETS] makes TARGETS, or NAME alone, with its log in
 # build/signoff_steps/NAME.log.

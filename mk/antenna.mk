@@ -54,19 +54,22 @@ antenna-trial-gds:
 	$(ANTENNA_FLOW) FINAL_ECO_STAGE=7_1_antenna gds
 
 # STRICTER ANTENNA READING
-# A probe, not a check: the kit's antenna deck with a diode counted only on
-# the levels where it is already joined to the gate, run on STRICT_GDS, whose
-# top cell is STRICT_TOP, into STRICT_OUT. The deck is written from the
-# installed kit's at run time, and each of its edits must apply to exactly
-# one line. The listing gives one line a gate shape: its cell and first
-# corner, the first rule over, the final cumulative ratio and the layer that
-# adds most to it. strict-antenna-band and strict-antenna-top read each
-# level's own final GDS.
+# The kit's antenna deck with a diode or driver counted only on the levels
+# where it is already joined to the gate, run on STRICT_GDS, whose top cell
+# is STRICT_TOP, into STRICT_OUT. The deck is written from the installed
+# kit's at run time, and each of its edits must apply to exactly one line.
+# The listing gives one line a gate shape: its cell and first corner, the
+# first rule over, the final cumulative ratio and the layer that adds most
+# to it. The check fails on any gate shape at STRICT_LIMIT or over, on an
+# item that it cannot read, and when KLayout fails or writes no report.
+# strict-antenna-band and strict-antenna-top read each level's own final
+# GDS; strict-antenna-bad must fail on a GDS with one inverter whose diode
+# only Metal3 joins, flagging its two gate shapes and no other.
 STRICT_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 STRICT_TOP ?= irc_top
 STRICT_DIR ?= build/checks/strict_antenna
 
-.PHONY: strict-antenna-band strict-antenna-top
+.PHONY: strict-antenna-band strict-antenna-top strict-antenna-bad
 strict-antenna-band:
 	$(MAKE) --no-print-directory strict-antenna STRICT_GDS=build/irc_band/6_final.gds STRICT_TOP=irc_band \
 	  STRICT_OUT=$(STRICT_DIR)/irc_band
@@ -75,6 +78,20 @@ strict-antenna-top:
 	  STRICT_OUT=$(STRICT_DIR)/irc_top
 STRICT_THREADS ?= 4
 STRICT_LIMIT ?= 200
+
+STRICT_BAD = $(STRICT_DIR)/bad
+strict-antenna-bad: scripts/strict_antenna_case.py
+	rm -rf $(STRICT_BAD)
+	mkdir -p $(STRICT_BAD)
+	$(PYTHON_EXE) scripts/strict_antenna_case.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(STRICT_BAD)/case.gds
+	! $(MAKE) --no-print-directory strict-antenna STRICT_GDS=$(STRICT_BAD)/case.gds STRICT_TOP=strict_antenna_case \
+	  STRICT_OUT=$(STRICT_BAD)/reading STRICT_THREADS=1 > $(STRICT_BAD)/check.txt 2>&1
+	cat $(STRICT_BAD)/check.txt
+	test "$$(grep -c '^strict_antenna_case 300\.[0-9]*,[0-9.]* .* ratio  *2[0-9][0-9]\.' $(STRICT_BAD)/reading/gates.txt)" = 2
+	test "$$(grep -c '^strict_antenna_case ' $(STRICT_BAD)/reading/gates.txt)" = 2
+	grep -q '^FAIL gate shapes over $(STRICT_LIMIT): 2$$' $(STRICT_BAD)/check.txt
+	@echo "stricter antenna reading failed on the inverter whose diode only Metal3 joins, and flagged no other gate"
 
 .PHONY: strict-antenna
 strict-antenna:
@@ -91,7 +108,7 @@ strict-antenna:
 	test "$$(grep -c 'area(d) > 0.16 ? 0 : area(#{var}) / area' $(STRICT_OUT)/strict.drc)" = 1
 	test "$$(grep -c "put('has_diode', 0)" $(STRICT_OUT)/strict.drc)" = 1
 	test "$$(diff $(STRICT_DECK_DIR)/antenna.drc $(STRICT_OUT)/strict.drc | grep -c '^>')" = 4
-	rm -f $(STRICT_OUT)/antenna.lyrdb
+	rm -f $(STRICT_OUT)/antenna.lyrdb $(STRICT_OUT)/gates.txt
 	start=$$(date +%s); \
 	klayout -b -r $(STRICT_OUT)/strict.drc -rd input=$(abspath $(STRICT_GDS)) -rd topcell=$(STRICT_TOP) \
 	  -rd report=$(abspath $(STRICT_OUT))/antenna.lyrdb -rd threads=$(STRICT_THREADS) > $(STRICT_OUT)/strict.log 2>&1 \
@@ -104,7 +121,8 @@ strict-antenna:
 	  /<cell>/ { gsub(/.*<cell>|<\/cell>.*/, ""); cell = $$0 } \
 	  /polygon: / { sub(/.*polygon: \(/, ""); sub(/;.*/, ""); gate = $$0 } \
 	  /\[#[a-z0-9_]+\] float: / { name = $$0; sub(/.*\[#/, "", name); sub(/\].*/, "", name); values[name] = $$NF } \
-	  /<\/item>/ { key = cell " " gate; \
+	  /<\/item>/ { if (rule == "" || cell == "" || gate == "") { print "unread item: rule " rule ", cell " cell ", gate " gate; bad++ } \
+	    key = cell " " gate; \
 	    if (!(key in first)) { first[key] = rule; order[++count] = key } \
 	    for (name in values) { \
 	      if ((name ~ /^sum_m1_/ || name == "m1_ratio") && values[name] + 0 > total[key] + 0) total[key] = values[name]; \
@@ -113,5 +131,6 @@ strict-antenna:
 	    for (i = 1; i <= count; i++) { key = order[i]; \
 	      if (total[key] + 0 >= limit) over++; \
 	      printf "%-40s %-16s ratio %8.2f  largest %-9s %8.2f\n", key, first[key], total[key], layer[key], layer_ratio[key] } \
-	    printf "gate shapes over %d: %d\n", limit, over }' \
-	  $(STRICT_OUT)/antenna.lyrdb | tee $(STRICT_OUT)/gates.txt
+	    printf "%s gate shapes over %d: %d\n", (over || bad ? "FAIL" : "PASS"), limit, over; \
+	    exit (over || bad) ? 1 : 0 }' \
+	  $(STRICT_OUT)/antenna.lyrdb > $(STRICT_OUT)/gates.txt; status=$$?; cat $(STRICT_OUT)/gates.txt; exit $$status
