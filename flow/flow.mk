@@ -86,7 +86,8 @@ $(RUN_DIR)/4_1_cts.odb: $(RUN_DIR)/3_3_place.odb flow/scripts/cts.tcl flow/scrip
 	$(call stage,4_1_cts,flow/scripts/cts.tcl)
 
 # ROUTING
-$(RUN_DIR)/5_1_grt.odb: $(RUN_DIR)/4_1_cts.odb flow/scripts/global_route.tcl $(wildcard $(call level_file,pre_route.tcl))
+$(RUN_DIR)/5_1_grt.odb: $(RUN_DIR)/4_1_cts.odb flow/scripts/global_route.tcl flow/scripts/macro_diodes.tcl \
+  $(wildcard $(call level_file,pre_route.tcl))
 	$(call stage,5_1_grt,flow/scripts/global_route.tcl)
 
 $(RUN_DIR)/5_2_route.odb: $(RUN_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl

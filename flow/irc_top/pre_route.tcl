@@ -1,10 +1,13 @@
-# BROADCAST NETS
-# A net that more than one partition reads (the register write data,
-# seg_run, seg_index) runs the length of the strip. Repaired after routing,
-# its partition pins came over the antenna ratio in turn, and each round
-# stalled the detailed router in its pass over the violating nets' guides
-# (run top-13). Its partition inputs get their diodes here, so that the main
-# detailed route takes them; every other net is measured after routing.
+# PARTITION AND MEMORY PINS
+# Each gate that a partition's or a memory's pin reaches gets a diode of
+# its own before global routing (see the macro pin diodes): one 8 um south
+# of each partition input, one beside each gate input on a net that a
+# partition drives, and one at each memory input that logic drives. The
+# partition's abstract claims no diffusion on its pins, so the flow's
+# antenna check reads these gates with the top's own diodes alone, and the
+# last antenna stage gives another diode to each gate that the router
+# joined to its diode only on a higher metal.
+source flow/scripts/macro_diodes.tcl
 set block [ord::get_db_block]
 proc partition_iterms {} {
   set found {}
@@ -15,49 +18,20 @@ proc partition_iterms {} {
   }
   return $found
 }
-# An unconnected-output antenna diode on net, placed at x, y (dbu) for the
-# legalizer to settle.
-proc add_diode {net name x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] $name]
-  [$inst findITerm A] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-set count 0
-foreach iterm [partition_iterms] {
-  set net [$iterm getNet]
-  if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set readers 0
-  foreach other [$net getITerms] {
-    if {[[[$other getInst] getMaster] getName] eq $::env(PARTITION_MASTER) && [$other isInputSignal]} {
-      incr readers
-    }
-  }
-  if {$readers < 2} {
-    continue
-  }
-  set box [$iterm getBBox]
-  add_diode $net "broadcast_diode_$count" [$box xMin] [expr {[$box yMin] - [dbu 8]}]
-  incr count
-}
-puts "diodes at partition inputs of broadcast nets: $count"
-
-# GATES THAT A PARTITION DRIVES
-# A partition's output joins the top's net only on the pin's layer, Metal4,
-# so on the layers below it the gates that it drives have no diffusion of
-# their own. The flow's antenna check and sign-off's count the partition's
-# output diffusion and pass them; the stricter reading of run top-13c's GDS
-# found 53 such gates over 200 (up to 675.32 at
-# u_error_former1/u_own.data_out[3], on out_data[3] of partition 1). Each
-# gate input on a net that a partition drives gets a diode beside it, as
-# in releases 1.1 and 1.2: 568 diodes, and two gates over 200 in the
-# stricter reading (run top-13e).
+set inputs 0
 set driven 0
 foreach iterm [partition_iterms] {
   set net [$iterm getNet]
-  if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  if {[$iterm isInputSignal]} {
+    set box [$iterm getBBox]
+    macro_diode $net "input_diode_$inputs" [$box xMin] [expr {[$box yMin] - [dbu 8]}]
+    incr inputs
+    continue
+  }
+  if {![$iterm isOutputSignal]} {
     continue
   }
   foreach sink [$net getITerms] {
@@ -66,11 +40,13 @@ foreach iterm [partition_iterms] {
       continue
     }
     set box [[$sink getInst] getBBox]
-    add_diode $net "driven_diode_$driven" [$box xMax] [$box yMin]
+    macro_diode $net "driven_diode_$driven" [$box xMax] [$box yMin]
     incr driven
   }
 }
+puts "diodes at partition inputs: $inputs"
 puts "diodes beside gates that a partition drives: $driven"
+puts "diodes at memory inputs: [memory_input_diodes memory_diode]"
 global_connect
 detailed_placement
 

@@ -22,9 +22,11 @@ def total(entries):
 
 # AREAS OF THE PARTITION'S PIN NETS
 # Gate area is that of every cell input on the pin's net, memory inputs
-# included; the search stops there. Diffusion is that of the diodes and
-# drivers on the net. The metal is the routed segments' area by layer, via
-# pads left out.
+# included; the search stops there. The metal is the routed segments' area
+# by layer, via pads left out. The abstract claims no diffusion on any pin:
+# a driver or diode counts only from the metal that joins it to a gate, and
+# inside the partition that may be a metal above the pin's, so the level
+# above gives each gate on a partition pin's net a diode of its own.
 def wire_areas(net, microns):
     areas = {}
     wire = net.getWire()
@@ -60,26 +62,22 @@ for bterm in block.getBTerms():
     if net is None:
         fail("pin %s has no net" % bterm.getName())
     gate = 0.0
-    diffusion = 0.0
     for iterm in net.getITerms():
         mterm = iterm.getMTerm()
         if iterm.isInputSignal() and mterm.hasDefaultAntennaModel():
             gate += total(mterm.getDefaultAntennaModel().getGateArea())
-        diffusion += total(mterm.getDiffArea())
     if bterm.getIoType() == "INPUT" and gate == 0.0:
         fail("input pin %s reaches no gate with an antenna value" % bterm.getName())
-    values[bterm.getName()] = (gate, diffusion, wire_areas(net, microns))
+    values[bterm.getName()] = (gate, wire_areas(net, microns))
 
 # ABSTRACT WITH ANTENNA VALUES
 # The lines go after each signal pin's USE statement. Every signal pin of
 # the abstract must be a pin of the database, and the reverse.
 def antenna_lines(name):
-    gate, diffusion, metal = values[name]
+    gate, metal = values[name]
     lines = []
     if gate > 0:
         lines.append("    ANTENNAGATEAREA %.4f ;" % gate)
-    if diffusion > 0:
-        lines.append("    ANTENNADIFFAREA %.4f ;" % diffusion)
     for layer in sorted(metal, key=levels.get):
         lines.append("    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" % (metal[layer], layer))
     return lines
@@ -122,18 +120,17 @@ if library is None:
 master = check.findMaster(PARTITION)
 if master is None:
     fail("%s has no macro %s" % (ANTENNA_LEF, PARTITION))
-for name, (gate, diffusion, metal) in values.items():
+for name, (gate, metal) in values.items():
     mterm = master.findMTerm(name)
     read_gate = total(mterm.getDefaultAntennaModel().getGateArea()) if mterm.hasDefaultAntennaModel() else 0.0
     read_diffusion = total(mterm.getDiffArea())
-    if abs(read_gate - gate) > 1e-4 or abs(read_diffusion - diffusion) > 1e-4:
+    if abs(read_gate - gate) > 1e-4 or read_diffusion != 0.0:
         fail("pin %s reads back gate %.4f diffusion %.4f" % (name, read_gate, read_diffusion))
 
 inputs = [name for name in values if values[name][0] > 0]
 print("partition pins with antenna values: %d" % len(values))
 print("pins that reach a gate: %d, largest gate area %.4f um2" % (
     len(inputs), max(values[name][0] for name in inputs)))
-print("pins with diffusion: %d" % sum(1 for name in values if values[name][1] > 0))
-worst = max(values, key=lambda name: sum(values[name][2].values()))
-print("largest partition metal: %s, %.1f um2" % (worst, sum(values[worst][2].values())))
+worst = max(values, key=lambda name: sum(values[name][1].values()))
+print("largest partition metal: %s, %.1f um2" % (worst, sum(values[worst][1].values())))
 print("written: " + ANTENNA_LEF)
