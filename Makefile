@@ -147,7 +147,7 @@ early-top: synth-top
 # counts them. The spare check's bad input reads the placed partition.
 CI_STEPS = model-test check-cases bench coverage mutants loop-latency loop-latency-bad sweep-done sweep-done-bad early-band \
   check-spares-cases ci-check-spares-bad check-floorplan-band check-floorplan-bad early-top ci-floorplan-top \
-  reset-xprop reset-xprop-bad reg-crossing reg-crossing-bad check-levels-bad check-topmetal2-bad
+  reset-xprop reset-xprop-bad reg-crossing reg-crossing-bad check-levels-bad check-topmetal2-bad strict-antenna-bad
 
 .PHONY: ci-check-spares-bad
 ci-check-spares-bad:
