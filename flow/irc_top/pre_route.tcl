@@ -1,12 +1,17 @@
 # PARTITION AND MEMORY PINS
 # Each gate that a partition's or a memory's pin reaches gets a diode of
 # its own before global routing (see the macro pin diodes): one 8 um south
-# of each partition input, one beside each gate input on a net that a
-# partition drives, and one at each memory input that logic drives. The
-# partition's abstract claims no diffusion on its pins, so the flow's
-# antenna check reads these gates with the top's own diodes alone, and the
-# last antenna stage gives another diode to each gate that the router
-# joined to its diode only on a higher metal.
+# of each partition pin, one beside each gate input on a net that a
+# partition drives, and one at each memory input that logic drives.
+# Inside the partition an output's driver may lie far from its pin and
+# join it only through Metal5, while Metal4 and Metal3 run from the pin
+# for hundreds of microns (out_data[27]: its sg13g2_buf_4 870 um north of
+# the pin, Metal5 jogs at 267 um, run band-141-base), so on Metal4 the gates that the output
+# drives in the top see that wire with no diffusion unless the top gives
+# the pin's own piece a diode. The partition's abstract claims no
+# diffusion on its pins, so the flow's antenna check reads the top's gates
+# with the top's own diodes alone, and the last antenna stage gives another
+# diode to each gate over the share of its limit.
 source flow/scripts/macro_diodes.tcl
 set block [ord::get_db_block]
 proc partition_iterms {} {
@@ -19,14 +24,15 @@ proc partition_iterms {} {
   return $found
 }
 set inputs 0
+set outputs 0
 set driven 0
 foreach iterm [partition_iterms] {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
+  set box [$iterm getBBox]
   if {[$iterm isInputSignal]} {
-    set box [$iterm getBBox]
     macro_diode $net "input_diode_$inputs" [$box xMin] [expr {[$box yMin] - [dbu 8]}]
     incr inputs
     continue
@@ -34,6 +40,8 @@ foreach iterm [partition_iterms] {
   if {![$iterm isOutputSignal]} {
     continue
   }
+  macro_diode $net "output_diode_$outputs" [$box xMin] [expr {[$box yMin] - [dbu 8]}]
+  incr outputs
   foreach sink [$net getITerms] {
     set master [[$sink getInst] getMaster]
     if {![$sink isInputSignal] || [$master isBlock] || [$master getName] eq $::env(ANTENNA_DIODE)} {
@@ -45,6 +53,7 @@ foreach iterm [partition_iterms] {
   }
 }
 puts "diodes at partition inputs: $inputs"
+puts "diodes at partition outputs: $outputs"
 puts "diodes beside gates that a partition drives: $driven"
 puts "diodes at memory inputs: [memory_input_diodes memory_diode]"
 global_connect
