@@ -247,7 +247,13 @@ In the table, NAME is the level.
        the partition's hand-off GDS.
    * - LEF
      - ``NAME.lef``
-     - ``write_abstract_lef`` with every used layer obstructed.
+     - ``write_abstract_lef`` with every used layer obstructed. The
+       partition's pins carry their antenna gate area and the partition's
+       own metal behind them by layer (``flow/scripts/partition_antenna.py``)
+       and claim no diffusion: an output's driver may join its pin only
+       through Metal5, so the level above gives a diode to each partition
+       pin and to each gate that a partition output drives (*Antenna
+       diodes* below).
      - Its size equals the GDS bounding box. Its signal pins and their
        directions equal the netlist's ports, and its supply pins the
        physical netlist's.
@@ -336,6 +342,28 @@ Reading the views
 - Sign-off times with recovery, removal and clock-gating checks enabled and
   with on-chip variation, which are tool settings rather than constraints.
   The SDC carries the 5% derates.
+
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The process counts, for each gate, the metal joined to it on the layer
+being etched and below, and a driver or diode only from the metal that
+joins it there. A level that holds the partition or a memory cannot see
+from their LEFs where their wires and drivers join their pins, so both
+levels' flows put an ``sg13g2_antennanp`` diode before global routing:
+
+- in the partition and in the top, at each memory input that logic drives
+  (a tie cell's own diffusion, placed by the pin, serves the tied inputs);
+- in the top, 8 um south of each partition pin, input and output, and
+  beside each gate input on a net that a partition output drives.
+
+The partition's LEF claims no diffusion on its pins, so the top's antenna
+stages read those gates with the top's own diodes alone and give another
+diode to each gate over 0.9 of its limit. A design that places the
+partition should give its pins and the gates on its outputs diodes in the
+same way. ``make strict-antenna-band`` and ``make strict-antenna-top`` read
+each level's GDS with the kit's antenna deck counting a diode or driver only
+on the layers where it is joined, and fail on any gate shape at 200 or over.
 
 Changes after hand-off
 ----------------------

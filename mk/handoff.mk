@@ -2,8 +2,8 @@
 # Every view is written from a level's closed database and from the
 # parasitics of the sign-off run that judged it. Either may be named
 # elsewhere, as in HANDOFF_TOP_DB=/path/irc_top. The partition's LEF
-# carries its pins' antenna values (mk/antenna.mk), as the views that the
-# top reads do.
+# carries its pins' antenna gate areas and metal, and no diffusion
+# (mk/antenna.mk), as the views that the top reads do.
 HANDOFF = build/handoff
 HANDOFF_BAND_DB ?= build/irc_band
 HANDOFF_TOP_DB ?= build/irc_top

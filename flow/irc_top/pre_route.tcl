@@ -5,13 +5,13 @@
 # partition drives, and one at each memory input that logic drives.
 # Inside the partition an output's driver may lie far from its pin and
 # join it only through Metal5, while Metal4 and Metal3 run from the pin
-# for hundreds of microns (out_data[27]: its sg13g2_buf_4 870 um north of
-# the pin, Metal5 jogs at 267 um, run band-141-base), so on Metal4 the gates that the output
-# drives in the top see that wire with no diffusion unless the top gives
-# the pin's own piece a diode. The partition's abstract claims no
-# diffusion on its pins, so the flow's antenna check reads the top's gates
-# with the top's own diodes alone, and the last antenna stage gives another
-# diode to each gate over the share of its limit.
+# for hundreds of microns (out_data[27] in run band-141-base: its
+# sg13g2_buf_4 870 um north of the pin, a Metal5 jog at 267 um), so on
+# Metal4 the top's gates on that output see the wire with no diffusion
+# unless the pin's own piece has a diode. The partition's abstract claims
+# no diffusion on its pins, so the flow's antenna check reads the top's
+# gates with the top's own diodes alone, and the last antenna stage gives
+# another diode to each gate over the share of its limit.
 source flow/scripts/macro_diodes.tcl
 set block [ord::get_db_block]
 proc partition_iterms {} {

@@ -21,8 +21,7 @@ proc macro_diode {net name x y} {
 }
 
 # Whether a tie cell drives net. A tie cell's output is diffusion, and
-# repair_tie_fanout puts one within 10 um of each pin that it ties, joined
-# to it on Metal1 and Metal2.
+# repair_tie_fanout puts one beside each pin that it ties.
 proc tied_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
