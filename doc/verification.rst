@@ -677,12 +677,18 @@ The releases up to 1.4 ran the reading as a probe outside ``make signoff``.
 Release 1.3's top had 53 gates over 200 on nets that a partition output
 drives (run top-13c), and release 1.4's top two error-former flops on
 partition outputs, 333.66 and 247.76 with Metal4 adding most (run
-release-14-top). In the partition the output
+release-14-top). Both levels were built again at commit cdf59f4 (runs
+band-141-base and top-141-base, the top at release 1.4's +2.329 ns) and
+the first flop's net read from the database: in the partition the output
 ``out_data[27]`` runs 267 um of Metal4 and Metal3 from its pin before a
-Metal5 jog to its driver 870 um to the north (run band-141-base), so the
-top's gates on it saw that wire with no diffusion on Metal4. Release 1.4.1
-gives each such piece a diode of its own (integration notes, *Antenna
-diodes*); its results are under *Checks on release 1.4.1*.
+Metal5 jog to its driver 870 um to the north, and in the top the diode
+``driven_diode_76`` was legalized 44 um from the flop and joined to it only
+through two Metal5 jogs. On Metal4 the flop therefore saw the partition's
+wire and the top's with no diffusion, and the flow's check passed it by the
+diffusion that the partition's abstract then claimed. Release 1.4.1 gives
+each partition pin's own piece a diode and claims no diffusion in its abstract
+(integration notes, *Antenna diodes*); its results are under *Checks on
+release 1.4.1*.
 
 Sweep status tests*)
 stream         mu_bound          MU_SHIFT of 24, 25 and 26 in every band, written before and during traffic, with ADAPT on; every rounded step is zero, so the live taps must read zero at the end

@@ -75,7 +75,7 @@ $(RUN_DIR)/2_6_spares.odb: $(RUN_DIR)/2_5_pdn.odb flow/scripts/spares.tcl flow/$
 $(RUN_DIR)/3_1_global.odb: $(RUN_DIR)/2_6_spares.odb flow/scripts/global_place.tcl $(foreach f,units.tcl units_after.tcl,$(wildcard $(call level_file,$(f))))
 	$(call stage,3_1_global,flow/scripts/global_place.tcl)
 
-$(RUN_DIR)/3_2_chains.odb: $(RUN_DIR)/3_1_global.odb flow/scripts/scan_chains.tcl
+$(RUN_DIR)/3_2_chains.odb: $(RUN_DIR)/3_1_global.odb flow/scripts/scan_chains.tcl flow/scripts/spare_resets.tcl
 	$(call stage,3_2_chains,flow/scripts/scan_chains.tcl)
 
 $(RUN_DIR)/3_3_place.odb: $(RUN_DIR)/3_2_chains.odb flow/scripts/place.tcl flow/scripts/report.tcl
@@ -145,6 +145,14 @@ $(RUN_DIR)/5_8_limits.odb: $(RUN_DIR)/5_7_antenna.odb flow/scripts/hold_fix.tcl 
 	$(call stage,5_8_extract,flow/scripts/extract.tcl,EXTRACT_STAGE=5_7_antenna)
 	$(call stage,5_8_limits,flow/scripts/hold_fix.tcl,HOLD_FIX_INPUT=5_7_antenna HOLD_FIX_OUTPUT=5_8_limits \
 	  LAST_REROUTE_NETS="$(LIMITS_REROUTE_NETS)")
+
+# A level whose stages after the chains move flops votes its spare flops'
+# resets again on the routed database, routes the reset nets that change,
+# and takes 5_9_resets as its final stage.
+SPARE_RESETS_INPUT ?= 5_7_antenna
+export SPARE_RESETS_INPUT
+$(RUN_DIR)/5_9_resets.odb: $(RUN_DIR)/$(SPARE_RESETS_INPUT).odb flow/scripts/spare_resets_eco.tcl flow/scripts/spare_resets.tcl
+	$(call stage,5_9_resets,flow/scripts/spare_resets_eco.tcl)
 
 # The stage that 6_final takes: the last ECO round by default; a level may
 # stop earlier or add the reroute (FINAL_ECO_STAGE in its config.mk).

@@ -234,7 +234,15 @@ export LIMIT_MACRO_MASTERS = RM_IHPSG13_*
 # The rounds and the hold stage left 15 antenna nets (run top-next); a last
 # stage gives them diodes, round by round, and routes only their nets.
 export ANTENNA_FIX_INPUT = 5_6_hold
-export FINAL_ECO_STAGE = 5_7_antenna
+
+# SPARE RESETS
+# The diodes at the partitions' and memories' pins and the repairs after the
+# chain stage moved the flops around group g14, whose spare flop_1 kept the
+# reset of 3 of its 8 nearest flops where another source had 5 (spare
+# check of run top-141a). A last stage votes the
+# spare flops' resets again on the routed database.
+export SPARE_RESETS_INPUT = 5_7_antenna
+export FINAL_ECO_STAGE = 5_9_resets
 
 # GDS
 # The partition's layout is merged in with the cells' and memories'.
