@@ -242,6 +242,7 @@ export ANTENNA_FIX_INPUT = 5_6_hold
 # check of run top-141a). A last stage votes the
 # spare flops' resets again on the routed database.
 export SPARE_RESETS_INPUT = 5_7_antenna
+export SPARE_RESET_FANOUT = 8
 export FINAL_ECO_STAGE = 5_9_resets
 
 # GDS
