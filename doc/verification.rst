@@ -1546,3 +1546,18 @@ stricter antenna reading    partition not read again (same partition); top 4
                             gate shapes over 200 at two error-former flops
                             (a probe, after the release build)
 =========================== ==================================================
+
+Checks on release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1's build (runs release-141-band, top-141a and
+release-141-top, run record *Release 1.4.1*) was made in phases, and the
+steps of ``make signoff`` ran on it one at a time: all of them on run
+top-141a, and again on run release-141-top those that read the top's last
+stage.
+
+=========================== ==================================================
+check                       release build
+=========================== ==================================================
+@@CHECKS@@
+=========================== ==================================================

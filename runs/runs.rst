@@ -125,6 +125,11 @@ release-131-band          890b955 sign-off     +0.098    0.000     +0.081    0  
 release-131-top           890b955 sign-off     +2.264    0.000     +0.082    0          0            31,134     544,270
 release-14-band           ce56b2e sign-off     +0.098    0.000     +0.081    0          0            27,387     375,604
 release-14-top            2e82936 sign-off     +2.329    0.000     +0.090    0          0            31,028     542,823
+band-141-base             cdf59f4 flow         +0.085    0.000     +0.081    0          0 (router)   n/a        n/a
+top-141-base              cdf59f4 flow         +2.329    0.000     +0.082    0          0 (router)   n/a        n/a
+release-141-band          8575572 sign-off     +0.237    0.000     +0.072    0          0            27,579     376,780
+top-141a                  486f54a flow         +2.273    0.000     +0.086    0          0 (router)   32,076     n/a
+release-141-top           8575572 sign-off     +2.273    0.000     +0.086    0          0            32,076     551,068
 ========================= ======= ============ ========= ========= ========= ========== ============ ========== ===================
 
 The cell counts of synthesis include the flow's buffers and the macros. The
@@ -153,4 +158,5 @@ Records
 - *Release 1.3 base* (band-13-t1, band-13-t2, band-13a, band-13c, band-13, band-13-reroute, top-13-t1, top-13, top-13-s3, top-13b, top-13c, top-13d, top-13d2, top-13e, release-13-band, release-13-top)
 - *Release 1.3.1* (handoff-13, spares-13, top-131-t1, hold-131, release-131-band, release-131-top)
 - *Release 1.4* (release-14-band, release-14-top, reg-crossing, reset-window-probe)
+- *Release 1.4.1* (band-141-base, top-141-base, release-141-band, top-141a, release-141-top)
 - *Lindau-IRC verification plan* (pin-access-13, eco-goals-12)

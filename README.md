@@ -17,14 +17,22 @@ the north-west, the two turned bank memories in the south corners, the
 logic between them and in the strip, and the 42 spare groups in red. The
 top keeps release 1.1's floorplan (run record *Release 1.1*).
 
-![irc_top routed](runs/irc_top_final_1.4.png)
+![irc_top routed](runs/irc_top_final_1.4.1.png)
 
-The routed `irc_top` of release 1.4 (run release-14-top): the four
+The routed `irc_top` of release 1.4.1 (run release-141-top): the four
 partitions in a row, the two turned accumulator memories in the west
-column, the south strip with the top's logic, and its 53 spare groups in
-red.
+column, the south strip with the top's logic, and in red the diodes at the
+partitions' pins, beside the gates on their outputs and at the memories'
+inputs.
 
-**Status: release 1.4 (commit ef06cae) is signed off on both levels on its release build (runs release-14-band and release-14-top): `SIGNOFF PASS` with the release bars on both levels (30 and 31 checks), the top at +2.329 ns setup and +0.0902 ns hold. The build was made in phases in a clean clone, and `make signoff` was not run as one command; its steps ran one at a time on that build (run record *Release 1.4*). Of `make signoff`'s 26 own-check steps 25 passed, and the one that failed is the top's utilization (pending). The top's DRC with the kit's extra rules passed (42 min 53 s on four threads). Open: the top's utilization (pending), two flops over the limit in the stricter antenna probe, and the items below.**
+**Status: release 1.4.1 (commit 8575572) is signed off on both levels on its build (runs release-141-band and release-141-top): `SIGNOFF PASS` (29 and 30 checks), the top at +2.273 ns setup and +0.0860 ns hold, and the release bars @@VERDICTS@@. The stricter antenna reading, now a check of `make signoff`, flags no gate shape on either level (release 1.4's top had two flops over 200). The build was made in phases, and `make signoff` was not run as one command; of its 29 own-check steps all passed on the build but the top's utilization, 0.494 (pending) (run record *Release 1.4.1*). The top's DRC with the kit's extra rules passed on run top-141a and was not run again after the last stage, which routed two reset nets again. Open: the top's utilization (pending) and the items below.**
+
+Release 1.4.1 gives a diode to each memory input that logic drives in both
+levels, and in the top to each partition pin and each gate on a partition
+output's net; the partition's abstract claims no diffusion on its pins; the
+stricter antenna reading is a check with a bad case; and the top votes its
+spare flops' resets again on its routed database (run record *Release
+1.4.1*). Its RTL, constraints and floorplans are release 1.4's.
 
 Release 1.4 clears the register port's acknowledge synchronizer with the
 `reg_clk` reset alone and has the register bridge start no transfer before
@@ -63,25 +71,25 @@ top within its die-area goal at 6,498,876 um2.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.098 ns, top +2.329 ns, at sign-off | release-14-band, release-14-top | met |
-| partition setup margin (release 1.3 target) | at least +0.050 ns | +0.098 ns (release 1.2: +0.005 ns), worst on an input port's budget (`err_data[2]`); the tap registers' cone at +0.261 ns in the flat run | release-14-band, flat timing | met |
-| top setup (release 1.3 target) | at least release 1.1's +2.144 ns | +2.329 ns, a bit of the register bridge's `negate` register across the strip to error former 3 (release 1.3.1: +2.264 ns) | release-14-top | met |
-| hold, every corner | 50 ps uncertainty; release 1.3: partition at least +0.050 ns, top at least release 1.1's +0.081 ns | partition +0.081 ns, top +0.0902 ns (`u_reg_bridge.capture_wdata[29]` to `cfg_wdata[29]`), at sign-off in both modes | release-14-band, release-14-top | met (release 1.1: +0.0809 ns) |
+| sample clock, slow corner, OCV | 100 MHz (WNS >= 0) | partition +0.237 ns, top +2.273 ns, at sign-off | release-141-band, release-141-top | met |
+| partition setup margin (release 1.3 target) | at least +0.050 ns | +0.237 ns (release 1.4: +0.098 ns), worst on an input port's budget (`err_data[13]`); the tap registers' cone at +0.272 ns in the flat run | release-141-band, flat timing | met |
+| top setup (release 1.3 target) | at least release 1.1's +2.144 ns | +2.273 ns, a bit of the register bridge's `negate` register across the strip to error former 2 (release 1.4: +2.329 ns) | release-141-top | met |
+| hold, every corner | 50 ps uncertainty; release 1.3: partition at least +0.050 ns, top at least release 1.1's +0.081 ns | partition +0.0717 ns, top +0.0860 ns (`u_accum.ram_wdata[0]` to accumulator memory A's `A_DIN[0]`, fast corner), at sign-off in both modes | release-141-band, release-141-top | met (release 1.1: +0.0809 ns; release 1.4: +0.081 ns and +0.0902 ns) |
 | throughput | 12,800 Mb/s each way | 12,800 Mb/s | testbench workload run | met (RTL) |
 | loop latency | at most 12 cycles | 11 cycles worst (8 on the output phase), every band, both ports | loop-latency script on the merged RTL | met (RTL) |
-| static IR drop | 1.5% per level | partition 0.044%, top 0.082%, at sign-off | release-14-band, release-14-top | met |
-| power | none given | partition 17.91 mW, top 95.31 mW with its partitions and memories, in the workload | release-14-band, release-14-top | recorded |
-| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-14-band, release-14-top | met |
-| utilization | 52% start | partition 0.682 of the free core; top 0.486 | check-levels on the release build | top open (see pending) |
+| static IR drop | 1.5% per level | partition 0.057%, top 0.088%, at sign-off | release-141-band, release-141-top | met |
+| power | none given | partition 17.92 mW, top 96.35 mW with its partitions and memories, in the workload | release-141-band, release-141-top | recorded |
+| die area (goal) | partition 1,316,000 um2, top 6,571,000 um2 | partition 1,224,862 um2 (915.36 x 1,338.12 um), top 6,498,876 um2 (4,213.92 x 1,542.24 um) | release-141-band, release-141-top | met |
+| utilization | 52% start | partition 0.684 of the free core; top 0.494 | check-levels on the release build | top open (see pending) |
 | channels between partitions | 30 um at most | 12.96 um, three channels | check-levels | met |
 | top aspect, long side south | about 2.5:1 | 2.73:1 | check-levels | met within 10% |
-| cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,387 per partition and 31,028 top, spares, repeaters and diodes included; synthesized 26,944 and 23,998 | release-14-band, release-14-top | over the estimate (see the plan), under the ceilings |
+| cells | about 17,000 per partition and 16,000 top, about 84,000 placed; ceilings 34,000 and 32,000 | placed 27,579 per partition and 32,076 top, spares, repeaters and diodes included; synthesized 26,944 and 23,998 | release-141-band, release-141-top | over the estimate (see the plan), under the ceilings |
 | spare cells (release 1.3) | about 40 groups in the partition and 52 in the top, every logic cell within 150 um, flops on the reset of the logic around them | 42 groups, farthest logic cell within 150 um, 343 of 343 items; top 53 groups, farthest logic cell 143.8 um, every `reg_*` pin within 127.1 um of the `reg_clk` group, 432 of 432 items | check-spares on the release build | met |
-| antennas, stricter reading (a probe) | no gate over 200 | partition 0 gates over 200 (band-13, the same partition); top 4 gate shapes over 200 at two flops, ratios 333.66 and 247.76 on Metal4 (release 1.3.1: none flagged) | strict-antenna on band-13 and release-14-top | top open |
+| antennas, stricter reading | no gate over 200 | no gate shape flagged on either level (release 1.4's top: two flops at 333.66 and 247.76 on Metal4) | strict-antenna-band and strict-antenna-top on release-141-band and release-141-top | met |
 | sky130 against routed IHP streams | zero mismatches | 97,600 samples over 33,888 cycles, 0 mismatches, on the release build's routed netlists against the sky130 netlists of the same RTL | workload-compare on the release build | met |
-| functional tests | bench passes | 16 of 16 items; gate-level runs on the synthesized and routed netlists; the timed reset test of the register crossing 152 of 152 trials | release-14-band, release-14-top, reg-crossing | met |
-| coverage | 90% lines and branches | top 896 of 896 lines, 396 of 396 branches; partition 323 of 323 and 152 of 152 | release-14-band, release-14-top | met |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-14-band, release-14-top | met |
+| functional tests | bench passes | 16 of 16 items; gate-level runs on the synthesized and routed netlists; the timed reset test of the register crossing 152 of 152 trials | release-141-band, release-141-top, reg-crossing | met |
+| coverage | 90% lines and branches | top 896 of 896 lines, 396 of 396 branches; partition 323 of 323 and 152 of 152 | release-141-band, release-141-top | met |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | release-141-band, release-141-top | met |
 
 Release 1.3.1's figures (runs release-131-band and release-131-top):
 partition the same; top +2.264 ns and +0.0818 ns, 95.64 mW, 31,134 placed
@@ -97,6 +105,12 @@ release-11b-top): +2.144 ns, +0.081 ns, 87.02 mW, 28,875 placed cells.
 
 Closed:
 
+- release 1.4.1 (commit 8575572, runs release-141-band and
+  release-141-top): both levels signed off (`SIGNOFF PASS`, 29 and 30
+  checks, figures recorded), @@VERDICTS2@@; the own checks on the same build
+  (run record *Release 1.4.1*); the stricter antenna reading with no gate
+  shape flagged on either level (partition 259 s, top 641 s on three or
+  four threads); the spare check 343 of 343 and 432 of 432;
 - release 1.4 (commit ef06cae, runs release-14-band and release-14-top):
   the register port's reset-domain crossing mended (commit 2e82936), both
   levels signed off (`SIGNOFF PASS`: the partition with 29 checks when its
@@ -159,17 +173,23 @@ Closed:
   design specification (*Spare cells*) and each group is listed in the
   integration notes, with how a metal-only change uses them and the cones
   that take base-layer changes only;
-- the top's stricter antenna reading (a probe): no gate over 200 on
-  release 1.3.1's GDS (run release-131-top, 22 min 30 s on four threads;
-  release 1.4's top has two, see below), where
-  release 1.3's flow left 53 (run top-13c), all inputs on nets that a
-  partition output drives; the flow now puts a diode beside each such gate
-  before global routing (572), and finding SR-2 is closed;
+- the stricter antenna reading as a check (`make strict-antenna-band`,
+  `make strict-antenna-top`, steps of `make signoff`): the kit's antenna
+  deck with a diode or driver counted only on the layers where it is
+  joined, failing on any gate shape at 200 or over; its bad case
+  (`make strict-antenna-bad`, in CI too) fails on a generated inverter
+  whose diode only Metal3 joins. Release 1.4.1's partition and top have no
+  gate shape flagged at all (runs release-141-band and release-141-top). The cause of release 1.4's two
+  flops (run record *Release 1.4.1*): the partition's output wire ran
+  267 um on Metal4 and Metal3 from its pin before a Metal5 jog to its
+  driver, the top's diode was joined to the flop only through Metal5, and
+  the partition's abstract claimed its driver's diffusion. Both levels
+  now give a diode to each memory input that logic drives, the top one
+  to each partition pin and to each gate on a partition output's net, and
+  the abstract claims no diffusion (integration notes, *Antenna diodes*);
 - both levels' antenna stages give a diode to every gate pin over 0.9 of
   its limit, with a memory's or the partition's own metal behind a pin
-  added; the top reads the partition's LEF with its pins' antenna values,
-  which the hand-off LEF carries too; the partition's stricter antenna
-  reading has no gate over 200 (release 1.2: five);
+  added;
 - release 1.2's change of function, STATUS bits 5 (SWEEP_DONE) and 6
   (SEQ_BUSY), specified in the interface specification as the block's
   behaviour and merged into the project's own RTL, model, bench and cases,
@@ -231,15 +251,6 @@ Open:
   passes the bench and the timed reset test: it now removes only the
   `reg_rst_n` clear of a synchronizer whose input has fallen long before
   that reset ends, so no specified behaviour depends on it;
-- the stricter antenna reading of release 1.4's top GDS (a probe, 16 min
-  11 s on three threads) flags two flops of the error formers' own
-  registers, `u_error_former0/u_own.data_out[27]` (ratio 333.66) and
-  `u_error_former1/u_own.data_out[30]` (247.76), on Metal4 against the
-  reading's 200; sign-off's antenna check and the kit's deck pass them.
-  Both D inputs are on partition outputs (`u_band0/out_data[27]`,
-  `u_band1/out_data[30]`) that carry the flow's diode beside each of their
-  two gates, and why the reading counts no diode at these gates was not
-  found; release 1.3.1's top had none;
 - the timed reset test covers the register crossing's units synthesized
   alone, with no delay in the combinational cells and one phase between
   the clocks; a probe on the top's synthesized netlist with its SDF (run
@@ -247,8 +258,14 @@ Open:
   kept; it also found that `scripts/workload_sdf.tcl` writes the SDF
   without OpenSTA's reset-to-output arcs (`sta_preset_clear_arcs_enabled`),
   so the workload's delayed run gives asynchronous resets no delay;
-- `make signoff` has not been run as one command on release 1.4; its build
-  was phased and its steps run one at a time (run record *Release 1.4*);
+- `make signoff` has not been run as one command on releases 1.4 and
+  1.4.1; their builds were phased and their steps run one at a time (run
+  records *Release 1.4* and *Release 1.4.1*); release 1.4.1's partition
+  was built from release 1.4's placed and clock-tree databases, which its
+  changes do not reach;
+- the top's DRC with the kit's extra rules was not run on release 1.4.1's
+  final GDS (it passed on run top-141a, before the last stage routed two
+  reset nets again);
 - the partition's last repairs route again two nets that sign-off's
   extraction found shorted where the router and the kit's deck passed them
   (`LIMITS_REROUTE_NETS`); the cause inside the layout was not found;
@@ -272,7 +289,7 @@ The project needs the machine's `signoff` command (sign-off), OpenROAD with
 ORFS, Yosys, Verilator, Icarus, KLayout and the IHP SG13G2 and sky130 kits at
 `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-Release 1.4 is built by its release commit, ef06cae, and later commits
+Release 1.4.1 is built by its release commit, 8575572, and later commits
 change documents only. Earlier releases are built from their release
 commits:
 
@@ -284,6 +301,7 @@ commits:
 | 1.3 | 7eb0fc1 | release-13-band, release-13-top |
 | 1.3.1 | 890b955 | release-131-band, release-131-top |
 | 1.4 | ef06cae | release-14-band, release-14-top |
+| 1.4.1 | 8575572 | release-141-band, release-141-top |
 
 Releases 1.0 to 1.2 still build, but none of them passes the lock
 comparison now that the lock holds the merged bench, so their sign-off
@@ -298,8 +316,8 @@ the spare check's cases and its bad inputs on the placed partition, the
 floorplan check and its bad input, the top's early sign-off on its
 synthesized netlist and its floorplan check, the four-state reset
 simulation and its bad inputs, the timed reset test of the register
-crossing and its bad inputs, and the bad inputs of the level and
-TopMetal2 checks. CI takes the partition's views from its placed database,
+crossing and its bad inputs, and the bad inputs of the level, TopMetal2
+and stricter antenna checks. CI takes the partition's views from its placed database,
 so they are estimates there. The top is checked at its floorplan stage
 (`CHECK_STAGE=2_5_pdn`), where placement and scan chains are not judged
 yet, and there the top's utilization, an open item, may fail while every
@@ -314,7 +332,7 @@ other item must pass.
 | `make abstract-band` | the partition's LEF and one Liberty per corner, each in its own session |
 | `make signoff` | both levels to GDS, the partition's sign-off beside the top's flow, the top's sign-off beside its DRC with the kit's extra rules (`make drc-extra-top`), then the own checks and the spare checks one at a time, at most about 14 threads at once (214 min 40 s in release 1.0, 194 min 40 s in release 1.1, 215 min 48 s in release 1.2 with its ECO branch, 268 min 54 s in release 1.3, 213 min 0 s in release 1.3.1; in release 1.4 its steps were run one at a time on a phased build) |
 | `make release-verdicts` | the sign-off command with the release bars on both levels |
-| `make strict-antenna-band`, `make strict-antenna-top` | the stricter antenna reading of each level's GDS, a probe |
+| `make strict-antenna-band`, `make strict-antenna-top`, `make strict-antenna-bad` | the stricter antenna reading of each level's GDS, failing on any gate shape at 200 or over, and its bad case |
 | `make check-spares-band`, `make check-spares-top`, `make check-spares-bad`, `make check-spares-bad-top` | the spare check on each level's final DEF and netlist, and on faults put into the partition's and the top's |
 | `make margin-cones-band`, `make margin-cones` | the setup endpoints under 0.4 ns, by cone, of the partition and of the flat run |
 | `make synth-sky130-band`, `make synth-sky130-top`, `make sim-sky130` | the sky130 reference, and the bench runs on its netlists |
