@@ -601,9 +601,10 @@ partition's of run band-13 and the top's of run top-13c, both signed off.
      - rtl and equiv on a placed trial with spares; mutants
      - closed (equiv and rtl passed on placed trials of both levels; sign-off's mutants on band-13 29 of 30 and 20 of 20)
 
-Two points of the reading were not taken. The stricter antenna reading
-stays a probe that is recorded, because antennas are judged by sign-off.
-Once the testbench lock holds the merged bench, the commits of releases 1.0
+Two points of the reading were not taken at the time. The stricter
+antenna reading stayed a probe up to release 1.4; since release 1.4.1 it
+is a check of ``make signoff`` with a bad case (verification plan,
+*Antenna ratios read without diodes that a higher metal joins*). Once the testbench lock holds the merged bench, the commits of releases 1.0
 to 1.2 still build but no longer pass the lock comparison, so their
 sign-off stands as recorded in their release runs and is not run again.
 

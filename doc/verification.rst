@@ -1559,5 +1559,23 @@ stage.
 =========================== ==================================================
 check                       release build
 =========================== ==================================================
-@@CHECKS@@
+level geometry              every item but the top's utilization, 0.494
+                            (pending); partition 0.684
+scan shift                  every chain of both levels (the top's longest
+                            1,318 flops); faults caught
+flat timing, both corners   setup +0.272 ns, hold +0.090 ns (slow); hold
+                            +0.082 ns (fast); bad input caught
+margin list (flat)          12 endpoints in one cone, +0.272 ns
+four-state                  24 of 24 items on the synthesized netlists, 10 of
+                            10 on the routed ones; bad inputs caught
+timed reset of the crossing 152 of 152 trials; both bad inputs caught
+TopMetal2 spacing           pass
+loop latency                11 cycles
+stream comparison           97,600 samples over 33,888 cycles, 0 mismatches;
+                            bad input caught
+hand-off views              46 and 48 items; faults caught
+spare cells                 343 of 343 and 432 of 432 items (431 of 432 on
+                            run top-141a: ``g14/reset``); faults caught
+stricter antenna reading    no gate shape on either level (259 s and 641 s);
+                            bad input caught
 =========================== ==================================================

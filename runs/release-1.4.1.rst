@@ -115,7 +115,24 @@ moved 45 spare flops and put 14 loads on one reset leaf, and sign-off's
 fanout check failed 29 pins; the stage now keeps a flop's reset when its
 source wins (commit 8575572).
 
-@@STEPS@@
+The steps of ``make signoff`` ran one at a time: all 29 on run top-141a
+(27 passed; the top's utilization, 0.494, pending, and the spare check's
+``g14/reset`` failed), then on run release-141-top those that read the
+top's last stage: the level check (only the utilization fails), the spare
+check (432 of 432), the scan shift of the top's chains, flat timing at
+both corners (setup +0.272 ns, hold +0.090 ns slow, +0.082 ns fast), the
+margin cones (12 endpoints in one cone), the routed four-state check (10
+of 10), the hand-off views (46 and 48 items), the stream comparison
+(97,600 samples, 0 mismatches) and the stricter antenna reading. The
+bad inputs ran on run top-141a and are not affected by the last stage.
+
+The release bars (``make release-verdicts``, six threads each)::
+
+    irc_band release: SIGNOFF PASS irc_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    irc_top release: SIGNOFF PASS irc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI (``.ci/run`` on a clean clone of commit 25a866f with an empty HOME):
+23 of 23 steps in 6 min 44 s.
 
 .. image:: irc_top_final_1.4.1.png
 

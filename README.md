@@ -25,7 +25,7 @@ column, the south strip with the top's logic, and in red the diodes at the
 partitions' pins, beside the gates on their outputs and at the memories'
 inputs.
 
-**Status: release 1.4.1 (commit 8575572) is signed off on both levels on its build (runs release-141-band and release-141-top): `SIGNOFF PASS` (29 and 30 checks), the top at +2.273 ns setup and +0.0860 ns hold, and the release bars @@VERDICTS@@. The stricter antenna reading, now a check of `make signoff`, flags no gate shape on either level (release 1.4's top had two flops over 200). The build was made in phases, and `make signoff` was not run as one command; of its 29 own-check steps all passed on the build but the top's utilization, 0.494 (pending) (run record *Release 1.4.1*). The top's DRC with the kit's extra rules passed on run top-141a and was not run again after the last stage, which routed two reset nets again. Open: the top's utilization (pending) and the items below.**
+**Status: release 1.4.1 (commit 8575572) is signed off on both levels on its build (runs release-141-band and release-141-top): `SIGNOFF PASS` (29 and 30 checks), the top at +2.273 ns setup and +0.0860 ns hold, and the release bars pass on both levels (`make release-verdicts`: 30 and 31 checks). The stricter antenna reading, now a check of `make signoff`, flags no gate shape on either level (release 1.4's top had two flops over 200). The build was made in phases, and `make signoff` was not run as one command; of its 29 own-check steps all passed on the final build but the top's utilization, 0.494 (pending), those that read the top's last stage run again on it (run record *Release 1.4.1*). The top's DRC with the kit's extra rules passed on run top-141a and was not run again after the last stage, which routed two reset nets again. Open: the top's utilization (pending) and the items below.**
 
 Release 1.4.1 gives a diode to each memory input that logic drives in both
 levels, and in the top to each partition pin and each gate on a partition
@@ -107,7 +107,7 @@ Closed:
 
 - release 1.4.1 (commit 8575572, runs release-141-band and
   release-141-top): both levels signed off (`SIGNOFF PASS`, 29 and 30
-  checks, figures recorded), @@VERDICTS2@@; the own checks on the same build
+  checks, figures recorded), the release bars on both (`make release-verdicts`: partition 30 checks, top 31); the own checks on the same build
   (run record *Release 1.4.1*); the stricter antenna reading with no gate
   shape flagged on either level (partition 259 s, top 641 s on three or
   four threads); the spare check 343 of 343 and 432 of 432;
@@ -204,9 +204,9 @@ Closed:
   CI), which a copy with the clear ahead of the set fails on exactly its
   two same-cycle checks (`make sweep-done-bad`);
 - review findings SR-1 to SR-9 of release 1.3 (design review), SR-2 with release 1.3.1;
-- CI on a clean clone with an empty HOME: 22 of 22 steps in 7 min 37 s
-  on commit 5b77660, whose flow and checks are release 1.4's (later commits
-  change documents only);
+- CI on a clean clone with an empty HOME: 23 of 23 steps in 6 min 44 s
+  on commit 25a866f, whose flow and checks are release 1.4.1's (later
+  commits change documents only);
 - release 1.2 (commit c753087, run record *Release 1.2 ECO*), release 1.1
   (commit 0b0b9ad, run record *Release 1.1*) and release 1.0 (commit
   79dd55a), each signed off on both levels with the release bars in its
